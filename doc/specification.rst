@@ -1,0 +1,468 @@
+Bitterroot-QRD specification
+============================
+
+Bitterroot-QRD is the QR-decomposition MIMO detector of a massive-MIMO radio
+SoC. For every subcarrier it takes the 16 x 4 complex channel matrix H and the
+received vector y of a 16-receiver, 4-layer link, triangularizes [H | y] by
+Givens rotations into R (4 x 4, upper triangular, real non-negative diagonal)
+and z = Q^H y, and solves R x = z by back-substitution. The four detected
+layers x go to the soft demapper. One instance serves one 100 MHz carrier.
+
+The design is implemented in the ASAP7 predictive kit at 800 MHz (SS corner,
+0.63 V, 100 C). It is built as three levels: four copies of one hardened lane
+partition (``qrd_lane``, instances ``u_lane0`` to ``u_lane3``), one staging
+partition (``qrd_staging``, instance ``u_staging``), and the top
+(``qrd_top``). The reference model in ``model/`` is bit-exact and cycle-exact
+at the ports and fixes every schedule in this document.
+
+Levels and memories
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - SRAMs
+   * - top
+     - ``qrd_top``
+     - 1
+     - none
+   * - lane
+     - ``qrd_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 2 x ``fakeregfile_128x64`` (factor buffers), 1 x ``fakeram7_256x32`` (seed table)
+   * - staging
+     - ``qrd_staging``
+     - ``u_staging``
+     - 16 x ``fakeram_256x64`` (banks)
+
+All SRAMs are the ASAP7 platform's abstracts behind wrapper modules
+(``qrd_factor_ram``, ``qrd_seed_ram``, ``qrd_bank_ram``). The shipped model
+of ``fakeregfile_128x64`` does not have the pins of its LEF, so the project
+keeps its own model in ``rtl/models/``. The SRAM views are typical-only, so
+every timing figure through an SRAM is an estimate.
+
+Number format
+-------------
+
+Every sample is a complex pair of 16-bit two's complement integers, real part
+in bits 15:0 and imaginary part in bits 31:16 of a 32-bit element. A record
+carries one signed 8-bit exponent ``est_exp`` shared by H and y, so the
+represented value of an element is its integer times 2^est_exp.
+
+Rounding is to nearest with ties away from zero (RN) in every operation, and
+every result is saturated to its word. An arithmetic result is correctly
+rounded when it equals RN of the exact value of its operation on its exact
+operands. The detector's primitive operations and their rounding points are
+given in `Arithmetic`_; the reference model computes each one exactly with
+integers and checks the hardware algorithm against it.
+
+Inputs are shifted right by 3 bits with rounding on entry, h' = (h + 4) >> 3
+(arithmetic shift), so that R00 of a full-scale record, up to sqrt(32) times
+the largest element, fits in 16 bits. The result exponent ``dm_exp`` is the
+record's ``est_exp`` + 3, saturated to 127, which is the exponent of R and z.
+The layers x = R^-1 z do not depend on the exponent and are given in Q3.12
+(value = integer x 2^-12).
+
+Record and beat format
+----------------------
+
+A record is 40 beats of ``est_data[63:0]``, two elements a beat (element 2k in
+bits 31:0, element 2k+1 in bits 63:32). Beats 0 to 31 carry H in row order:
+beat 2i holds (h[i][0], h[i][1]) and beat 2i+1 holds (h[i][2], h[i][3]) for
+row i = 0 to 15. Beats 32 to 39 carry y, beat 32+k holding (y[2k], y[2k+1]).
+``est_sop`` and ``est_exp`` are valid on beat 0. ``est_last`` on beat 39 of a
+record closes the open batch.
+
+A result is one beat of ``dm_data[127:0]`` holding the four layers of one
+record, layer j in bits 32j+31 to 32j. Results leave in the order in which
+their records arrived.
+
+Data flow
+---------
+
+Batches
+~~~~~~~
+
+Records are grouped into batches of up to 16 records. Batch k goes to lane
+(k mod 4). A batch is closed when its 16th record is complete or when a beat
+with ``est_last`` is accepted. A pause in ``est_valid`` without ``est_last``
+closes nothing. Record r of a batch is processed as subcarrier r of its lane.
+A batch of n < 16 records runs with slots n to 15 idle: their operands are
+forced to zero, nothing of theirs is written to the result buffer, and they
+give no output.
+
+Staging write
+~~~~~~~~~~~~~
+
+The sixteen banks hold one row each: bank i holds row i of H and y[i] of every
+staged record, three 64-bit words a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 31:0
+     - Bits 63:32
+     - Written by beat
+   * - 0
+     - h[i][0]
+     - h[i][1]
+     - 2i
+   * - 1
+     - h[i][2]
+     - h[i][3]
+     - 2i+1
+   * - 2
+     - y[i]
+     - bank 0: ``est_exp`` in bits 39:32, rest zero; other banks: zero
+     - 32 + i/2
+
+Beat 32+k writes word 2 of banks 2k and 2k+1 in the same cycle. The banks are
+divided into five regions of 16 records (48 words each, 240 of 256 words).
+The word address is 48 x region + 3 x record + word. The writer fills one
+region at a time. Four regions can be active (one a lane) while the fifth
+fills, which takes 3,840 of the 4,096 words. Two regions for every lane would
+need 6,144 words, so each lane is double-buffered through this rotation.
+
+A region is free, filling, complete (waiting for its lane), or active (read by
+its lane). A complete region becomes active when its lane starts the batch,
+and the region that the same lane held until then becomes free in that cycle.
+
+A write that meets a lane read on the same bank waits in a one-entry write
+buffer of that bank and is written in the next cycle without a read. Reads of
+one bank are at least four cycles apart (see `Lane schedule`_), so the buffer
+never holds two writes. An assertion in ``qrd_bank_ram`` fails any cycle with
+a read and a write on one bank, and one in the write buffer fails on overflow.
+
+Batch start rule
+~~~~~~~~~~~~~~~~
+
+The top's scheduler starts the lane at the rotation pointer when all of these
+hold: its batch is complete, the lane reports ``lane_ready`` (enabled, not
+running, and its other factor buffer free), and at least Q = 1,396 cycles have
+passed since the previous start of any lane. Q is a quarter of the batch
+length L = 5,584. The rule keeps the lanes at least four rows apart, so no two
+lanes read one bank together.
+
+The block therefore sustains one record every L/64 = 87.25 cycles when the
+estimator keeps up, which is 3.1% under the required 90.
+
+Lane
+~~~~
+
+A lane runs row-recursive QR over the 16 subcarriers of its batch. Row i of
+every subcarrier meets R rows j = 0 to 3 in turn. Subcarrier s owns cycle s of
+every 16, and an element that leaves the 16-stage loop comes back to stage 1
+exactly 16 cycles later. See `Rotation loop`_ and `Lane schedule`_.
+
+R and z of a batch (14 complex elements a subcarrier, 7 words, 112 of 128)
+live in one factor buffer, and the results of back-substitution replace z in
+place. The other factor buffer holds the previous batch while its results are
+read out. Each subcarrier's incoming row travels round the loop with it in
+the loop's stage registers, about 2,000 bits for 16 subcarriers.
+
+Collection
+~~~~~~~~~~
+
+The collector in the staging partition takes the results of batch k from lane
+(k mod 4), one record at a time, through a two-entry output queue whose head
+drives ``dm_*``. A lane waits only at a batch boundary, when its results have
+not been taken, and back-pressure then reaches ``est_ready`` through the
+region rotation. Nothing is lost.
+
+Arithmetic
+----------
+
+This section is owned by the lane's arithmetic model ``model/lane_math.py``
+and gives every rounding point.
+
+Rotation
+~~~~~~~~
+
+For row element b = x[j] (complex) against the pivot a = R[j][j] (real,
+0 to 32,767) the generator forms S = a^2 + Re(b)^2 + Im(b)^2 exactly. S = 0
+sets the zero flag, which forces c = 1, s = 0 and r = 0, so the row passes
+unchanged. Otherwise the generator computes the reciprocal square root
+rho = RN(1/sqrt(S)) to the precision given below, through normalize, a seed
+from the table, one Newton step and a residual check, and then
+c = RN(a rho), s = RN(b rho) and r = RN(S rho), with c and s in Q1.15
+(saturated to 32,767) and r on the scale of R.
+
+The array forms each rotated element as two complex products and their sum,
+rounded once:
+
+- R'[j][k] = RN((c R[j][k] + conj(s) x[k]) / 2^15)
+- x'[k] = RN((c x[k] - s R[j][k]) / 2^15)
+- R'[j][j] = r
+
+for k = j+1 to 4, where column 4 is z and x[4] is y[i]. x'[4] after j = 3 is
+the final residual and is not kept.
+
+Back-substitution
+~~~~~~~~~~~~~~~~~
+
+The generator's reciprocal segments give rho_j = RN(1/R[j][j]). R[j][j] = 0
+saturates rho_j and raises flag j of ``dm_flags``. A saturated layer also
+raises its flag. The sequence, each line one array operation rounded once and
+saturated to 16 bits, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+   * - 1
+     - x3 = RN(z3 rho3), in Q3.12
+   * - 2
+     - t2 = RN(z2 - R23 x3)
+   * - 3
+     - x2 = RN(t2 rho2)
+   * - 4
+     - u1 = RN(z1 - R13 x3)
+   * - 5
+     - t1 = RN(u1 - R12 x2)
+   * - 6
+     - x1 = RN(t1 rho1)
+   * - 7
+     - u0 = RN(z0 - R03 x3)
+   * - 8
+     - v0 = RN(u0 - R02 x2)
+   * - 9
+     - t0 = RN(v0 - R01 x1)
+   * - 10
+     - x0 = RN(t0 rho0)
+
+After each step that forms a layer (1, 3, 6 and 10), a correction pass forms
+the remainder e = 2^12 t - x R[j][j] exactly for each component and moves x by
+one LSB towards the exact quotient where |2e| > R[j][j], or where 2e = R[j][j]
+and the tie is away from zero. Each layer is therefore the correctly rounded
+quotient t / R[j][j], not only the rounded product of a rounded reciprocal.
+The fourteen passes fit in the sixteen of the back-substitution phase.
+
+t, u and v are on the scale of z. The exact widths of rho, the seed table's
+word format and the Newton step are given by ``model/lane_math.py`` and
+summarized here by that model's author.
+
+Rotation loop
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - operand select (array bypass, factor buffer word, or incoming element from staging)
+   * - 2 to 3
+     - squares, sum, leading-zero count, zero flag
+   * - 4
+     - normalize, exponent, table index (the ECO's floor goes here)
+   * - 5
+     - seed table read, output registered at the macro
+   * - 6 to 7
+     - quadratic seed from the segment's coefficients
+   * - 8 to 10
+     - one Newton step
+   * - 11 to 12
+     - rounding, with a residual check for correct rounding
+   * - 13
+     - c, s and r (or rho)
+   * - 14 to 15
+     - array multiply, then add and round
+   * - 16
+     - write-back, and bypass to stage 1
+
+The loop is exactly 16 cycles. Closure may move logic between stages but may
+not add one.
+
+Lane schedule
+-------------
+
+A lane's batch takes exactly L = 5,584 cycles from the cycle after its start,
+counted as batch cycles 0 to 5,583.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Batch cycles
+     - Phase
+   * - 0 to 191
+     - preload of row 0: 48 reads of bank 0, read k at cycle 4k (record k/3, word k mod 3)
+   * - 192 to 5,311
+     - QR: rows 0 to 15, 320 cycles (20 passes of 16 cycles) each
+   * - 5,312 to 5,567
+     - back-substitution: 16 passes
+   * - 5,568 to 5,583
+     - drain of the loop
+
+During row i (i = 0 to 14), the lane reads the 48 words of row i+1 from bank
+i+1 at batch cycles 192 + 320i + 112 + 4k, k = 0 to 47, into its row buffer.
+Reads of one bank are thus four cycles apart, and a lane reads only the bank
+of the row that it will work on next.
+
+A row's 20 passes, for every subcarrier, are (rot j is the rotation of R row
+j, G marks the generator's pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Work
+   * - 1 to 8
+     - G rot0 with x1' in pass 1, then R01', x2', R02', x3', R03', x4', R04'
+   * - 9 to 14
+     - G rot1 with x2'' in pass 9, then R12', x3'', R13', x4'', R14'
+   * - 15 to 18
+     - G rot2 with x3''' in pass 15, then R23', x4''', R24'
+   * - 19 to 20
+     - G rot3 in pass 19 (residual not kept), R34' in pass 20
+
+The pass order inside a row and the use of the 16 back-substitution passes
+are the lane's own, as long as each element is computed as in
+`Arithmetic`_.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Holds
+   * - ``clk``
+     - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - datapath, SRAMs, schedule, staging, registers
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - register ring stops
+
+The two clocks are asynchronous. Setup uncertainty is 35 ps and hold
+uncertainty 8 ps in both modes, with 5% on-chip variation. ``func`` holds
+``scan_en`` at 0 and ``shift`` holds it at 1.
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are active low and asserted asynchronously with the clocks
+running. Each goes through a two-flop synchronizer in the top (asserted
+asynchronously, released on the second clock edge), and the top then drives
+a registered reset (``core_rst``, ``ring_rst``, active high) into each
+partition, which registers it once more before use. All other flops reset
+synchronously or not at all, because the ASAP7 scan flops have no
+asynchronous reset.
+
+A domain's logic is in reset at every edge at which its partition-level reset
+register is high. ``est_ready``, ``dm_valid``, ``ring_in_ready`` and
+``ring_out_valid`` are gated at the port by a copy of that register, so no
+port accepts or offers a transfer at an edge where the logic behind it is in
+reset. With ``rst_n`` falling between edges n and n+1, the top's register
+rises at edge n+1, the partitions' at edge n+2, the logic is in reset from
+edge n+3, and no transfer happens from edge n+3 on. With ``rst_n`` rising
+between edges m and m+1, the first edge out of reset is m+5, and a beat can be
+accepted at that edge.
+
+A ``clk`` reset returns registers, lanes, regions and results to their reset
+state. The seed tables keep their contents. A ring access that meets a
+``clk`` reset completes with an error status, so the ring never hangs. A
+``ring_clk`` reset clears only the ring stops. Registers and datapath run
+on.
+
+Crossings
+---------
+
+Every configuration and status register lives in the ``clk`` domain behind
+its partition's ring stop. A ring stop reaches its registers through a request
+toggle and a two-flop synchronizer, and an acknowledge toggle back, with the
+address and data held stable by the sender (scheme ``qualified``). Read data
+returns with the acknowledge in the same way.
+
+Both toggles and their synchronizers are cleared whenever either domain is in
+reset, because each domain's reset is also synchronized into the other domain.
+Neither side starts an access until both resets have been released, and the
+ring stop answers every access in that time with an error status. A reset of
+either domain therefore neither invents nor replays a transfer. An access that
+the ``clk`` side applied before a ring reset reached it stays applied, and its
+response is lost with the ring's state.
+
+A lane applies a new configuration at a batch boundary, and a batch carries
+the configuration it started with through its back-substitution.
+
+Lane enable
+~~~~~~~~~~~
+
+A lane is enabled, draining or idle, as its status register shows. All lanes
+are idle after a ``clk`` reset. Clearing the enable lets the current batch,
+its back-substitution and its read-out finish, and the lane is then idle.
+Seed-table writes are accepted only while the lane is idle. Otherwise the
+write is dropped, its response carries an error status, and a sticky error
+bit is set. Staging stops at the first beat of the first record of a batch
+whose lane is not enabled, and resumes with nothing lost when it is enabled.
+
+Floorplan
+---------
+
+The top is a rectangle of about 2:1 with the estimator stream on the west
+edge, the demapper stream on the east and the ring on the north.
+
+::
+
+    north: ring, clk, resets
+    +---------------+--------------+---------------+
+    | top strip     |              | top strip     |
+    +---------------+              +---------------+
+    | lane0 (MY)    |   staging    | lane2 (R0)    |
+    |        pins ->|  16 banks in |<- pins        |
+    est ==channel===>  4 columns   ====channel==> dm
+    | lane1 (MY)    |              | lane3 (R0)    |
+    +---------------+--------------+---------------+
+    south: scan
+
+The lane and staging outlines are set from their measured cell area at 55% and
+52% utilization, nearest 1.5:1 that holds their SRAMs legally. Channels
+between partitions are 12 um at most. An SRAM's pins all lie on its west edge
+on M4, so each pin edge faces a clear channel of about 10 um, with 2 um halos.
+SRAMs are placed R0 or MY. Inside the lane the two factor buffers stand
+stacked on the outer edge, pins facing the array, and the seed table stands in
+its own column about 10 um inboard. Inside staging the banks stand in four
+columns with their pin edges towards a central spine that holds the write
+path, crossbar and collector.
+
+Partitions route on M1 to M6, with M1 and M2 rails, M5 and M6 straps and power
+pins on the M6 straps. The top routes on M1 to M7, and its M7 straps cross the
+partitions' M6 pins. Static IR drop is shared as 1.5% to each partition and
+1.5% to the top, with 5 mW for each ``fakeregfile_128x64``, 3 mW for each
+``fakeram7_256x32`` and 6 mW for each ``fakeram_256x64``.
+
+Test
+----
+
+All flops but the synchronizer stages are mux-scan (``SDFH``, QN only). Each
+partition has one chain for each clock domain, and clock gates take
+``scan_en`` as their test enable. The top's ``scan_in[11:0]`` and
+``scan_out[11:0]`` carry the chains: bits 2l and 2l+1 for lane l (``clk`` and
+``ring_clk``), bits 8 and 9 for staging, bits 10 and 11 for the top's own.
+
+ECO readiness
+-------------
+
+The base revision ships without the regularization floor. The lane's
+``CTRL`` register reserves bits 13:8 for the 6-bit floor field, which reads as
+zero. In the revised design the floor acts only on back-substitution
+reciprocals, where the generator's operand is the diagonal R[j][j]. The field
+is compared with the exponent of the normalized sum of squares, which for a
+reciprocal is the exponent of R[j][j]^2 (2 log2 R[j][j]), not that of
+R[j][j]. Where that exponent is below the field, the generator substitutes the
+diagonal whose square has the field as its exponent, so R[j][j] = 1000 (square
+1,000,000, exponent 19) against a field of 12 is left alone. Rotations never
+see the floor and stay unitary.
+
+The normalize stage keeps at least 80 ps of setup slack at SS for the ECO, and
+the placement leaves room beside the generator.

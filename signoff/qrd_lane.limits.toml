@@ -1,0 +1,41 @@
+# Bitterroot-QRD lane partition (qrd_lane), placed four times in qrd_top
+
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_delay_ns = 1.25
+
+[power]
+macro_mw = { fakeregfile_128x64 = 5.0, fakeram7_256x32 = 3.0 }
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# any other clock, such as a virtual one
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.035]
