@@ -176,23 +176,32 @@ region rotation. Nothing is lost.
 Arithmetic
 ----------
 
-This section is owned by the lane's arithmetic model ``model/lane_math.py``
-and gives every rounding point.
+The arithmetic of a lane is defined by ``model/lane_math.py``, which computes
+every operation with integers exactly as the hardware does. Each call also
+computes the exact result independently (with ``isqrt`` and rationals) and
+raises an assertion error if the two differ, so every vector that the model
+produces is a proof of the algorithm for that operand.
 
 Rotation
 ~~~~~~~~
 
 For row element b = x[j] (complex) against the pivot a = R[j][j] (real,
-0 to 32,767) the generator forms S = a^2 + Re(b)^2 + Im(b)^2 exactly. S = 0
-sets the zero flag, which forces c = 1, s = 0 and r = 0, so the row passes
-unchanged. Otherwise the generator computes the reciprocal square root
-rho = RN(1/sqrt(S)) to the precision given below, through normalize, a seed
-from the table, one Newton step and a residual check, and then
-c = RN(a rho), s = RN(b rho) and r = RN(S rho), with c and s in Q1.15
-(saturated to 32,767) and r on the scale of R.
+0 to 32,767) the generator forms S = a^2 + Re(b)^2 + Im(b)^2 exactly, in 32
+bits. It computes rho = 1/sqrt(S) correctly rounded to 18 significant bits and
+then
+
+- c = RN(2^15 a rho), 0 to 32,768
+- s = RN(2^15 b rho), each part saturated to 32,767
+- r = RN(S rho), saturated to 32,767
+
+Each of c, s and r is the product of its exact operand and the rounded rho,
+rounded once. Note that c reaches 32,768 (1.0) whenever b is small against a,
+so ``out_c`` is an unsigned 16-bit value and the array multiplies it as such.
+S = 0 raises the zero flag, and the generator then gives c = 32,768, s = 0
+and r = 0, so the row passes the array unchanged without a special case.
 
 The array forms each rotated element as two complex products and their sum,
-rounded once:
+rounded once and saturated:
 
 - R'[j][k] = RN((c R[j][k] + conj(s) x[k]) / 2^15)
 - x'[k] = RN((c x[k] - s R[j][k]) / 2^15)
@@ -201,13 +210,187 @@ rounded once:
 for k = j+1 to 4, where column 4 is z and x[4] is y[i]. x'[4] after j = 3 is
 the final residual and is not kept.
 
+Reciprocal
+~~~~~~~~~~
+
+Back-substitution uses the same generator with op 1, a = R[j][j] and b = 0.
+Then S = R[j][j]^2 and 1/sqrt(S) = 1/R[j][j], so no separate reciprocal
+segments are needed and all 256 table words hold reciprocal square root
+segments. Op 1 rounds at 16 significant bits instead of 18. The result is a
+mantissa ``rho`` in [2^15, 2^16) and a shift in 3 to 18 such that rho
+2^-shift is 2^12/R[j][j] correctly rounded to 16 significant bits.
+R[j][j] = 0 raises ``out_sat`` and gives rho = 65,535 and shift = 3.
+
+Generator algorithm
+~~~~~~~~~~~~~~~~~~~
+
+The method is the one of Fast bit-accurate reciprocal square root, Section 3:
+a seed from a piecewise quadratic approximation, one Newton-Raphson step, and
+a result that equals the correctly rounded value, which the paper calls bit
+accurate in Section 2.1. The Newton step is the first-order iteration of A Fast Divider
+Implementation Based on the Newton-Raphson Method Using Parallel Computation
+Units, Section 2, in its reciprocal square root form. That paper's higher-order
+terms on squaring and cubing units (Sections 3 to 5) are not used. Correct
+rounding comes from a residual check on the midpoint, not from extra
+iterations.
+
+In the table below every quantity is a non-negative integer unless stated,
+and floor() is an arithmetic shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Step
+     - Definition
+   * - 2 to 3
+     - sum of squares
+     - S = a^2 + Re(b)^2 + Im(b)^2, zero flag = (S = 0)
+   * - 4
+     - normalize
+     - e = the largest of 0 to 15 with S 4^e < 2^32, Sn = S 4^e in [2^30, 2^32)
+   * - 4
+     - table index
+     - Sn[31] = 1: index = 128 + Sn[30:24], d = Sn[23:8]; else index = Sn[29:23], d = Sn[22:7]
+   * - 5
+     - table read
+     - word = table[index]
+   * - 6
+     - seed, first term
+     - t = 8 slope - floor(d curve / 2^16)
+   * - 7
+     - seed
+     - y0 = 2^17 + base - floor(d t / 2^18), about 2^33 / sqrt(Sn)
+   * - 8
+     - Newton, first product
+     - u = floor(floor(Sn / 2^8) y0 / 2^15), about 2^26 sqrt(Sn / 2^32)
+   * - 9
+     - Newton, error
+     - eps = floor((2^43 - u y0) / 2^19), signed, about 2^24 (1 - Sn y0^2 / 2^66)
+   * - 10
+     - Newton, update
+     - y1 = 8 y0 + floor(floor(y0 / 2^8) eps / 2^14), about 2^36 / sqrt(Sn)
+   * - 11
+     - candidate and midpoint
+     - op 0: T = floor(y1 / 8), h = 1. op 1: T = 4 floor(y1 / 32), h = 4. M = 2T + h, B = Sn M
+   * - 12
+     - residual check
+     - P = (B M) mod 2^56, inc = P[55], Y = T + h inc
+   * - 13
+     - outputs
+     - see `Generator outputs`_
+
+Y is 2^33/sqrt(Sn) correctly rounded to an integer (op 0) or to a multiple of
+4 (op 1), in (2^17, 2^18], and rho = Y 2^(e-33). The exponent of S,
+floor(log2 S) = 30 - 2e + Sn[31], is known from stage 3 flops at the start of
+stage 4 (Sn[31] is the leading bit of the leading nonzero bit pair of S).
+
+The residual check decides whether the exact value y = 2^33/sqrt(Sn) lies
+above the midpoint M/2 between T and T + h, which is the case exactly when
+Sn M^2 < 2^68. Because y1/8 differs from y by less than 1/2 for every Sn,
+M/2 is within 2.5 of y in either op, and Sn M^2 differs from 2^68 by less
+than 2^54. The low 56 bits of the product
+therefore decide the sign, and bit 55 of P is set exactly when the result
+must be incremented. The product is never exactly 2^68 because 1/sqrt(Sn) is either
+irrational or a power of two, so no tie occurs. The wide product is split into
+B = Sn M (32 x 19 bits) in stage 11 and B M mod 2^56 (51 x 19 bits) in stage
+12.
+
+The update of stage 10 uses only the top ten bits of y0, because eps stays
+below 2^10 in magnitude. For the table in ``model/lane_math.py`` the seed is
+within 2^-16 (relative) of the exact value and y1/8 is within 0.133 of it
+over all 3 x 2^30 values of Sn. ``tests/unit/rotgen/check_seed.py`` proves
+the bound and the widths above exhaustively for a given table, and every
+table that is loaded must pass it.
+
+Seed table
+~~~~~~~~~~
+
+Word ``index`` covers x = Sn/2^32 from x0 to x0 + w, with x0 = 1/2 +
+(index - 128)/256 and w = 1/256 for index 128 to 255, and x0 = 1/4 + index/512
+and w = 1/512 for index 0 to 127. With u = d/2^16 in [0, 1) the seed is
+about 2^17 (1 + base/2^17 - 2 u slope/2^17 + u^2 curve/2^19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:15
+     - ``base``
+     - 2^17/sqrt(x0) - 2^17 at the segment start, 0 to 131,071
+   * - 14:5
+     - ``slope``
+     - minus the first-order coefficient, in units of 2^-16
+   * - 4:0
+     - ``curve``
+     - second-order coefficient, in units of 2^-19
+
+The coefficients interpolate 2^17/sqrt(x) at the three Chebyshev nodes of
+the segment. ``model/seed_table.py`` prints the table as hex, one word a line.
+
+Generator outputs
+~~~~~~~~~~~~~~~~~
+
+The generator accepts one operation in every cycle and shows its results 12
+cycles later, from flops (stages 2 to 13 of `Rotation loop`_). The table is
+written through ``seed_we``, ``seed_addr`` and ``seed_wdata`` only while no
+operation is in flight, and an assertion fails a write that meets a table
+read. With a_n = a 2^e and b_n = b 2^e (both below 2^16 in magnitude):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Format
+     - Value for S > 0
+   * - ``out_c``
+     - 16
+     - unsigned Q1.15, 0 to 32,768
+     - floor((a_n Y + 2^17) / 2^18)
+   * - ``out_s_re``, ``out_s_im``
+     - 16
+     - signed Q1.15
+     - RN(b_n Y / 2^18), ties away from zero, saturated to 32,767
+   * - ``out_r``
+     - 16
+     - unsigned, scale of R, 0 to 32,767
+     - RN(Sn Y / 2^(e+33)), saturated
+   * - ``out_zero``
+     - 1
+     -
+     - S = 0
+   * - ``out_rho``
+     - 16
+     - unsigned, [2^15, 2^16)
+     - floor(Y/4), or 2^15 when Y = 2^18
+   * - ``out_rho_shift``
+     - 5
+     - unsigned, 3 to 19
+     - 19 - e, or 18 - e when Y = 2^18
+   * - ``out_sat``
+     - 1
+     -
+     - op 1 and S = 0
+
+Every output is computed for both ops from the op's own Y. The rotation
+outputs of a reciprocal and the reciprocal outputs of a rotation are well
+defined but not used. In particular ``out_rho`` of a rotation is the 18-bit
+rho truncated to 16 bits and its shift can be 19. For S = 0 the outputs are
+c = 32,768, s = 0, r = 0, rho = 65,535 and shift = 3 in both ops.
+
+r is formed without a multiplier. With inc and h from the residual check,
+2 Sn Y = B + (2 inc - 1) h Sn, and r = floor((floor((B + (2 inc - 1) h Sn) /
+2^(e+33)) + 1) / 2) is an add, a shift by e and an increment.
+
 Back-substitution
 ~~~~~~~~~~~~~~~~~
 
-The generator's reciprocal segments give rho_j = RN(1/R[j][j]). R[j][j] = 0
-saturates rho_j and raises flag j of ``dm_flags``. A saturated layer also
-raises its flag. The sequence, each line one array operation rounded once and
-saturated to 16 bits, is:
+rho_j and its shift come from the generator with op 1 on R[j][j]. The
+sequence, each line one array operation rounded once and saturated to 16
+bits, is:
 
 .. list-table::
    :header-rows: 1
@@ -215,36 +398,75 @@ saturated to 16 bits, is:
    * - Step
      - Operation
    * - 1
-     - x3 = RN(z3 rho3), in Q3.12
+     - x3 = RN(z3 rho3 2^-shift3), in Q3.12
    * - 2
-     - t2 = RN(z2 - R23 x3)
+     - t2 = RN(z2 - R23 x3 / 2^12)
    * - 3
-     - x2 = RN(t2 rho2)
+     - x2 = RN(t2 rho2 2^-shift2)
    * - 4
-     - u1 = RN(z1 - R13 x3)
+     - u1 = RN(z1 - R13 x3 / 2^12)
    * - 5
-     - t1 = RN(u1 - R12 x2)
+     - t1 = RN(u1 - R12 x2 / 2^12)
    * - 6
-     - x1 = RN(t1 rho1)
+     - x1 = RN(t1 rho1 2^-shift1)
    * - 7
-     - u0 = RN(z0 - R03 x3)
+     - u0 = RN(z0 - R03 x3 / 2^12)
    * - 8
-     - v0 = RN(u0 - R02 x2)
+     - v0 = RN(u0 - R02 x2 / 2^12)
    * - 9
-     - t0 = RN(v0 - R01 x1)
+     - t0 = RN(v0 - R01 x1 / 2^12)
    * - 10
-     - x0 = RN(t0 rho0)
+     - x0 = RN(t0 rho0 2^-shift0)
+
+t, u and v are on the scale of z. In steps 2, 4, 5 and 7 to 9 the complex
+product is formed exactly and the difference is rounded once. For layer 3,
+t is z3.
 
 After each step that forms a layer (1, 3, 6 and 10), a correction pass forms
-the remainder e = 2^12 t - x R[j][j] exactly for each component and moves x by
-one LSB towards the exact quotient where |2e| > R[j][j], or where 2e = R[j][j]
-and the tie is away from zero. Each layer is therefore the correctly rounded
-quotient t / R[j][j], not only the rounded product of a rounded reciprocal.
-The fourteen passes fit in the sixteen of the back-substitution phase.
+the remainder e = 2^12 t - x R[j][j] exactly for each component and moves x
+by one LSB in the direction of e where 2e exceeds R[j][j] in magnitude, or
+where it equals R[j][j] in magnitude and the move is away from zero (x >= 0
+for e > 0, x <= 0 for e < 0).
+The 16-bit reciprocal is within 2^-16 of 2^12/R[j][j], so the product is
+within one LSB of the quotient and one pass makes each layer the correctly
+rounded quotient RN(2^12 t / R[j][j]), saturated. The fourteen passes fit in
+the sixteen of the back-substitution phase. A layer with R[j][j] = 0 keeps
+its saturated product and gets no correction pass.
 
-t, u and v are on the scale of z. The exact widths of rho, the seed table's
-word format and the Newton step are given by ``model/lane_math.py`` and
-summarized here by that model's author.
+Flag j of ``dm_flags`` is raised when R[j][j] = 0, when the correction of
+layer j would move a component beyond the 16-bit range, or when any of the
+steps that form t, u or v of layer j saturates. A flag says only that the
+layer's own arithmetic was limited. A layer computed from a flagged layer
+does not raise its own flag for that reason.
+
+Model functions
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Result
+   * - ``entry(v)``
+     - (v + 4) >> 3
+   * - ``seed_table()``
+     - the 256 table words
+   * - ``rotgen(op, a, b_re, b_im, table)``
+     - dict of ``c``, ``s_re``, ``s_im``, ``r``, ``zero``, ``rho``, ``rho_shift``, ``sat`` (the generator ports)
+   * - ``array_rot(c, s, R, x)``
+     - (R', x'), complex values as (re, im)
+   * - ``qr_row(R, row, table)``
+     - one row of five elements rotated into R (4 x 5, column 4 is z)
+   * - ``bs_step(acc, r, x)``
+     - (RN(acc - r x / 2^12), saturated)
+   * - ``bs_layer(t, rho, shift)``
+     - RN(t rho 2^-shift), saturated
+   * - ``bs_correct(t, x, pivot)``
+     - (corrected x, saturated)
+   * - ``back_substitute(R, table)``
+     - ([x0, x1, x2, x3], flags)
+   * - ``process_batch(records, count, table)``
+     - the ``count`` results of a batch, each with ``x``, ``flags`` and ``exp``
 
 Rotation loop
 -------------

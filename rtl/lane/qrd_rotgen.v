@@ -1,0 +1,417 @@
+module qrd_rotgen (
+  input clk,
+  input in_valid,
+  input in_op,
+  input [15:0] in_a,
+  input signed [15:0] in_b_re,
+  input signed [15:0] in_b_im,
+  input seed_we,
+  input [7:0] seed_addr,
+  input [31:0] seed_wdata,
+  output out_valid,
+  output [15:0] out_c,
+  output signed [15:0] out_s_re,
+  output signed [15:0] out_s_im,
+  output [15:0] out_r,
+  output out_zero,
+  output [15:0] out_rho,
+  output [4:0] out_rho_shift,
+  output out_sat
+);
+
+  // stage 2 squares
+  reg s2_valid;
+  reg s2_op;
+  reg s2_zero;
+  reg [14:0] s2_a;
+  reg signed [15:0] s2_re;
+  reg signed [15:0] s2_im;
+  reg [29:0] s2_square_a;
+  reg [30:0] s2_square_re;
+  reg [30:0] s2_square_im;
+
+  always @(posedge clk) begin
+    s2_valid <= in_valid;
+    s2_op <= in_op;
+    s2_zero <= (in_a[14:0] == 15'd0) && (in_b_re == 16'sd0) && (in_b_im == 16'sd0);
+    s2_a <= in_a[14:0];
+    s2_re <= in_b_re;
+    s2_im <= in_b_im;
+    s2_square_a <= in_a[14:0] * in_a[14:0];
+    s2_square_re <= in_b_re * in_b_re;
+    s2_square_im <= in_b_im * in_b_im;
+  end
+
+  // stage 3 sum and leading zero pairs
+  wire [31:0] sum = s2_square_a + s2_square_re + s2_square_im;
+  wire zero_above_16 = (sum[31:16] == 16'd0);
+  wire [15:0] window_16 = zero_above_16 ? sum[15:0] : sum[31:16];
+  wire zero_above_8 = (window_16[15:8] == 8'd0);
+  wire [7:0] window_8 = zero_above_8 ? window_16[7:0] : window_16[15:8];
+  wire zero_above_4 = (window_8[7:4] == 4'd0);
+  wire [3:0] window_4 = zero_above_4 ? window_8[3:0] : window_8[7:4];
+  wire zero_above_2 = (window_4[3:2] == 2'd0);
+  wire octave = zero_above_2 ? window_4[1] : window_4[3];
+
+  reg s3_valid;
+  reg s3_op;
+  reg s3_zero;
+  reg [14:0] s3_a;
+  reg signed [15:0] s3_re;
+  reg signed [15:0] s3_im;
+  reg [31:0] s3_sum;
+  reg [3:0] s3_shift;
+  reg s3_octave;
+
+  always @(posedge clk) begin
+    s3_valid <= s2_valid;
+    s3_op <= s2_op;
+    s3_zero <= s2_zero;
+    s3_a <= s2_a;
+    s3_re <= s2_re;
+    s3_im <= s2_im;
+    s3_sum <= sum;
+    s3_shift <= {zero_above_16, zero_above_8, zero_above_4, zero_above_2};
+    s3_octave <= octave;
+  end
+
+  // stage 4 normalize and table index
+  // keep this stage light because the regularization floor will be added here
+  wire [31:0] normalized = s3_sum << {s3_shift, 1'b0};
+  wire [6:0] segment = s3_octave ? normalized[30:24] : normalized[29:23];
+
+  reg s4_valid;
+  reg s4_op;
+  reg s4_zero;
+  reg [14:0] s4_a;
+  reg signed [15:0] s4_re;
+  reg signed [15:0] s4_im;
+  reg [31:0] s4_sn;
+  reg [3:0] s4_shift;
+  reg s4_octave;
+  reg [7:0] s4_index;
+
+  always @(posedge clk) begin
+    s4_valid <= s3_valid;
+    s4_op <= s3_op;
+    s4_zero <= s3_zero;
+    s4_a <= s3_a;
+    s4_re <= s3_re;
+    s4_im <= s3_im;
+    s4_sn <= normalized;
+    s4_shift <= s3_shift;
+    s4_octave <= s3_octave;
+    s4_index <= {s3_octave, segment};
+  end
+
+  // stage 5 table read, operands scaled with the sum
+  wire [31:0] seed_rdata;
+
+  qrd_seed_ram u_seed_ram (
+    .clk(clk),
+    .ce(seed_we | s4_valid),
+    .we(seed_we),
+    .addr(seed_we ? seed_addr : s4_index),
+    .wdata(seed_wdata),
+    .rdata(seed_rdata)
+  );
+
+  // the lane writes the table only while the generator is idle
+  assert property (@(posedge clk) !(seed_we && s4_valid));
+
+  wire [15:0] a_scaled = {1'b0, s4_a} << s4_shift;
+  wire signed [16:0] re_scaled = {s4_re[15], s4_re} << s4_shift;
+  wire signed [16:0] im_scaled = {s4_im[15], s4_im} << s4_shift;
+
+  reg s5_valid;
+  reg s5_op;
+  reg s5_zero;
+  reg [15:0] s5_a;
+  reg signed [16:0] s5_re;
+  reg signed [16:0] s5_im;
+  reg [31:0] s5_sn;
+  reg [3:0] s5_shift;
+  reg [15:0] s5_offset;
+
+  always @(posedge clk) begin
+    s5_valid <= s4_valid;
+    s5_op <= s4_op;
+    s5_zero <= s4_zero;
+    s5_a <= a_scaled;
+    s5_re <= re_scaled;
+    s5_im <= im_scaled;
+    s5_sn <= s4_sn;
+    s5_shift <= s4_shift;
+    s5_offset <= s4_octave ? s4_sn[23:8] : s4_sn[22:7];
+  end
+
+  // stage 6 seed tangent
+  wire [16:0] seed_base = seed_rdata[31:15];
+  wire [9:0] seed_slope = seed_rdata[14:5];
+  wire [4:0] seed_curve = seed_rdata[4:0];
+  wire [20:0] curve_product = s5_offset * seed_curve;
+  wire [12:0] tangent = {seed_slope, 3'b000} - {8'd0, curve_product[20:16]};
+
+  reg s6_valid;
+  reg s6_op;
+  reg s6_zero;
+  reg [15:0] s6_a;
+  reg signed [16:0] s6_re;
+  reg signed [16:0] s6_im;
+  reg [31:0] s6_sn;
+  reg [3:0] s6_shift;
+  reg [15:0] s6_offset;
+  reg [16:0] s6_base;
+  reg [12:0] s6_tangent;
+
+  always @(posedge clk) begin
+    s6_valid <= s5_valid;
+    s6_op <= s5_op;
+    s6_zero <= s5_zero;
+    s6_a <= s5_a;
+    s6_re <= s5_re;
+    s6_im <= s5_im;
+    s6_sn <= s5_sn;
+    s6_shift <= s5_shift;
+    s6_offset <= s5_offset;
+    s6_base <= seed_base;
+    s6_tangent <= tangent;
+  end
+
+  // stage 7 quadratic seed
+  wire [28:0] tangent_product = s6_offset * s6_tangent;
+  wire [17:0] seed = {1'b1, s6_base} - {7'd0, tangent_product[28:18]};
+
+  reg s7_valid;
+  reg s7_op;
+  reg s7_zero;
+  reg [15:0] s7_a;
+  reg signed [16:0] s7_re;
+  reg signed [16:0] s7_im;
+  reg [31:0] s7_sn;
+  reg [3:0] s7_shift;
+  reg [17:0] s7_seed;
+
+  always @(posedge clk) begin
+    s7_valid <= s6_valid;
+    s7_op <= s6_op;
+    s7_zero <= s6_zero;
+    s7_a <= s6_a;
+    s7_re <= s6_re;
+    s7_im <= s6_im;
+    s7_sn <= s6_sn;
+    s7_shift <= s6_shift;
+    s7_seed <= seed;
+  end
+
+  // stage 8 newton, root estimate
+  wire [41:0] root_product = s7_sn[31:8] * s7_seed;
+
+  reg s8_valid;
+  reg s8_op;
+  reg s8_zero;
+  reg [15:0] s8_a;
+  reg signed [16:0] s8_re;
+  reg signed [16:0] s8_im;
+  reg [31:0] s8_sn;
+  reg [3:0] s8_shift;
+  reg [17:0] s8_seed;
+  reg [26:0] s8_root;
+
+  always @(posedge clk) begin
+    s8_valid <= s7_valid;
+    s8_op <= s7_op;
+    s8_zero <= s7_zero;
+    s8_a <= s7_a;
+    s8_re <= s7_re;
+    s8_im <= s7_im;
+    s8_sn <= s7_sn;
+    s8_shift <= s7_shift;
+    s8_seed <= s7_seed;
+    s8_root <= root_product[41:15];
+  end
+
+  // stage 9 newton, error term
+  wire [44:0] square_product = s8_root * s8_seed;
+  wire [45:0] newton_error = {3'b001, 43'd0} - {1'b0, square_product};
+
+  reg s9_valid;
+  reg s9_op;
+  reg s9_zero;
+  reg [15:0] s9_a;
+  reg signed [16:0] s9_re;
+  reg signed [16:0] s9_im;
+  reg [31:0] s9_sn;
+  reg [3:0] s9_shift;
+  reg [17:0] s9_seed;
+  reg signed [10:0] s9_error;
+
+  always @(posedge clk) begin
+    s9_valid <= s8_valid;
+    s9_op <= s8_op;
+    s9_zero <= s8_zero;
+    s9_a <= s8_a;
+    s9_re <= s8_re;
+    s9_im <= s8_im;
+    s9_sn <= s8_sn;
+    s9_shift <= s8_shift;
+    s9_seed <= s8_seed;
+    s9_error <= newton_error[29:19];
+  end
+
+  // stage 10 newton, update
+  // the error term is below 2^-14, so ten bits of the seed are enough for the update
+  wire signed [21:0] correction_product = $signed({1'b0, s9_seed[17:8]}) * s9_error;
+  wire signed [7:0] correction = correction_product[21:14];
+  wire [20:0] refined = {s9_seed, 3'b000} + {{13{correction[7]}}, correction};
+
+  reg s10_valid;
+  reg s10_op;
+  reg s10_zero;
+  reg [15:0] s10_a;
+  reg signed [16:0] s10_re;
+  reg signed [16:0] s10_im;
+  reg [31:0] s10_sn;
+  reg [3:0] s10_shift;
+  reg [20:0] s10_refined;
+
+  always @(posedge clk) begin
+    s10_valid <= s9_valid;
+    s10_op <= s9_op;
+    s10_zero <= s9_zero;
+    s10_a <= s9_a;
+    s10_re <= s9_re;
+    s10_im <= s9_im;
+    s10_sn <= s9_sn;
+    s10_shift <= s9_shift;
+    s10_refined <= refined;
+  end
+
+  // stage 11 candidate, midpoint and first residual product
+  wire [17:0] candidate = s10_op ? {s10_refined[20:5], 2'b00} : s10_refined[20:3];
+  wire [18:0] midpoint = s10_op ? {s10_refined[20:5], 3'b100} : {s10_refined[20:3], 1'b1};
+  wire [50:0] midpoint_product = s10_sn * midpoint;
+
+  reg s11_valid;
+  reg s11_op;
+  reg s11_zero;
+  reg [15:0] s11_a;
+  reg signed [16:0] s11_re;
+  reg signed [16:0] s11_im;
+  reg [31:0] s11_sn;
+  reg [3:0] s11_shift;
+  reg [17:0] s11_candidate;
+  reg [18:0] s11_midpoint;
+  reg [50:0] s11_product;
+
+  always @(posedge clk) begin
+    s11_valid <= s10_valid;
+    s11_op <= s10_op;
+    s11_zero <= s10_zero;
+    s11_a <= s10_a;
+    s11_re <= s10_re;
+    s11_im <= s10_im;
+    s11_sn <= s10_sn;
+    s11_shift <= s10_shift;
+    s11_candidate <= candidate;
+    s11_midpoint <= midpoint;
+    s11_product <= midpoint_product;
+  end
+
+  // stage 12 residual sign and both root candidates
+  // only the low 56 bits of sn * midpoint^2 are formed because they already hold its distance from 2^68
+  wire [55:0] residual = {5'd0, s11_product} * {37'd0, s11_midpoint};
+  wire [33:0] step_sn = s11_op ? {s11_sn, 2'b00} : {2'b00, s11_sn};
+  wire [51:0] total_down = {1'b0, s11_product} - {18'd0, step_sn};
+  wire [51:0] total_up = {1'b0, s11_product} + {18'd0, step_sn};
+  wire [18:0] twice_root_down = total_down[51:33] >> s11_shift;
+  wire [18:0] twice_root_up = total_up[51:33] >> s11_shift;
+
+  reg s12_valid;
+  reg s12_op;
+  reg s12_zero;
+  reg [15:0] s12_a;
+  reg signed [16:0] s12_re;
+  reg signed [16:0] s12_im;
+  reg [3:0] s12_shift;
+  reg [17:0] s12_candidate;
+  reg s12_increment;
+  reg [16:0] s12_twice_root_down;
+  reg [16:0] s12_twice_root_up;
+
+  always @(posedge clk) begin
+    s12_valid <= s11_valid;
+    s12_op <= s11_op;
+    s12_zero <= s11_zero;
+    s12_a <= s11_a;
+    s12_re <= s11_re;
+    s12_im <= s11_im;
+    s12_shift <= s11_shift;
+    s12_candidate <= s11_candidate;
+    s12_increment <= residual[55];
+    s12_twice_root_down <= twice_root_down[16:0];
+    s12_twice_root_up <= twice_root_up[16:0];
+  end
+
+  // stage 13 c, s, r and rho
+  // the increment enters the products as one more row, so no carry chain precedes the multipliers
+  wire [17:0] a_step = s12_op ? {s12_a, 2'b00} : {2'b00, s12_a};
+  wire [33:0] c_sum = s12_a * s12_candidate + (s12_increment ? {16'd0, a_step} : 34'd0) + 34'h20000;
+  wire [15:0] cosine = {c_sum[33] | s12_zero, c_sum[32:18]};
+
+  wire signed [18:0] candidate_signed = {1'b0, s12_candidate};
+  wire signed [18:0] re_step = s12_op ? {s12_re, 2'b00} : {{2{s12_re[16]}}, s12_re};
+  wire signed [18:0] re_increment = s12_increment ? re_step : 19'sd0;
+  wire signed [18:0] re_round = s12_re[16] ? 19'sh1ffff : 19'sh20000;
+  wire signed [36:0] re_sum = s12_re * candidate_signed + re_increment + re_round;
+  wire signed [18:0] re_rounded = re_sum[36:18];
+  wire [15:0] sine_re = (re_rounded > 19'sd32767) ? 16'h7fff : re_rounded[15:0];
+
+  wire signed [18:0] im_step = s12_op ? {s12_im, 2'b00} : {{2{s12_im[16]}}, s12_im};
+  wire signed [18:0] im_increment = s12_increment ? im_step : 19'sd0;
+  wire signed [18:0] im_round = s12_im[16] ? 19'sh1ffff : 19'sh20000;
+  wire signed [36:0] im_sum = s12_im * candidate_signed + im_increment + im_round;
+  wire signed [18:0] im_rounded = im_sum[36:18];
+  wire [15:0] sine_im = (im_rounded > 19'sd32767) ? 16'h7fff : im_rounded[15:0];
+
+  wire [16:0] twice_root = s12_increment ? s12_twice_root_up : s12_twice_root_down;
+  wire [17:0] root_rounded = {1'b0, twice_root} + 18'd1;
+  wire [15:0] root = root_rounded[16] ? 16'h7fff : root_rounded[16:1];
+
+  wire [18:0] rho_full = {1'b0, s12_candidate} + (s12_increment ? (s12_op ? 19'd4 : 19'd1) : 19'd0);
+  wire [15:0] rho = rho_full[18] ? 16'h8000 : rho_full[17:2];
+  wire [4:0] rho_shift = 5'd19 - {1'b0, s12_shift} - {4'd0, rho_full[18]};
+
+  reg s13_valid;
+  reg [15:0] s13_c;
+  reg [15:0] s13_s_re;
+  reg [15:0] s13_s_im;
+  reg [15:0] s13_r;
+  reg s13_zero;
+  reg [15:0] s13_rho;
+  reg [4:0] s13_rho_shift;
+  reg s13_sat;
+
+  always @(posedge clk) begin
+    s13_valid <= s12_valid;
+    s13_c <= cosine;
+    s13_s_re <= sine_re;
+    s13_s_im <= sine_im;
+    s13_r <= root;
+    s13_zero <= s12_zero;
+    s13_rho <= s12_zero ? 16'hffff : rho;
+    s13_rho_shift <= s12_zero ? 5'd3 : rho_shift;
+    s13_sat <= s12_zero & s12_op;
+  end
+
+  assign out_valid = s13_valid;
+  assign out_c = s13_c;
+  assign out_s_re = s13_s_re;
+  assign out_s_im = s13_s_im;
+  assign out_r = s13_r;
+  assign out_zero = s13_zero;
+  assign out_rho = s13_rho;
+  assign out_rho_shift = s13_rho_shift;
+  assign out_sat = s13_sat;
+
+endmodule
