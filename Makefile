@@ -1,0 +1,127 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIB := build/kit/lib
+
+LEVELS := qrd_lane qrd_staging qrd_top
+
+COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
+LANE_RTL := $(sort $(wildcard rtl/lane/*.v)) $(COMMON_RTL)
+STAGING_RTL := $(sort $(wildcard rtl/staging/*.v)) $(COMMON_RTL)
+TOP_RTL := $(sort $(wildcard rtl/top/*.v)) $(COMMON_RTL)
+
+.PHONY: all cases bench designs synth synth-lane synth-staging synth-top early ci ci-check ci-place \
+	ci-floorplan-check report-cells report-placed \
+	$(addprefix early-,$(LEVELS)) $(addprefix validate-,$(LEVELS))
+
+all: synth
+
+# reference model and bench
+cases:
+	python3 model/cases.py
+
+bench:
+	scripts/run_bench.sh
+
+# design descriptions
+designs:
+	python3 scripts/make_designs.py
+
+# kit libraries, unpacked at run time
+KIT_LIBS := $(foreach vt,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+$(KIT_LIB)/%.lib: | $(KIT_LIB)
+	if [ -f $(KIT_NLDM)/$*.lib.gz ]; then gunzip -c $(KIT_NLDM)/$*.lib.gz > $@; else cp $(KIT_NLDM)/$*.lib $@; fi
+
+$(KIT_LIB):
+	mkdir -p $@
+
+# synthesis
+SYNTH_GATE_MIN ?= 8
+SYNTH_PERIOD_PS ?= 1250
+
+synth: synth-lane synth-staging synth-top
+synth-lane: build/qrd_lane/synth/qrd_lane.v
+	python3 scripts/slvt_share.py $< --max 28
+
+synth-staging: build/qrd_staging/synth/qrd_staging.v
+	python3 scripts/slvt_share.py $< --max 28
+
+synth-top: build/qrd_top/synth/qrd_top.v
+	python3 scripts/slvt_share.py $< --max 28
+
+build/qrd_lane/synth/qrd_lane.v: SYNTH_FILES = $(LANE_RTL)
+build/qrd_lane/synth/qrd_lane.v: SYNTH_MACROS = fakeregfile_128x64 fakeram7_256x32
+build/qrd_lane/synth/qrd_lane.v: SYNTH_BLACKBOXES =
+build/qrd_lane/synth/qrd_lane.v: $(LANE_RTL)
+
+build/qrd_staging/synth/qrd_staging.v: SYNTH_FILES = $(STAGING_RTL)
+build/qrd_staging/synth/qrd_staging.v: SYNTH_MACROS = fakeram_256x64
+build/qrd_staging/synth/qrd_staging.v: SYNTH_BLACKBOXES =
+build/qrd_staging/synth/qrd_staging.v: $(STAGING_RTL)
+
+# the partitions' sources are parsed for their ports only and stay black boxes.
+build/qrd_top/synth/qrd_top.v: SYNTH_FILES = $(TOP_RTL) $(wildcard rtl/lane/*.v rtl/staging/*.v)
+build/qrd_top/synth/qrd_top.v: SYNTH_MACROS = fakeregfile_128x64 fakeram7_256x32 fakeram_256x64
+build/qrd_top/synth/qrd_top.v: SYNTH_BLACKBOXES = qrd_lane qrd_staging
+build/qrd_top/synth/qrd_top.v: $(TOP_RTL) $(wildcard rtl/lane/*.v rtl/staging/*.v)
+
+SYNTH_NETLISTS := $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v)
+
+$(SYNTH_NETLISTS): %.v: flow/synth/synth.tcl $(KIT_LIBS)
+	mkdir -p $(@D)
+	SYNTH_TOP=$(*F) SYNTH_OUT=$(@D) KIT_LIB=$(KIT_LIB) SYNTH_FILES="$(SYNTH_FILES)" \
+	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	SYNTH_GATE_MIN=$(SYNTH_GATE_MIN) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+	yosys -q -l $(@D)/$(*F).log -c flow/synth/synth.tcl
+
+# place and route
+-include flow/pnr.mk
+
+# early sign-off of the constraints
+# CI places only the lane, so the other levels are judged on their netlists.
+LANE_CI_DB ?= build/qrd_lane/pnr/6_scan.odb
+EARLY_INPUT_qrd_lane ?= $(LANE_CI_DB)
+EARLY_INPUT_qrd_staging ?= build/qrd_staging/synth/qrd_staging.v
+EARLY_INPUT_qrd_top ?= build/qrd_top/synth/qrd_top.v
+
+early: $(addprefix early-,$(LEVELS))
+
+.SECONDEXPANSION:
+$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
+	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*)
+
+$(addprefix validate-,$(LEVELS)): validate-%:
+	signoff validate signoff/$*.toml
+
+# cell counts and utilization
+report-cells: synth
+	python3 scripts/cell_counts.py
+
+report-placed: $(foreach level,$(LEVELS),build/$(level)/pnr/7_place.odb)
+	python3 scripts/cell_counts.py --stage placed --placed 'build/{level}/pnr/7_place.odb'
+	UTILIZATION_DBS="build/qrd_lane/pnr/7_place.odb build/qrd_staging/pnr/7_place.odb" \
+	openroad -no_splash -no_init -exit scripts/utilization.tcl
+
+# continuous integration
+FLOORPLAN_CHECK ?= check-floorplan-lane
+
+ci:
+	CI=true .ci/run
+
+ci-place: $(LANE_CI_DB)
+
+ci-floorplan-check: $(FLOORPLAN_CHECK)
+
+ci-check: $(addprefix validate-,$(LEVELS))
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
+	done

@@ -1,0 +1,118 @@
+yosys -import
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set kit $::env(KIT_LIB)
+set macro_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+file mkdir $out
+
+# libraries at the slow corner
+set flop_lib $kit/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set logic_libs {}
+foreach vt {LVT RVT SLVT} {
+    lappend logic_libs $kit/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib
+    lappend logic_libs $kit/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib
+    lappend logic_libs $kit/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib
+    lappend logic_libs $kit/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib
+}
+set icg_lib $kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+set macro_libs {}
+foreach macro $::env(SYNTH_MACROS) {
+    lappend macro_libs $macro_dir/$macro.lib
+}
+
+# DFFHQx4 has no scan twin, and the scan swap after floorplan only knows DFFHQN.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+
+foreach lib [concat $flop_lib $logic_libs $macro_libs] {
+    read_liberty -lib -overwrite $lib
+}
+read_liberty -lib -overwrite $icg_lib
+
+# elaborate
+set slang_args [list --top $top --ignore-assertions]
+foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
+setattr -unset init
+hierarchy -check -top $top
+
+# drop the default parameters that the front end writes on each partition instance, because the
+# netlist readers of OpenROAD and OpenSTA refuse them on a cell without a body.
+foreach module $::env(SYNTH_BLACKBOXES) {
+    set dump [tee -q -s result.string dump t:$module]
+    foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dump] {
+        setparam -unset $name t:$module
+    }
+}
+
+# coarse synthesis
+# sync resets are kept out of the flops until the clock gates are in, because
+# clockgate skips every flop that has a reset.
+yosys proc
+flatten
+opt_expr
+opt_clean
+opt -nodffe -nosdff
+fsm
+opt -nosdff
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -nosdff
+memory -nomap
+opt_clean
+chformal -remove
+
+# fine synthesis, parallel-prefix carries, no adder cells and no early abc
+opt -fast -full -nosdff
+memory_map
+opt -full -nosdff
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -nosdff
+
+# clock gates on shared enables
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -min_net_size $::env(SYNTH_GATE_MIN)
+opt -fast
+opt_clean -purge
+
+# register names follow the rtl
+splitnets
+yosys rename -wire t:\$_*DFF*
+
+# flops and logic
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+setundef -zero
+set abc_args {}
+foreach lib $logic_libs {
+    lappend abc_args -liberty $lib
+}
+set period $::env(SYNTH_PERIOD_PS)
+abc -script "+strash;dch -f;map -D $period -B 0.9;topo;buffer -c;upsize -c -D $period;dnsize -c -D $period;stime -c" {*}$abc_args {*}$dont_use_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+
+# test enable of every clock gate
+foreach gate [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R] {
+    connect -port [lindex [split $gate /] 1] SE scan_en
+}
+
+# reports
+tee -o $out/$top.check.rpt check -assert -mapped
+set stat_args {}
+foreach lib [concat $flop_lib $logic_libs $macro_libs $icg_lib] {
+    lappend stat_args -liberty $lib
+}
+tee -o $out/$top.stat.rpt stat {*}$stat_args
+
+write_verilog -noattr -noexpr -nohex -nodec $out/$top.v

@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+import json
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+RUNS = ["workload", "backpressure", "resets", "bursts", "numeric", "lanes", "banks", "ring"]
+SRAMS = {"qrd_lane": ["fakeregfile_128x64", "fakeram7_256x32"], "qrd_staging": ["fakeram_256x64"]}
+DOCUMENTS = ["Fast bit-accurate reciprocal square root", "Newton-Raphson divider with parallel power units"]
+
+
+def verilog(*folders):
+    return [str(path.relative_to(ROOT)) for folder in folders for path in sorted((ROOT / folder).glob("*.v"))]
+
+
+def bench(files, instance=None):
+    table = {
+        "top": "qrd_tb",
+        "files": files + verilog("rtl/models") + ["tb/qrd_tb.sv"],
+        "inc": [],
+        "data": ["tests/cases"],
+        "seconds": 40,
+        "timescale": "1ns/1ps",
+        "plusargs": [f"+test={run}" for run in RUNS],
+    }
+    if instance:
+        table["instance"] = instance
+    return table
+
+
+def design(top, files, reset, more_resets, bench_table, macros, goal):
+    return {
+        "top": top,
+        "files": files,
+        "inc": [],
+        "clocks": [
+            {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+            {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
+        ],
+        "reset": reset,
+        "more_resets": more_resets,
+        "bench": bench_table,
+        "spec": "doc/specification.rst",
+        "model": "model/qrd_model.py",
+        "macros": macros,
+        "platform": "asap7",
+        "flow": {"config": "Makefile", "sdc": [f"flow/constraints/{top}_func.sdc"]},
+        "goal": goal,
+        "lineage": {"kind": "own", "documents": DOCUMENTS},
+    }
+
+
+lane = verilog("rtl/lane")
+staging = verilog("rtl/staging")
+top = verilog("rtl/top")
+common = verilog("rtl/common")
+partition_reset = {"port": "core_rst", "active": "high", "sync": True}
+partition_ring_reset = [{"port": "ring_rst", "active": "high", "sync": True}]
+
+designs = {
+    "qrd_top": design(
+        "qrd_top", common + lane + staging + top,
+        {"port": "rst_n", "active": "low", "sync": False},
+        [{"port": "ring_rst_n", "active": "low", "sync": False}],
+        bench([]),
+        ["qrd_lane", "qrd_staging"] + SRAMS["qrd_lane"] + SRAMS["qrd_staging"],
+        {"figure": "bench_cycles_per_matrix", "claimed": None}),
+    "qrd_lane": design(
+        "qrd_lane", common + lane, partition_reset, partition_ring_reset,
+        bench(staging + top, "dut.u_lane0"), SRAMS["qrd_lane"], None),
+    "qrd_staging": design(
+        "qrd_staging", common + staging, partition_reset, partition_ring_reset,
+        bench(lane + top, "dut.u_staging"), SRAMS["qrd_staging"], None),
+}
+
+for name, table in designs.items():
+    path = ROOT / "designs" / f"{name}.json"
+    path.write_text(json.dumps(table, indent=2) + "\n")
+    print(f"wrote {path.relative_to(ROOT)}")

@@ -1,0 +1,76 @@
+include = "signoff/qrd_lane.limits.toml"
+design = "designs/qrd_lane.json"
+
+[files]
+synth = "build/qrd_lane/synth/qrd_lane.v"
+odb = "build/qrd_lane/pnr/final.odb"
+gds = "build/qrd_lane/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/qrd_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/qrd_lane_shift.sdc"]
+
+# port budgets, derived from the top's in the constraints document
+
+# ports facing the top strip
+[[timing.port]]
+name = ["core_rst", "start*", "lane_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.7]
+
+# ports facing the staging channel
+[[timing.port]]
+name = ["rd_*", "res_*", "lane_enabled"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.9]
+
+# ring, one stop to the next
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 6.0]
+
+# scan ports, and every clk port while shifting
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after floorplan, so the chains exist only in the layout"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request_toggle", "*acknowledge_toggle"]
+gated_by = ["*ring_rst_q", "*core_down", "*core_hold", "*core_down_echo"]
+reason = "ring stop request and acknowledge toggles, each into a two-flop synchronizer that the reset state of either domain clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*core_hold", "*core_down", "*ring_rst_q"]
+reason = "each domain's reset state is synchronized into the other domain, so a reset on either side clears both toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*reg_addr", "*reg_wdata", "*reg_write", "*read_data_held", "*error_held"]
+reason = "access and response words held by the sender until the toggle that qualifies them has passed its synchronizer"
