@@ -47,6 +47,8 @@ $(KIT_LIB):
 # synthesis
 SYNTH_GATE_MIN ?= 8
 SYNTH_PERIOD_PS ?= 1250
+SYNTH_ABC_PS ?= 950
+SYNTH_VTS ?= LVT
 
 synth: synth-lane synth-staging synth-top
 synth-lane: build/qrd_lane/synth/qrd_lane.v
@@ -76,11 +78,21 @@ build/qrd_top/synth/qrd_top.v: $(TOP_RTL) $(wildcard rtl/lane/*.v rtl/staging/*.
 
 SYNTH_NETLISTS := $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v)
 
+# The settings go into a file that is rewritten only when they change, so a
+# new setting resynthesizes and an untouched one does not.
+SYNTH_SETTINGS = $(SYNTH_GATE_MIN) $(SYNTH_PERIOD_PS) $(SYNTH_ABC_PS) $(SYNTH_VTS)
+$(foreach level,$(LEVELS),build/$(level)/synth/settings.txt): pnr-force
+	@mkdir -p $(@D)
+	@echo "$(SYNTH_SETTINGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach level,$(LEVELS),$(eval build/$(level)/synth/$(level).v: build/$(level)/synth/settings.txt))
 $(SYNTH_NETLISTS): %.v: flow/synth/synth.tcl $(KIT_LIBS)
 	mkdir -p $(@D)
 	SYNTH_TOP=$(*F) SYNTH_OUT=$(@D) KIT_LIB=$(KIT_LIB) SYNTH_FILES="$(SYNTH_FILES)" \
 	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
 	SYNTH_GATE_MIN=$(SYNTH_GATE_MIN) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+	SYNTH_ABC_PS=$(SYNTH_ABC_PS) SYNTH_VTS="$(SYNTH_VTS)" \
 	yosys -q -l $(@D)/$(*F).log -c flow/synth/synth.tcl
 
 # place and route

@@ -8,8 +8,10 @@ file mkdir $out
 
 # libraries at the slow corner
 set flop_lib $kit/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+# Logic maps to the flavours in SYNTH_VTS. SLVT is left to post-placement
+# repair, which keeps it under the 28% leakage budget.
 set logic_libs {}
-foreach vt {LVT RVT SLVT} {
+foreach vt $::env(SYNTH_VTS) {
     lappend logic_libs $kit/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib
     lappend logic_libs $kit/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib
     lappend logic_libs $kit/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib
@@ -96,7 +98,9 @@ set abc_args {}
 foreach lib $logic_libs {
     lappend abc_args -liberty $lib
 }
-set period $::env(SYNTH_PERIOD_PS)
+# ABC knows neither wires, flop overhead nor uncertainty, so it maps to a
+# shorter target than the clock.
+set period $::env(SYNTH_ABC_PS)
 abc -script "+strash;dch -f;map -D $period -B 0.9;topo;buffer -c;upsize -c -D $period;dnsize -c -D $period;stime -c" {*}$abc_args {*}$dont_use_args
 splitnets
 opt_clean -purge
