@@ -1,0 +1,448 @@
+Bitterroot-QRD floorplan
+========================
+
+The detector is placed as three levels. The lane partition (``qrd_lane``) is
+hardened once and placed four times, the staging partition (``qrd_staging``)
+once, and the top (``qrd_top``) places both as blocks beside its own logic.
+The outlines of the partitions follow from their synthesized cell area, and
+the top follows from the partitions. Every size below is recomputed by the
+flow from the netlist it reads, so the figures given for the present netlists
+change with the RTL.
+
+Flow
+----
+
+Each level runs the same stage scripts in ``flow/pnr/``, and each stage reads
+the checkpoint of the stage before it from ``build/LEVEL/pnr/`` and writes its
+own. ``make place-lane``, ``place-staging`` and ``place-top`` run a level to
+detailed placement, and ``floorplan-lane`` and ``gpl-lane`` (likewise for the
+other levels) stop after the grid and after global placement. A stage reruns only when the checksum of its
+inputs (scripts, the previous checkpoint, netlist, SDC and the settings in
+``flow/pnr.mk``) changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Checkpoint
+     - Work
+   * - 1
+     - ``floorplan.tcl``
+     - ``1_floorplan.odb``
+     - netlist, scan flop swap, outline, rows and tracks
+   * - 2
+     - ``macros.tcl``
+     - ``2_macros.odb``
+     - SRAMs or partitions placed by rule, status FIRM
+   * - 3
+     - ``pins.tcl``
+     - ``3_pins.odb``
+     - ports on their edges
+   * - 4
+     - ``pdn.tcl``
+     - ``4_pdn.odb``
+     - tap cells, supply connections, power grid
+   * - 5
+     - ``global_place.tcl``
+     - ``5_global_place.odb``
+     - timing-driven global placement with the flow SDC
+   * - 6
+     - ``scan.tcl``
+     - ``6_scan.odb``
+     - scan chains stitched by location
+   * - 7
+     - ``detail_place.tcl``
+     - ``7_place.odb``
+     - ``repair_design``, detailed placement, placed timing at SS
+
+``abstract.tcl`` then writes a partition's LEF abstract and its SS timing
+model for the top (``make abstract-lane``, ``abstract-staging``), and
+``make pnr-images`` draws the pictures in ``doc/images/``. Every run uses four
+threads. Timing is read with the SS Liberty of all three threshold flavours
+and the typical SRAM views, with the flow SDC (``LEVEL_flow.sdc``), which
+leaves ``scan_en`` free.
+
+Outlines
+--------
+
+A partition's core area is its cell area after the scan swap plus its SRAM
+area, divided by the target utilization. The core then takes the shape
+nearest 1.5:1 that still holds the SRAMs by the placement rules below. The
+width snaps to 0.432 um (sites and M5 tracks) and the height to two rows
+(0.54 um). The die is the core plus a margin of 1.08 um on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Utilization
+     - Shape (width : height)
+     - Smallest core that holds the SRAMs
+   * - ``qrd_lane``
+     - 55%
+     - 1.5 : 1
+     - height 2 x 33.6 + 3 x 2 = 73.2 um (two factor buffers and three halos)
+   * - ``qrd_staging``
+     - 52%
+     - 1 : 1.5
+     - width 4 x 16.72 + 6 x 10 = 126.9 um, height 4 x 42 + 5 x 2 = 178 um
+   * - ``qrd_top``
+     - set by the partitions
+     - about 2 : 1
+     - two lane columns, staging and two 12 um channels
+
+Staging stands upright because its four bank columns fix a width of at least
+126.9 um, and its height then falls out of the area. With the present
+netlists the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area
+     - SRAM area
+     - Core
+     - Die
+   * - ``qrd_lane``
+     - 7,787 um2
+     - 913 um2
+     - 154.22 x 102.60 um
+     - 156.38 x 104.76 um
+   * - ``qrd_staging``
+     - 1,741 um2
+     - 11,236 um2
+     - 129.17 x 193.32 um
+     - 131.33 x 195.48 um
+   * - ``qrd_top``
+     - 126 um2
+     - 91,203 um2 (partitions)
+     - 468.29 x 241.92 um
+     - 476.93 x 250.56 um
+
+The top's die is two lane widths, the staging width and two 12 um channels
+across, plus a margin of 4.32 um on each side. Its height is the larger of
+the staging height and two lane heights with one channel and a 20 um strip
+for the top's own logic above them.
+
+Macro placement
+---------------
+
+The SRAMs are found by their master names and placed by rule. Every SRAM has
+all its signal pins on its west edge on M4, so an SRAM placed R0 has its pins
+facing west and one placed MY has them facing east. Only R0 and MY are used.
+Each SRAM keeps a 2 um halo free of cells and other macros, and a channel of
+10 um in front of its pin edge is kept free of other macros. Origins snap to
+the 48 nm M4 and M5 pitch, which keeps the SRAM pins on their tracks.
+
+Lane (drawn R0, as placed for ``u_lane2`` and ``u_lane3``):
+
+- The two factor buffers (``fakeregfile_128x64``) stand stacked on the east
+  edge, one halo inside the core, with origins 35.616 um apart (33.6 um and
+  a halo, snapped up), and centred in height.
+  Their pins face the array to the west.
+- The seed table (``fakeram7_256x32``) stands in its own column one channel
+  west of the factor buffers' pin edge, centred in height, with its pins
+  facing the generator to the west.
+- The lane's data ports are on its west edge, towards staging.
+
+Staging:
+
+- The sixteen banks (``fakeram_256x64``) stand in four columns of four,
+  banks 0 to 3 in the outer west column, 4 to 7 in the inner west column, and
+  so on eastwards.
+- The west columns are MY and the east columns R0, so every pin edge faces
+  the central spine. The outer columns keep one channel to the die edge for
+  the port logic and one channel in front of their pins.
+- The spine between the inner columns holds the write path, crossbar and
+  collector.
+
+Top:
+
+- ``u_lane0`` (north) and ``u_lane1`` (south) are MY on the west, ``u_lane2``
+  (north) and ``u_lane3`` (south) R0 on the east, so every lane's data edge
+  faces staging.
+- ``u_staging`` stands in the middle, 12 um from the lane columns, on the
+  lower core edge with the southern lanes.
+- The two lanes of a column are 12 um apart. That channel carries ``est_*``
+  on the west and ``dm_*`` on the east.
+- Origins snap down to the 48 nm pitch, so a channel may come out up to
+  48 nm narrower than 12 um. The mirrored lanes move a further 24 nm east,
+  which puts their north pins on the top's M5 tracks.
+- The top's own logic (ring stop, scheduler, synchronizers) is fenced into
+  the strip north of the lanes for global placement. The fence is removed
+  before detailed placement, because the detailed placer treats every region
+  as exclusive and would find no row for the tie cells and buffers that
+  repair adds beside the lanes' north pins. Repair buffers may use the
+  channels.
+
+Pins
+----
+
+Ports are placed on M4 on the west and east edges and on M5 on the north and
+south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - West
+     - East
+     - North
+     - South
+   * - ``qrd_lane``
+     - ``rd_*``, ``res_*``, ``lane_enabled``
+     -
+     - clocks, resets, ``ring_*``, ``start``, ``start_count``, ``lane_ready``, ``scan_*``
+     -
+   * - ``qrd_staging``
+     - lane 1 slices, ``est_*`` and lane 0 slices, from south to north
+     - lane 3 slices, ``dm_*`` and lane 2 slices, at the same heights
+     - clocks, resets, ``ring_*``, scheduler ports, ``scan_*``
+     -
+   * - ``qrd_top``
+     - ``est_*``, in the channel between lanes 0 and 1
+     - ``dm_*``, in the channel between lanes 2 and 3
+     - ``clk``, ``ring_clk``, resets, ``ring_*``
+     - ``scan_*``
+
+A lane bus of staging (``lane_rd_data``, ``lane_res_data`` and the others)
+carries lane l in slice l, and each slice is placed on the edge that faces
+its lane. Staging and the two southern lanes stand on the top's lower core
+edge, so the bands on staging's edges are taken from the lane's die height
+H: the southern lane's slices between 2 um and H - 2 um, the stream between
+H and H + 12 um (the channel), and the northern lane's slices from
+H + 14 um up. The staging pin stage therefore reads the lane's floorplan.
+
+Power grid
+----------
+
+Both partitions and the top share one grid pattern. Supplies are ``VDD`` and
+``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Offset
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - row
+     -
+     - rails on every row
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - 0.3 um
+     - straps, and vias down to the SRAMs' M4 supply pins
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - 0.513 um
+     - straps, and the partitions' supply pins
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - 2.0 um
+     - top only: straps over the partitions, and the top's supply pins
+
+A partition's supply pins are its M6 straps, so the partition routes on M1
+to M6 and keeps M7 free for the top. The SRAMs have their own macro grid,
+which connects their M4 supply pins to the M5 straps that cross them. At the
+top, a macro grid on each partition connects the top's M7 straps to the
+partition's M6 pins. Every M6 to M7 connection uses a cut pitch of
+0.34 x 0.08 um, because the default V6 arrays put cuts 34 nm apart where the
+rules want 45 nm.
+
+Tap cells (``TAPCELL_ASAP7_75t_R``) are placed every 25 um along each row and
+as end caps at both ends of every row segment, including the short rows
+beside macros. Rows are cut 2 um around every macro. Every cell is then
+within 30 um of a tap along both its wells.
+
+Placement and scan
+------------------
+
+The synthesized netlist maps every flop to ``DFFHQN``. The floorplan stage
+rebuilds each one as the ``SDFH`` flop of the same drive and flavour, with
+``SE`` on ``scan_en``. Synchronizer stages (instance names matching
+``*sync*``) stay plain flops and are in no chain, as do the reset
+synchronizer's flops, which have an asynchronous reset and no ``DFFHQN``
+form. Clock gates must have their test enable on ``scan_en`` as well, and
+the swap moves any that are not.
+
+Note that only the instance name marks a synchronizer stage. The present
+netlists name each second stage after the synchronizer's output wire (for
+example ``u_ring_stop.core_down``), so those stages are swapped and chained
+like any other flop until synthesis keeps ``sync`` in their names.
+
+Global placement is timing-driven in the partitions, with a target density
+of 0.62 in the lane and 0.60 in staging, and one site of padding on each side
+of a cell. The top (density 0.50) is placed without timing, because the
+timing-driven mode diverges (GPL-0305) on its few fenced cells.
+
+After global placement, the chains are stitched by location: one chain for
+each clock domain, found with ``all_registers -clock``, walked as a
+serpentine over 5 um bands, starting at the edge nearer its ``scan_in``. ``SI`` of
+each flop takes ``QN`` of the one before, so every chain inverts at each
+stage. The chain's old ``scan_out`` driver (a tie cell) is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk`` chain
+     - ``ring_clk`` chain
+   * - ``qrd_lane``
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - ``scan_in[1]`` to ``scan_out[1]``
+   * - ``qrd_staging``
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - ``scan_in[1]`` to ``scan_out[1]``
+   * - ``qrd_top``
+     - ``scan_in[10]`` to ``scan_out[10]``
+     - ``scan_in[11]`` to ``scan_out[11]``
+
+Timing-driven global placement strings ``scan_en`` through a chain of slew
+buffers, about 1.7 ns long across a lane. The last stage removes those
+buffers and lets ``repair_design`` rebuild the net as a tree with a fanout
+limit of 16. It also buffers every port (``buffer_ports``), gives every tie
+cell load its own tie cell (``repair_tie_fanout``), fixes slew, capacitance
+and fanout (the chain nets included), and detailed placement legalizes.
+
+Partition views for the top
+---------------------------
+
+``write_abstract_lef -bloat_occupied_layers`` gives each placed partition's
+outline, pins and obstructions. ``write_timing_model`` gives its timing at
+SS, in a session with that one corner, because with several corners loaded
+every view takes the slow clock-to-output. ``set_driving_cell`` is ignored in
+that session, because the model would otherwise count the clock port's
+driver into every arc.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed level and its flow settings
+to the targets above. ``make check-floorplan-lane`` (and ``-staging``,
+``-top``) runs it and writes ``build/LEVEL/pnr/reports/check_floorplan.rpt``.
+Each item prints PASS or FAIL, and the run fails on any FAIL or on an error
+that stops the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - ``settings/*``
+     - halo 2 um, channel 10 um, top routing layer M6 (partitions) or M7 (top), utilization 55% or 52%, chains as in the table above, top channel 12 um
+   * - ``outline/utilization``
+     - cells and SRAMs of the floorplan checkpoint within 1 point of the target
+   * - ``outline/aspect``
+     - within 10% of the shape, or height set by the SRAM stack
+   * - ``macros/*``
+     - R0 or MY only, inside the core, no cell or macro inside a halo, 9.5 um clear in front of every pin edge
+   * - ``arrangement/*``
+     - the level's macro arrangement, the top's channels between 11.5 and 12 um, and every netlist cell of the top north of the lanes
+   * - ``pins/sides``
+     - every port on its edge, and the top's streams inside their channels
+   * - ``layers/top``
+     - no supply wire or pin above the level's top layer
+   * - ``grid/*``
+     - supply pins on M6 (M7 at the top), every macro supply pin on its net, ``check_power_grid`` clean on both nets
+   * - ``taps/reach``
+     - every cell within 30 um of a tap in its row or in the row that shares the well
+   * - ``placement/*``
+     - ``check_placement`` clean, nothing unplaced
+   * - ``scan/*``
+     - no plain flop but the synchronizer stages, every ``SE`` on ``scan_en`` (through repair buffers), each chain unbroken from its ``scan_in`` to its ``scan_out`` and on one clock, no synchronizer stage in a chain, every scan flop in a chain
+
+Results
+-------
+
+The placed figures below come from ``build/LEVEL/pnr/reports/place.rpt``,
+read at SS with ideal clocks and placement parasitics. "Flow SDC" is the flow
+constraint set as read by placement, in which ``scan_en`` is free. Its worst
+paths run from ``scan_en`` (input delay 5 ns on ``ring_clk``) into the
+``clk`` flops' ``SE`` pins under the 1.25 ns bound between the clocks, so the
+same figures are also given with ``scan_en`` held at 0, as in ``func``. No
+``repair_timing`` runs at this point, and the clock trees are not built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``qrd_lane``
+     - ``qrd_staging``
+     - ``qrd_top``
+   * - Synthesized cells
+     - 54,121
+     - 11,386
+     - 811
+   * - Placed cells (no taps)
+     - 64,067
+     - 12,735
+     - 902
+   * - Tap cells
+     - 2,039
+     - 6,862
+     - 4,357
+   * - Macros
+     - 3
+     - 16
+     - 5
+   * - Utilization at floorplan
+     - 55.0%
+     - 52.0%
+     - 80.6% (partitions included)
+   * - Placed cell and macro area
+     - 9,596 um2 (61%)
+     - 13,300 um2 (53%)
+     - 91,470 um2 (81%)
+   * - Setup WNS, flow SDC
+     - -4,486.6 ps
+     - -4,356.5 ps
+     - -724.8 ps
+   * - Setup TNS, flow SDC
+     - -36,107,768 ps
+     - -9,536,379 ps
+     - -16,982 ps
+   * - Setup WNS, ``scan_en`` at 0
+     - -456.5 ps
+     - -187.2 ps
+     - -102.2 ps
+   * - Setup TNS, ``scan_en`` at 0
+     - -112,759 ps
+     - -6,392 ps
+     - -102.2 ps
+   * - Hold WNS
+     - -6.1 ps
+     - -6.0 ps
+     - 7.7 ps
+   * - Scan chains
+     - 8,595 (``clk``), 79 (``ring_clk``)
+     - 2,250, 78
+     - 121, 79
+
+The lane's worst ``func`` path ends in the generator
+(``u_loop.u_rotgen.s12_increment``). Staging's ends at ``est_ready``, and the
+top's at ``u_staging/dm_ready``, through the partition's timing model. The
+top's worst flow path is ``scan_en`` into ``u_lane3``.
+
+The pictures show each level after detailed placement (M1 and M2 hidden).
+
+.. figure:: images/qrd_lane.png
+
+   ``qrd_lane``, R0: factor buffers on the east edge, the seed table one
+   channel inboard, data pins on the west edge.
+
+.. figure:: images/qrd_staging.png
+
+   ``qrd_staging``: four bank columns facing the central spine.
+
+.. figure:: images/qrd_top.png
+
+   ``qrd_top``: lanes 0 and 1 (MY) on the west, staging in the middle, lanes
+   2 and 3 (R0) on the east, M7 straps over the partitions.

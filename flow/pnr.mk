@@ -1,0 +1,95 @@
+FLOW_HOME ?= /opt/orfs/flow
+PNR_OPENROAD ?= openroad -exit -no_init
+PNR_SCRIPTS := flow/pnr
+
+qrd_lane_NETLIST ?= build/qrd_lane/synth/qrd_lane.v
+qrd_staging_NETLIST ?= build/qrd_staging/synth/qrd_staging.v
+qrd_top_NETLIST ?= build/qrd_top/synth/qrd_top.v
+qrd_lane_FLOW_SDC ?= flow/constraints/qrd_lane_flow.sdc
+qrd_staging_FLOW_SDC ?= flow/constraints/qrd_staging_flow.sdc
+qrd_top_FLOW_SDC ?= flow/constraints/qrd_top_flow.sdc
+
+# targets and margins by level
+PNR_COMMON := PNR_HALO=2 PNR_CHANNEL=10 PNR_TOP_CHANNEL=12 PNR_SYNC_PATTERN='*sync*' PNR_SCAN_BAND=5 \
+  PNR_LANE_FLOORPLAN=build/qrd_lane/pnr/reports/floorplan.rpt
+qrd_lane_PNR := PNR_UTIL=0.55 PNR_ASPECT=1.5 PNR_MARGIN=1.08 PNR_DENSITY=0.62 PNR_TOP_LAYER=M6 \
+  PNR_SCAN_CHAINS='clk 0 ring_clk 1'
+qrd_staging_PNR := PNR_UTIL=0.52 PNR_ASPECT=0.667 PNR_MARGIN=1.08 PNR_DENSITY=0.60 PNR_TOP_LAYER=M6 \
+  PNR_SCAN_CHAINS='clk 0 ring_clk 1'
+qrd_top_PNR := PNR_UTIL=0 PNR_ASPECT=2 PNR_MARGIN=4.32 PNR_DENSITY=0.50 PNR_TOP_LAYER=M7 \
+  PNR_TOP_STRIP=20 PNR_SCAN_CHAINS='clk 10 ring_clk 11'
+
+qrd_top_BLOCKS := build/qrd_lane/pnr/qrd_lane build/qrd_staging/pnr/qrd_staging
+
+# $(call pnr_env,level,input checkpoint,sdc)
+pnr_env = $(PNR_COMMON) $($(1)_PNR) FLOW_HOME=$(FLOW_HOME) PNR_LEVEL=$(1) PNR_DIR=build/$(1)/pnr \
+  PNR_IN=$(2) PNR_NETLIST=$($(1)_NETLIST) PNR_SDC=$(3) \
+  PNR_BLOCK_LEFS="$(addsuffix .lef,$($(1)_BLOCKS))" PNR_BLOCK_LIBS="$(addsuffix .lib,$($(1)_BLOCKS))"
+
+.PHONY: pnr-force
+pnr-force:
+
+# a stage reruns only when the checksum of its inputs and settings changes,
+# so a rewritten but identical checkpoint stops the chain there.
+# $(call pnr_stage,level,previous,stage,script,extra inputs)
+define pnr_stage
+build/$(1)/pnr/$(3).sum: $(PNR_SCRIPTS)/$(4).tcl $(PNR_SCRIPTS)/setup.tcl $(2) $(5) pnr-force
+	@mkdir -p $$(@D)/reports $$(@D)/logs
+	@{ sha256sum $$(filter-out pnr-force,$$^); echo "$$(PNR_COMMON) $$($(1)_PNR)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/pnr/$(3).odb: build/$(1)/pnr/$(3).sum
+	@echo "pnr $(1) $(3)"
+	@$$(call pnr_env,$(1),$(2),$$($(1)_FLOW_SDC)) $$(PNR_OPENROAD) $(PNR_SCRIPTS)/$(4).tcl \
+	  > build/$(1)/pnr/logs/$(3).log 2>&1 || { rm -f $$@; tail -20 build/$(1)/pnr/logs/$(3).log; exit 1; }
+	@test -f $$@
+endef
+
+# $(call pnr_level,level,short name)
+define pnr_level
+$(call pnr_stage,$(1),,1_floorplan,floorplan,$$($(1)_NETLIST) $$($(1)_FLOW_SDC) $(addsuffix .lef,$($(1)_BLOCKS)) $(addsuffix .lib,$($(1)_BLOCKS)))
+$(call pnr_stage,$(1),build/$(1)/pnr/1_floorplan.odb,2_macros,macros)
+$(call pnr_stage,$(1),build/$(1)/pnr/2_macros.odb,3_pins,pins,$(if $(filter qrd_staging,$(1)),build/qrd_lane/pnr/1_floorplan.odb))
+$(call pnr_stage,$(1),build/$(1)/pnr/3_pins.odb,4_pdn,pdn)
+$(call pnr_stage,$(1),build/$(1)/pnr/4_pdn.odb,5_global_place,global_place,$$($(1)_FLOW_SDC))
+$(call pnr_stage,$(1),build/$(1)/pnr/5_global_place.odb,6_scan,scan,$$($(1)_FLOW_SDC))
+$(call pnr_stage,$(1),build/$(1)/pnr/6_scan.odb,7_place,detail_place,$$($(1)_FLOW_SDC))
+
+.PHONY: floorplan-$(2) gpl-$(2) place-$(2) check-floorplan-$(2)
+floorplan-$(2): build/$(1)/pnr/4_pdn.odb
+gpl-$(2): build/$(1)/pnr/5_global_place.odb
+place-$(2): build/$(1)/pnr/7_place.odb
+
+check-floorplan-$(2): build/$(1)/pnr/7_place.odb
+	@$$(call pnr_env,$(1),,) CHECK_LEVEL=$(1) CHECK_FLOORPLAN=build/$(1)/pnr/1_floorplan.odb \
+	  CHECK_PLACED=build/$(1)/pnr/7_place.odb CHECK_SDC=$$($(1)_FLOW_SDC) \
+	  $$(PNR_OPENROAD) scripts/check_floorplan.tcl > build/$(1)/pnr/reports/check_floorplan.rpt 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL|check_floorplan)' build/$(1)/pnr/reports/check_floorplan.rpt; exit $$$$status
+
+doc/images/$(1).png: build/$(1)/pnr/7_place.odb $(PNR_SCRIPTS)/image.tcl
+	@mkdir -p $$(@D)
+	@QT_QPA_PLATFORM=offscreen PNR_IN=$$< PNR_IMAGE=build/$(1)/pnr/reports/layout.png $$(PNR_OPENROAD) \
+	  $(PNR_SCRIPTS)/image.tcl > build/$(1)/pnr/logs/image.log 2>&1
+	@convert build/$(1)/pnr/reports/layout.png -resize 560x -colors 32 $$@
+endef
+
+# a partition's views for the top, from the placed block at SS alone
+define pnr_abstract
+build/$(1)/pnr/$(1).lef build/$(1)/pnr/$(1).lib &: build/$(1)/pnr/7_place.odb $(PNR_SCRIPTS)/abstract.tcl $$($(1)_FLOW_SDC)
+	@echo "pnr $(1) abstract"
+	@$$(call pnr_env,$(1),build/$(1)/pnr/7_place.odb,$$($(1)_FLOW_SDC)) $$(PNR_OPENROAD) \
+	  $(PNR_SCRIPTS)/abstract.tcl > build/$(1)/pnr/logs/abstract.log 2>&1 \
+	  || { tail -20 build/$(1)/pnr/logs/abstract.log; exit 1; }
+
+.PHONY: abstract-$(2)
+abstract-$(2): build/$(1)/pnr/$(1).lef
+endef
+
+$(eval $(call pnr_level,qrd_lane,lane))
+$(eval $(call pnr_level,qrd_staging,staging))
+$(eval $(call pnr_level,qrd_top,top))
+$(eval $(call pnr_abstract,qrd_lane,lane))
+$(eval $(call pnr_abstract,qrd_staging,staging))
+
+.PHONY: pnr-images
+pnr-images: doc/images/qrd_lane.png doc/images/qrd_staging.png doc/images/qrd_top.png

@@ -1,0 +1,98 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(PNR_IN)
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set height [expr {double([$die yMax]) / $micron}]
+
+set widths {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(.*)\[([0-9]+)\]$} [$bterm getName] -> bus bit]} {
+    if {![dict exists $widths $bus] || [dict get $widths $bus] <= $bit} {
+      dict set widths $bus [expr {$bit + 1}]
+    }
+  }
+}
+
+set north {}
+set west {}
+set east {}
+set south {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bus [regsub {\[.*} $name {}]
+  switch -glob $level/$bus {
+    qrd_lane/rd_* -
+    qrd_lane/res_* -
+    qrd_lane/lane_enabled {
+      lappend west $name
+    }
+    qrd_staging/est_* {
+      lappend est $name
+    }
+    qrd_staging/dm_* {
+      lappend dm $name
+    }
+    qrd_staging/lane_rd_* -
+    qrd_staging/lane_res_* {
+      # lane l owns slice l of every lane bus
+      regexp {\[([0-9]+)\]} $name -> bit
+      lappend lane([expr {$bit * 4 / [dict get $widths $bus]}]) $name
+    }
+    qrd_top/est_* {
+      lappend west $name
+    }
+    qrd_top/dm_* {
+      lappend east $name
+    }
+    qrd_top/scan_* {
+      lappend south $name
+    }
+    default {
+      lappend north $name
+    }
+  }
+}
+
+# staging and the lower lanes stand on the top's core edge, so staging's
+# lane slices and streams take the heights of the lanes and the channel
+# between them, read from the lane's floorplan.
+proc band {low high} {
+  global height
+  return [format "%.2f-%.2f" [expr {min($low, $height)}] [expr {min($high, $height)}]]
+}
+
+switch $level {
+  qrd_lane {
+    set_io_pin_constraint -pin_names $west -region left:*
+  }
+  qrd_staging {
+    set file [open $::env(PNR_LANE_FLOORPLAN)]
+    regexp {die_um \S+ (\S+)} [read $file] -> lane_height
+    close $file
+    set top_channel $::env(PNR_TOP_CHANNEL)
+    set upper [expr {$lane_height + $top_channel}]
+    set_io_pin_constraint -pin_names $lane(1) -region left:[band 2 [expr {$lane_height - 2}]]
+    set_io_pin_constraint -pin_names $est -region left:[band $lane_height $upper]
+    set_io_pin_constraint -pin_names $lane(0) -region left:[band [expr {$upper + 2}] [expr {$upper + $lane_height - 2}]]
+    set_io_pin_constraint -pin_names $lane(3) -region right:[band 2 [expr {$lane_height - 2}]]
+    set_io_pin_constraint -pin_names $dm -region right:[band $lane_height $upper]
+    set_io_pin_constraint -pin_names $lane(2) -region right:[band [expr {$upper + 2}] [expr {$upper + $lane_height - 2}]]
+  }
+  qrd_top {
+    set low [expr {double([[[$block findInst u_lane1] getBBox] yMax]) / $micron}]
+    set high [expr {double([[[$block findInst u_lane0] getBBox] yMin]) / $micron}]
+    set_io_pin_constraint -pin_names $west -region left:[format "%.2f-%.2f" $low $high]
+    set_io_pin_constraint -pin_names $east -region right:[format "%.2f-%.2f" $low $high]
+    set_io_pin_constraint -pin_names $south -region bottom:*
+  }
+}
+set_io_pin_constraint -pin_names $north -region top:*
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.048
+
+write_db $out/3_pins.odb

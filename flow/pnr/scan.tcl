@@ -1,0 +1,88 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(PNR_IN)
+read_sdc $::env(PNR_SDC)
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set band [expr {round($::env(PNR_SCAN_BAND) * $micron)}]
+set report [open $out/reports/scan.rpt w]
+
+proc net_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# the chains are cut into horizontal bands and walked as a serpentine, so
+# every hop stays short. Each chain starts at the edge nearer its scan_in.
+foreach {clock bit} $::env(PNR_SCAN_CHAINS) {
+  set flops {}
+  foreach register [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list [expr {$y / $band}] $x $inst]
+    }
+  }
+  if {[llength $flops] == 0} {
+    error "no scan flops on $clock"
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$bit\]"]
+  set scan_out [$block findBTerm "scan_out\[$bit\]"]
+  set from_top [expr {[lindex [$scan_in getFirstPinLocation] 2] > [[$block getDieArea] yMax] / 2}]
+  set order {}
+  set rows [lsort -integer -unique [lmap flop $flops {lindex $flop 0}]]
+  if {$from_top} {
+    set rows [lreverse $rows]
+  }
+  set forward 1
+  foreach row $rows {
+    set members [lsort -integer -index 1 [lsearch -all -inline -index 0 $flops $row]]
+    if {!$forward} {
+      set members [lreverse $members]
+    }
+    lappend order {*}[lmap member $members {lindex $member 2}]
+    set forward [expr {!$forward}]
+  }
+
+  # stitch
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$bit"]
+    $scan_in connect $previous
+  }
+  foreach inst $order {
+    set shift_in [$inst findITerm SI]
+    $shift_in disconnect
+    $shift_in connect $previous
+    set previous [net_of [$inst findITerm QN]]
+  }
+
+  # the port's old driver (a tie cell) goes once nothing else uses it
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal] && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $scan_out connect $previous
+
+  set line [format "chain %2d %-9s %6d flops  first %s  last %s" $bit $clock [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  puts $line
+  puts $report $line
+}
+close $report
+
+write_db $out/6_scan.odb
