@@ -60,8 +60,8 @@ module qrd_array #(
 
     wire [15:0] rounded_re;
     wire [15:0] rounded_im;
-    wire               clipped_re;
-    wire               clipped_im;
+    wire        clipped_re;
+    wire        clipped_im;
 
     qrd_array_round u_round_re (
         .value     (sum_re),

@@ -263,7 +263,6 @@ module qrd_lane_loop #(
     wire [M_BITS-1:0] micro_1 = micro(ctl_now[12], ctl_now[11], ctl_now[10:6]);
     wire [M_BITS-1:0] micro_10 = micro(ctl[9][12], ctl[9][11], ctl[9][10:6]);
     wire [M_BITS-1:0] micro_13 = micro(ctl[12][12], ctl[12][11], ctl[12][10:6]);
-    wire [M_BITS-1:0] micro_14 = micro(ctl[13][12], ctl[13][11], ctl[13][10:6]);
     wire [M_BITS-1:0] micro_16 = micro(ctl[15][12], ctl[15][11], ctl[15][10:6]);
 
     // slot context P0 to P5 and C holds the row, s and c during QR, and operands and layer flags
@@ -412,6 +411,8 @@ module qrd_lane_loop #(
 
     reg [1:0]  post_13;
     reg [15:0] pivot_13;
+    reg        rotation_13;
+    reg        reciprocal_13;
 
     always @(posedge clk) begin
         op_a_13 <= operand(micro_13[M_A +: 3], ctx_12, fb_lo, fb_hi);
@@ -422,14 +423,14 @@ module qrd_lane_loop #(
         op_k_13 <= micro_13[M_K_CONST] ? 16'd4096 : ctx_12[207:192];
         post_13 <= micro_13[M_POST +: 2];
         pivot_13 <= fb_word_12[47:32];
+        rotation_13 <= micro_13[M_ROTATION];
+        reciprocal_13 <= micro_13[M_RECIPROCAL];
         ctx[13] <= place(place(ctx_12, micro_13[M_STASH_LO +: 3], fb_lo), micro_13[M_STASH_HI +: 3], fb_hi);
     end
 
     // stage 14: a rotation takes c and s straight from the generator and keeps them for its row
-    wire        rotation_14 = micro_14[M_ROTATION];
-    wire        reciprocal_14 = micro_14[M_RECIPROCAL];
-    wire [15:0] array_k = rotation_14 ? generator_c : reciprocal_14 ? generator_rho : op_k_13;
-    wire [32:0] array_s = rotation_14 ? {generator_s_im, generator_s_re[15], generator_s_re} : op_s_13;
+    wire [15:0] array_k = rotation_13 ? generator_c : reciprocal_13 ? generator_rho : op_k_13;
+    wire [32:0] array_s = rotation_13 ? {generator_s_im, generator_s_re[15], generator_s_re} : op_s_13;
 
     reg [15:0] r_14;
     reg [15:0] r_15;
@@ -437,11 +438,11 @@ module qrd_lane_loop #(
     reg        rho_sat_15;
 
     always @(posedge clk) begin
-        ctx[14] <= rotation_14 ? {generator_c, generator_s_im, generator_s_re, ctx[13][159:0]} : ctx[13];
+        ctx[14] <= rotation_13 ? {generator_c, generator_s_im, generator_s_re, ctx[13][159:0]} : ctx[13];
         ctx[15] <= ctx[14];
         r_14 <= generator_r;
         r_15 <= r_14;
-        rho_sat_14 <= reciprocal_14 & generator_sat;
+        rho_sat_14 <= reciprocal_13 & generator_sat;
         rho_sat_15 <= rho_sat_14;
         pivot_14 <= pivot_13;
         pivot_15 <= pivot_14;

@@ -10,7 +10,7 @@ module tb_lane;
     localparam HOLD_RESULTS = 100;
     localparam LANE_STOP = 3'd2;
 
-    // clocks as in the verification plan
+    // clk edge n at 625 + 1250 n ps, ring_clk edge m at 3300 + 10000 m ps
     reg clk = 1'b0;
     reg ring_clk = 1'b0;
 
