@@ -29,13 +29,57 @@ if {$scan_enable eq "NULL"} {
 set sync_pattern $::env(PNR_SYNC_PATTERN)
 set swapped 0
 set kept 0
+
+# a second stage keeps the first stage's name pattern only if synthesis kept
+# it, so it is also found as the flop fed by a first stage through at most two
+# gates (the inverter after QN and the synchronous clear)
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set second_stages {}
+foreach inst [$block getInsts] {
+  if {![string match DFFHQN* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set frontier [list [driver_of [[$inst findITerm D] getNet]]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach driver $frontier {
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver_master [[$driver getMaster] getName]
+      if {[string match DFFHQN* $driver_master]} {
+        if {[string match $sync_pattern [$driver getName]]} {
+          lappend second_stages [$inst getName]
+        }
+        continue
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [driver_of [$iterm getNet]]
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> drive flavour]} {
     continue
   }
   set name [$inst getName]
-  if {[string match $sync_pattern $name]} {
+  if {[string match $sync_pattern $name] || $name in $second_stages} {
     incr kept
     continue
   }

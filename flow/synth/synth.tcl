@@ -57,6 +57,16 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 # sync resets are kept out of the flops until the clock gates are in, because
 # clockgate skips every flop that has a reset.
 yosys proc
+
+# synchronizer stages keep their own names, with sync in them, so that scan
+# leaves them out
+foreach cell [tee -q -s result.string select -list t:\$*dff c:*_sync.stage* %i] {
+    lassign [split $cell /] module name
+    regexp {([A-Za-z0-9_.]+_sync\.stage[0-9]+)} $name match public
+    yosys cd $module
+    yosys rename $name ${public}_reg
+    yosys cd
+}
 flatten
 opt_expr
 opt_clean
