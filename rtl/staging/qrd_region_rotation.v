@@ -70,9 +70,20 @@ module qrd_region_rotation (
         end
     end
 
+    // one fixed field a lane, because a variable part-select reads back from
+    // Yosys with a negative base that simulators drop
     always @(posedge clk) begin
-        if (pop) begin
-            active_region[3 * start_lane +: 3] <= queue_region[0];
+        if (pop & (start_lane == 2'd0)) begin
+            active_region[2:0] <= queue_region[0];
+        end
+        if (pop & (start_lane == 2'd1)) begin
+            active_region[5:3] <= queue_region[0];
+        end
+        if (pop & (start_lane == 2'd2)) begin
+            active_region[8:6] <= queue_region[0];
+        end
+        if (pop & (start_lane == 2'd3)) begin
+            active_region[11:9] <= queue_region[0];
         end
     end
 
