@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import lane_math
-from qrd_model import (BEATS, CLK_FIRST_EDGE, CLK_PERIOD, RING_FIRST_EDGE, RING_PERIOD,
+from qrd_model import (BEATS, CLK_FIRST_EDGE, CLK_PERIOD, L, LANES, Q, RING_FIRST_EDGE, RING_PERIOD,
                        Model, clk_time, pack_element, ring_time)
 from ring_model import OP_OK, OP_READ, OP_WRITE, STOP_ALL_LANES, header
 
@@ -63,6 +63,43 @@ def ring_cycle_at(t):
 
 def clk_cycle_at(t):
     return max(0, math.ceil((t - CLK_FIRST_EDGE) / CLK_PERIOD))
+
+
+# messages on ring_out, read back from the trace as (ring cycle of flit 0, flit 0, data)
+def ring_out_messages(model):
+    changes = [line.split() for line in model.trace if line.startswith("G")]
+    messages = []
+    flits = []
+    for index, fields in enumerate(changes):
+        first = int(fields[1])
+        following = int(changes[index + 1][1]) if index + 1 < len(changes) else first + 1
+        if fields[3] != "1":
+            flits = []
+            continue
+        for m in range(first, following):
+            sop = fields[4] == "1" and m == first
+            flits = [(m, int(fields[5], 16))] if sop else flits + [(m, int(fields[5], 16))]
+            if len(flits) == 3:
+                messages.append((flits[0][0], flits[0][1], flits[1][1] | (flits[2][1] << 16)))
+                flits = []
+    return messages
+
+
+def replies(case, model):
+    """Each message of the case with the op and data that came back for it (None when lost)."""
+    out = ring_out_messages(model)
+    sent = model.host.sent
+    result = []
+    for index, message in enumerate(case.stimulus()["M"]):
+        reply = None
+        if index < len(sent):
+            until = sent[index + 1] if index + 1 < len(sent) else math.inf
+            for cycle, f0, data in out:
+                if sent[index] <= cycle < until and f0 & 0x3FFF == message[1] & 0x3FFF:
+                    reply = (f0 >> 14, data)
+                    break
+        result.append((message[1:], reply))
+    return result
 
 
 # records
@@ -151,6 +188,22 @@ def simulate(case, end):
     return Model(case.stimulus(end)).run()
 
 
+# the model with a log of the scheduler, lanes and writer after every clk edge
+class Recorder(Model):
+    def clk_edge(self, n):
+        super().clk_edge(n)
+        if not hasattr(self, "log"):
+            self.log = []
+        writer = None if self.writer is None else len(self.regions[self.writer].records) * BEATS + self.beat
+        lanes = tuple((lane.enable, lane.running(n), lane.held(n)) for lane in self.lanes)
+        waiting = [r.batch % LANES for r in self.regions if r.state == "complete"]
+        self.log.append((n, self.pointer, self.batch_ready, writer, lanes, waiting, self.last_start, self.served))
+
+
+def recorded(case, end):
+    return Recorder(case.stimulus(end)).run()
+
+
 # run long, then end the case shortly after its last output change
 def settle(case, guess):
     model = simulate(case, guess)
@@ -212,7 +265,30 @@ def backpressure(rng, boot):
         case.ready.append((cycle, int(rng.random() < 0.6)))
         cycle += rng.randint(1, 8)
     case.ready.append((cycle, 1))
-    return case, boot + 80000
+
+    # a second long stall, while the collector serves lane 3 (the first one catches lane 1): the
+    # lane then holds results in both factor buffers and must not start the batch waiting for it
+    case.beats += stream([realistic(rng) for _ in range(400)])
+    stall = boot + 52000
+    for _ in range(10):
+        model = recorded(case, stall + 30000)
+        t = next(n for n, *_, served in model.log if n > stall and served == 3)
+        trial = case.ready + [(t, 0), (t + 13000, 1)]
+        model = Recorder(dict(case.stimulus(t + 14000), D=sorted(trial))).run()
+        if any(held_both(entry, 3) for entry in model.log[t:]):
+            break
+        stall = t + 400
+    else:
+        raise AssertionError("no stall keeps lane 3 waiting with both buffers full")
+    case.ready = trial
+    return case, t + 46000
+
+
+def held_both(entry, lane):
+    n, pointer, ready, _, lanes, _, last_start, _ = entry
+    enable, running, held = lanes[lane]
+    return (pointer == lane and ready and enable and not running and held == 2 and
+            (last_start is None or n - last_start >= Q - 1))
 
 
 def bursts(rng, boot):
@@ -236,6 +312,24 @@ def bursts(rng, boot):
         model = simulate(case, boot + 80000)
         edge = model.accept_edges[beat - 1]
         case.valid += [(edge, 0), (edge + 10000, 1)]
+
+    # framing faults: no sop on beat 0, sop on beat 7, last on beat 20
+    faults = [(5 * BEATS, 0, None), (20 * BEATS + 7, 1, None), (40 * BEATS + 20, None, 1)]
+    for index, sop, last in faults:
+        old_sop, old_last, exp, data = case.beats[index]
+        case.beats[index] = (old_sop if sop is None else sop, old_last if last is None else last, exp, data)
+
+    # the first fault is legal, the other two each set PROTOCOL until a write of 1
+    model = simulate(case, boot + 60000)
+    checks = [[read(STAGING, STAGING_ERROR)],
+              [read(STAGING, STAGING_ERROR), write(STAGING, STAGING_ERROR, 0), read(STAGING, STAGING_ERROR),
+               write(STAGING, STAGING_ERROR, 1), read(STAGING, STAGING_ERROR)],
+              [read(STAGING, STAGING_ERROR), write(STAGING, STAGING_ERROR, 1), read(STAGING, STAGING_ERROR)]]
+    for (index, _, _), messages in zip(faults, checks):
+        case.add(ring_cycle_at(clk_time(model.accept_edges[index] + 2)), *messages)
+    model = simulate(case, boot + 100000)
+    seen = [reply for request, reply in replies(case, model) if request[0] == read(STAGING, STAGING_ERROR)[0]]
+    assert seen == [(OP_OK, value) for value in [0, 1, 1, 0, 1, 0]], seen
     return case, boot + 100000
 
 
@@ -285,6 +379,16 @@ def numeric(rng, boot):
     corners.append(record([[(rng.choice([-1, 1]), rng.choice([-1, 1])) for _ in range(4)] for _ in range(16)],
                           [(rng.randint(-8, 8), rng.randint(-8, 8)) for _ in range(16)]))
     corners.append(record([[(4, -4)] * 4 for _ in range(16)], [(3, -5)] * 16))
+
+    # column 3 close to column 2 and a large y: layers 2 and 3 saturate in both directions
+    for k in range(4):
+        r = realistic(rng)
+        spread = 8 * (k + 1)
+        for row in r["H"]:
+            row[3] = (clip(row[2][0] + rng.randint(-spread, spread)), clip(row[2][1] + rng.randint(-spread, spread)))
+        sign = 1 if k % 2 else -1
+        r["y"] = [(sign * rng.randint(8000, 32767), -sign * rng.randint(8000, 32767)) for _ in range(16)]
+        corners.append(r)
     for i, r in enumerate(corners):
         r["exp"] = NUMERIC_EXPONENTS[i % len(NUMERIC_EXPONENTS)]
     records = corners + [realistic(rng, rng.choice([4, 16, 64])) for _ in range(48 - len(corners))]
@@ -294,26 +398,99 @@ def numeric(rng, boot):
 
 def lanes(rng, boot):
     case = Case("lanes")
-    case.beats = stream([realistic(rng) for _ in range(160)])
+    case.beats = stream([realistic(rng) for _ in range(320)])
+    lane = lane_stop(2)
+
+    # a wrong word, so that a refused write that gets through shows in the results
+    address = 200
+    wrong = TABLE[address] ^ 0x5A5A5A5A
+    enabled = ring_cycle_at(clk_time(boot + 2500))
+    case.add(enabled, write(lane, SEED_ADDR, address), write(lane, SEED_DATA, wrong), read(lane, ERROR),
+             read(lane, SEED_ADDR), write(lane, ERROR, 1), read(lane, ERROR))
+
+    # draining
     off = ring_cycle_at(clk_time(boot + 4000))
-    case.add(off, write(lane_stop(2), CTRL, 0), read(lane_stop(2), STATUS),
-             write(lane_stop(2), SEED_DATA, TABLE[0]), read(lane_stop(2), ERROR),
-             write(lane_stop(2), ERROR, 1), read(lane_stop(2), ERROR), read(STAGING, STAGING_STATUS))
+    case.add(off, write(lane, CTRL, 0), read(lane, STATUS), write(lane, SEED_DATA, wrong), read(lane, ERROR),
+             read(lane, SEED_ADDR), write(lane, ERROR, 1), read(lane, ERROR), read(STAGING, STAGING_STATUS))
 
-    # reload part of lane 2's table once it is idle, then enable it again
+    # idle: the same write is taken, then the word is put back and part of the table reloaded
     reload = ring_cycle_at(clk_time(boot + 12000))
-    case.add(reload, read(lane_stop(2), STATUS), read(STAGING, STAGING_STATUS),
-             write(STOP_ALL_LANES, SEED_DATA, TABLE[0]), read(lane_stop(1), ERROR),
-             write(lane_stop(2), SEED_ADDR, 0))
-    case.add(reload, *[write(lane_stop(2), SEED_DATA, word) for word in TABLE[:32]])
-    case.add(reload, read(lane_stop(2), SEED_ADDR), write(lane_stop(2), CTRL, 1),
-             write(STOP_ALL_LANES, ERROR, 1), read(lane_stop(2), STATUS))
+    case.add(reload, read(lane, STATUS), read(STAGING, STAGING_STATUS), write(lane, SEED_DATA, wrong),
+             read(lane, ERROR), read(lane, SEED_ADDR), write(lane, SEED_ADDR, address),
+             write(lane, SEED_DATA, TABLE[address]), write(lane, SEED_ADDR, 0),
+             write(STOP_ALL_LANES, SEED_DATA, TABLE[0]), read(lane_stop(1), ERROR), write(lane, SEED_ADDR, 0))
+    case.add(reload, *[write(lane, SEED_DATA, word) for word in TABLE[:32]])
+    case.add(reload, read(lane, SEED_ADDR), write(lane, CTRL, 1), write(STOP_ALL_LANES, ERROR, 1),
+             read(lane, STATUS))
 
-    # all lanes off and on again in traffic
-    pause = ring_cycle_at(clk_time(boot + 24000))
-    case.add(pause, write(STOP_ALL_LANES, CTRL, 0), read(STAGING, STAGING_STATUS))
+    # a STATUS read applied a few cycles before a lane finishes a batch
+    model = recorded(case, boot + 80000)
+    polls = []
+    for l in range(4):
+        end = next(n + L for n, _, _, _, lanes, _, _, _ in model.log
+                   if n + L > boot + 5200 and lanes[l][1] and not model.log[n - 1][4][l][1])
+        for start in range(ring_cycle_at(clk_time(end)), 0, -1):
+            toggle = ring_time(start + 1 + lane_stop(l) + 2)
+            if end - (clk_cycle_at(toggle) + 2) >= 6:
+                break
+        case.add(start, read(lane_stop(l), STATUS), read(lane_stop(l), STATUS))
+        polls.append((start, read(lane_stop(l), STATUS)[0]))
+
+    # lane 0 off, and a seed write applied a few cycles before it turns idle, which is refused
+    off = polls[-1][0] + 40
+    case.add(off, write(lane_stop(0), CTRL, 0))
+    model = recorded(case, boot + 80000)
+    idle = next(n for n, _, _, _, lanes, _, _, _ in model.log
+                if n > clk_cycle_at(ring_time(off + 20)) and lanes[0] == (0, False, 0))
+    for late in range(ring_cycle_at(clk_time(idle)), 0, -1):
+        toggle = ring_time(late + 1 + lane_stop(0) + 2)
+        if idle - (clk_cycle_at(toggle) + 2) >= 6:
+            break
+    assert off + 20 < late < ring_cycle_at(clk_time(boot + 12000)), (off, late)
+    case.add(late, write(lane_stop(0), SEED_DATA, TABLE[0]), write(lane_stop(0), CTRL, 1))
+
+    # all lanes off while the writer is inside a batch, which it must finish even across a pause
+    # in est_valid
+    model = recorded(case, boot + 80000)
+    inside = next(n for n, _, _, writer, _, _, _, _ in model.log
+                  if n > boot + 24000 and writer is not None and BEATS <= writer <= 3 * BEATS)
+    case.valid += [(inside + 60, 0), (inside + 400, 1)]
+    pause = ring_cycle_at(clk_time(inside)) - 4
+    case.add(pause, write(STOP_ALL_LANES, CTRL, 0), read(STAGING, STAGING_STATUS), read(STAGING, STAGING_STATUS))
     case.add(pause + 300, enable_all(), read(lane_stop(0), STATUS))
-    return case, boot + 60000
+
+    # lane 2 off while a batch of its own waits complete, so that it must not start it
+    model = recorded(case, boot + 80000)
+    after = clk_cycle_at(ring_time(pause + 340))
+    waiting = next(n for n, _, _, _, lanes, complete, _, _ in model.log
+                   if n > after and 2 in complete and lanes[2][1] and model.log[n + 300][4][2][1])
+    hold = ring_cycle_at(clk_time(waiting))
+    case.add(hold, write(lane, CTRL, 0))
+    case.add(hold + 200, write(lane, CTRL, 1))
+
+    model = simulate(case, boot + 80000)
+    seen = [(request, reply) for request, reply in replies(case, model)
+            if request[0] >> 11 & 7 == 4 and request[0] & 0x7FF in (STATUS, SEED_ADDR, SEED_DATA, ERROR)]
+    seed_writes = [reply[0] for request, reply in seen if request[0] == write(lane, SEED_DATA, 0)[0]]
+    assert seed_writes[:3] == [3, 3, 2], seed_writes
+    status = [reply[1] & 3 for request, reply in seen if request[0] == read(lane, STATUS)[0]]
+    assert status[0] == 2 and status[-2:] == [0, 1], status
+    errors = [reply[1] for request, reply in seen if request[0] == read(lane, ERROR)[0]]
+    assert errors[:5] == [1, 0, 1, 0, 0], errors
+    pointers = [reply[1] for request, reply in seen if request[0] == read(lane, SEED_ADDR)[0]]
+    assert pointers[:3] == [address, address, address + 1], pointers
+
+    # the writer still holds its region, with beats, after all lanes went off
+    answers = replies(case, model)
+    status = [reply[1] for request, reply in answers if request[0] == read(STAGING, STAGING_STATUS)[0]]
+    assert status[-2] & 0x300 == 0 and status[-1] & 0x300 == 0, [hex(value) for value in status]
+    late_write = [reply for request, reply in answers if request[0] == write(lane_stop(0), SEED_DATA, 0)[0]]
+    assert late_write == [(3, TABLE[0])], late_write
+    scheduled = case.stimulus()["M"]
+    for start, poll in polls:
+        counts = [reply[1] >> 16 for message, (_, reply) in zip(scheduled, answers) if message[:2] == (start, poll)]
+        assert counts[1] == counts[0] + 1, (start, poll, counts, polls)
+    return case, boot + 80000
 
 
 def banks(rng, boot):
@@ -334,8 +511,19 @@ def banks(rng, boot):
     return case, boot + 40000
 
 
+def every_register():
+    messages = [read(TOP, address) for address in (ID, SCRATCH, STARTS)]
+    messages += [read(STAGING, address) for address in (STAGING_STATUS, RECORDS_IN, RECORDS_OUT, STAGING_ERROR)]
+    for stop in [lane_stop(l) for l in range(4)] + [STOP_ALL_LANES]:
+        messages += [read(stop, address) for address in (CTRL, STATUS, SEED_ADDR, SEED_DATA, ERROR)]
+    return messages
+
+
 def ring(rng, boot):
     case = Case("ring")
+
+    # reset values, before the seed load
+    case.messages = [(0,) + m for m in every_register()] + case.messages
     records = [realistic(rng) for _ in range(20)]
     beats = stream(records, last_after=(9,))
     sop, last, exp, data = beats[45]
@@ -370,7 +558,21 @@ def ring(rng, boot):
              read(STAGING, RECORDS_IN), read(STAGING, RECORDS_OUT), read(STAGING, STAGING_STATUS),
              read(TOP, STARTS), read(lane_stop(0), STATUS), read(lane_stop(3), STATUS),
              write(lane_stop(1), SEED_DATA, TABLE[0x20]), read(lane_stop(1), ERROR))
-    return case, boot + 30000
+
+    # one address bit off a mapped register, so that a decoder ignoring that bit shows
+    aliases = ring_cycle_at(clk_time(boot + 16000))
+    for bit in range(2, 11):
+        case.add(aliases, read(TOP, 1 << bit | SCRATCH), read(STAGING, 1 << bit | STAGING_ERROR),
+                 read(lane_stop(0), 1 << bit | SEED_ADDR), write(TOP, 1 << bit | SCRATCH, 0xA0000 + bit),
+                 write(lane_stop(1), 1 << bit | SEED_ADDR, bit))
+    case.add(aliases, read(TOP, SCRATCH), read(lane_stop(1), SEED_ADDR))
+
+    # a clk reset after the traffic, then every register again
+    fall = off_edge(clk_time(boot + 24000))
+    rise = off_edge(fall + 200000)
+    case.clk_resets += [(fall, 0), (rise, 1)]
+    case.add(ring_cycle_at(rise) + 200, *every_register())
+    return case, boot + 40000
 
 
 # clk reset fall relative to the header edge at the target stop: ring cycles, ps, pulse in ps
@@ -382,6 +584,18 @@ CLK_GAPS = [0, 1500, 1500, 1500, 1500, 1500, 1500, 1500, 7000]
 # ring edge, relative to the header edge, from which the target stop is in reset
 RING_PHASES = [1, 2, 3, 4, 5, 7]
 
+# rst_n pulses against a write: stop, fall relative to the clk edge that would apply the
+# write, and width, in ps. The top's pulses are shorter than a ring cycle. A fall 3 ns ahead
+# blocks the write and one 2 ns ahead lets it through just before the reset.
+PULSES = [(TOP, -3900, 2000), (TOP, -3100, 900), (TOP, -2600, 4000), (TOP, -1300, 9000), (TOP, 300, 2000),
+          (TOP, 1500, 6000), (TOP, 3300, 9900), (TOP, 5100, 900), (TOP, 7700, 4000), (TOP, 9600, 9000),
+          (2, -3000, 50000), (3, -3000, 50000), (4, -3000, 50000), (5, -3000, 50000), (2, -2000, 50000)]
+
+# overlapping resets against a write: falls and widths of rst_n and ring_rst_n in ps,
+# from the ring edge at which the request toggles
+OVERLAPS = [(0, 240000, 50000, 300000), (30000, 240000, 0, 100000), (0, 240000, 20000, 60000),
+            (35000, 5000, 0, 300000), (-4000, 9000, 2000, 30000)]
+
 
 def sent_at(case, start):
     model = simulate(case, clk_cycle_at(ring_time(start + 40)))
@@ -391,8 +605,22 @@ def sent_at(case, start):
 
 def resets(rng, boot):
     case = Case("resets")
-    records = [realistic(rng) for _ in range(640)]
+    records = [realistic(rng) for _ in range(1400)]
     case.beats = stream(records)
+    base = 0
+
+    # the bench cannot take back beats, so restart the stream on a record boundary
+    def restart(rise, last=False):
+        nonlocal records, base
+        model = simulate(case, clk_cycle_at(rise) + 10)
+        assert model.beat_index < len(case.beats), "stream ran dry before the reset at %d ps" % rise
+        kept = model.accepted_before_reset[-1]
+        started = -(-(kept - base) // BEATS)
+        records = records[started:]
+        if last:
+            records = records[:40]
+        base = kept
+        case.beats = case.beats[:kept] + stream(records)
 
     # ring resets, each alone while records flow
     first = boot + 6000
@@ -412,7 +640,6 @@ def resets(rng, boot):
     # clk resets, each at one phase of an access and one eighth of the clk period
     at = first + 2500 * len(RING_PHASES)
     case.ready += [(at - 2500, 0), (at + 1000, 1)]
-    base = 0
     for k, (d, extra, width) in enumerate(CLK_PHASES):
         at += CLK_GAPS[k]
         start = ring_cycle_at(clk_time(at))
@@ -424,21 +651,50 @@ def resets(rng, boot):
         rise = off_edge(fall + width)
         case.clk_resets += [(fall, 0), (rise, 1)]
         case.add(ring_cycle_at(rise), read(target, address), enable_all(), read(STAGING, STAGING_STATUS))
+        restart(rise)
 
-        # the bench cannot take back beats, so restart the stream on a record boundary
-        model = simulate(case, clk_cycle_at(rise) + 10)
-        assert model.beat_index < len(case.beats), "stream ran dry before clk reset %d" % k
-        kept = model.accepted_before_reset[-1]
-        records = records[-(-(kept - base) // BEATS):]
-        if k == len(CLK_PHASES) - 1:
-            records = records[:40]
-        base = kept
-        case.beats = case.beats[:kept] + stream(records)
+    # pulses around a write: the write is applied once or not at all
+    for k, (target, offset, width) in enumerate(PULSES):
+        at += 1500
+        start = ring_cycle_at(clk_time(at))
+        address = SCRATCH if target == TOP else SEED_ADDR
+        case.add(start, write(target, address, 0x5C00 + k))
+        toggle = ring_time(sent_at(case, start) + 1 + target + 2)
+        apply = clk_time(clk_cycle_at(toggle) + 2)
+        fall = off_edge(apply + offset)
+        rise = off_edge(fall + width)
+        case.clk_resets += [(fall, 0), (rise, 1)]
+        case.add(ring_cycle_at(rise), read(target, address), read(target, address), enable_all(),
+                 read(target, address))
+        restart(rise)
+
+    # both resets at once, in five arrangements
+    for k, (clk_fall, clk_width, ring_fall, ring_width) in enumerate(OVERLAPS):
+        at += 2500
+        start = ring_cycle_at(clk_time(at))
+        target = [TOP, STAGING, lane_stop(1), lane_stop(3), TOP][k]
+        address = {TOP: SCRATCH, STAGING: STAGING_ERROR}.get(target, SEED_ADDR)
+        case.add(start, write(target, address, 0x70 + k))
+        toggle = ring_time(sent_at(case, start) + 1 + target + 2)
+        falls = [off_edge(toggle + clk_fall), off_edge(toggle + ring_fall)]
+        rises = [off_edge(falls[0] + clk_width), off_edge(falls[1] + ring_width)]
+        case.clk_resets += [(falls[0], 0), (rises[0], 1)]
+        case.ring_resets += [(falls[1], 0), (rises[1], 1)]
+        case.add(ring_cycle_at(max(rises)), read(target, address), enable_all(), read(target, address),
+                 read(STAGING, STAGING_STATUS))
+        restart(rises[0], last=k == len(OVERLAPS) - 1)
     return case, at + 40000
 
 
+# one ID read and nothing else, for bringing up the testbench
+def smoke(rng, boot):
+    case = Case("tb_smoke")
+    case.messages = [(10,) + read(TOP, ID)]
+    return case, 2000
+
+
 RUNS = [("workload", workload), ("backpressure", backpressure), ("resets", resets), ("bursts", bursts),
-        ("numeric", numeric), ("lanes", lanes), ("banks", banks), ("ring", ring)]
+        ("numeric", numeric), ("lanes", lanes), ("banks", banks), ("ring", ring), ("tb_smoke", smoke)]
 
 
 def write_case(case, model):
