@@ -284,7 +284,7 @@ Staging (stop 1)
    * - 0x000
      - ``STATUS``
      - RO
-     - 0
+     - 0x204
      - bits 2:0 free regions, bit 8 writer waiting for a region, bit 9 writer waiting for a lane enable
    * - 0x001
      - ``RECORDS_IN``

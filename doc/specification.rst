@@ -147,8 +147,10 @@ passed since the previous start of any lane. Q is a quarter of the batch
 length L = 5,584. The rule keeps the lanes at least four rows apart, so no two
 lanes read one bank together.
 
-The block therefore sustains one record every L/64 = 87.25 cycles when the
-estimator keeps up, which is 3.1% under the required 90.
+A lane's round is L + 2 cycles, because the start register and the lane's
+``lane_ready`` register each take one edge. The block therefore sustains one
+record every (L + 2)/64 = 87.28 cycles when the estimator keeps up, which is
+3.0% under the required 90.
 
 Lane
 ~~~~
@@ -588,8 +590,8 @@ port accepts or offers a transfer at an edge where the logic behind it is in
 reset. With ``rst_n`` falling between edges n and n+1, the top's register
 rises at edge n+1, the partitions' at edge n+2, the logic is in reset from
 edge n+3, and no transfer happens from edge n+3 on. With ``rst_n`` rising
-between edges m and m+1, the first edge out of reset is m+5, and a beat can be
-accepted at that edge.
+between edges m and m+1, the first edge out of reset is m+5. The lanes are
+then disabled, so ``est_ready`` rises only after the host has enabled lane 0.
 
 A ``clk`` reset returns registers, lanes, regions and results to their reset
 state. The seed tables keep their contents. A ring access that meets a
