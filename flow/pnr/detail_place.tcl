@@ -37,6 +37,11 @@ estimate_parasitics -placement
 set_max_fanout 16 [current_design]
 repair_design
 
+# setup repair sizes cells and swaps them to SLVT where a path needs it;
+# hold waits for the clock tree
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -max_passes 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose
