@@ -14,6 +14,8 @@ LANE_RTL := $(sort $(wildcard rtl/lane/*.v)) $(COMMON_RTL)
 STAGING_RTL := $(sort $(wildcard rtl/staging/*.v)) $(COMMON_RTL)
 TOP_RTL := $(sort $(wildcard rtl/top/*.v)) $(COMMON_RTL)
 
+
+.PHONY: test
 .PHONY: all cases bench designs synth synth-lane synth-staging synth-top early ci ci-check ci-place \
 	ci-floorplan-check report-cells report-placed \
 	$(addprefix early-,$(LEVELS)) $(addprefix validate-,$(LEVELS))
@@ -128,6 +130,9 @@ FLOORPLAN_CHECK ?= check-floorplan-lane
 
 ci:
 	CI=true .ci/run
+
+test:
+	scripts/test.sh
 
 ci-place: $(LANE_CI_DB)
 
