@@ -663,7 +663,12 @@ Partitions route on M1 to M6, with M1 and M2 rails, M5 and M6 straps and power
 pins on the M6 straps. The top routes on M1 to M7, and its M7 straps cross the
 partitions' M6 pins. Static IR drop is shared as 1.5% to each partition and
 1.5% to the top, with 5 mW for each ``fakeregfile_128x64``, 3 mW for each
-``fakeram7_256x32`` and 6 mW for each ``fakeram_256x64``.
+``fakeram7_256x32`` and 6 mW for each ``fakeram_256x64``. The top's drop is
+analysed with every partition instance drawing its own total power (cells and
+SRAMs, from the workload run at its level) at its M6 supply pins, because the
+top's M7 straps carry that current. The SRAMs alone draw 148 mW, about 235 mA
+at 0.63 V, so a top analysed with its own 9,000 cells only would pass while the
+sum of the two drops exceeded 3%.
 
 Test
 ----

@@ -24,6 +24,9 @@ step() {
 
 mkdir -p build
 
+# correctly rounded layers in the model
+step "model quotients" python3 tests/unit/model/check_quotients.py
+
 # design and bench of every level, mutants over the whole RTL
 for level in $levels; do
     step "signoff $level lock,design,bench" signoff run signoff/$level.toml --only lock,design,bench --out build/signoff/ci_$level
