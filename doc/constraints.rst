@@ -47,12 +47,25 @@ serves as reference pin. The flow must therefore read the constraints again
 after clock tree synthesis, with ``clock_tree_built`` set, before timing
 repair.
 
-The flow mode leaves ``scan_en`` free and times it as an input of both clocks.
-OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so
-with ``scan_en`` held the registers behind clock gates would be untimed in
-shift and would get no hold repair. With ``scan_en`` free the shift paths are
-timed at the 1,250 ps period of ``clk``, which is pessimistic for setup and
-exact for hold.
+The flow mode leaves ``scan_en`` free. OpenSTA passes no clock edge through an
+ICG whose test enable is held at 1, so with ``scan_en`` held the registers
+behind clock gates would be untimed in shift and would get no hold repair.
+With ``scan_en`` free the shift paths are timed at the 1,250 ps period of
+``clk``, which is pessimistic for setup and exact for hold.
+
+``scan_en`` has one input delay, on ``clk``, of half the ``clk`` period in
+every mode (625 ps in ``func`` and ``flow``, 5,000 ps in ``shift``). Both
+sign-off modes hold it by case analysis, so only the flow times its paths.
+There the enable would otherwise get one 1,250 ps cycle to reach every scan
+flop and clock gate, and its paths to ``ring_clk`` registers would fall under
+the 1,250 ps bound of the crossings. Both are too short for the top, where
+``scan_en`` crosses the die before it enters a lane. The enable switches only
+between shift cycles, which are 10,000 ps on both clocks, so the flow mode
+bounds every path from ``scan_en`` by 10,000 ps with ``set_max_delay``. The
+hold checks to ``clk`` registers stay in place. A second input delay on
+``ring_clk`` must not be added, because the ``ring_clk`` to ``clk`` bound
+would then apply to a path that starts 5,000 ps into the ring cycle and fail
+every ``clk`` scan flop by about 4.5 ns.
 
 Top port budgets
 ----------------
@@ -83,7 +96,7 @@ every port.
      - ``clk``
      - 625 / 625
      - 5,000 / 5,000
-   * - ``scan_in``, ``scan_out`` odd bits, ``scan_en``
+   * - ``scan_in``, ``scan_out`` odd bits
      - ``ring_clk``
      - 5,000 / 5,000
      - 5,000 / 5,000
@@ -106,32 +119,57 @@ Top routes
 
 The estimator pins of the top lie on its west edge between lanes 0 and 1, and
 those of staging on its west edge, so each ``est_*`` wire crosses a lane
-outline and one channel, about 110 um. The same holds for ``dm_*`` on the east
-side. With the kit's signal wire RC (32 ohm/um, 0.173 fF/um) and a
-``BUFx4_ASAP7_75t_R`` at the port and one repeater halfway, the SS corner
-gives about 118 ps of buffer delay and 17 ps of wire delay, so 150 ps is
-allowed for each top route. Staging then gets the top's budget plus that
-allowance:
+outline and one channel. The same holds for ``dm_*`` on the east side. Each
+top route is measured on the placed top with the partitions' views, at SS with
+placement parasitics and the ``func`` constraints, by ``report_checks
+-through`` every staging pin. For an input it is the arrival at the staging
+pin less the top's input delay, so it includes the port driver and the
+buffers that the top inserts. For an output it is the arrival at the top's
+port less that at the staging pin. The allowance of each group covers the
+largest route with at least 10 ps to spare, and staging gets the top's budget
+plus the allowance. The routes below are those of the placement described in
+`Placed check`_.
 
 .. list-table::
    :header-rows: 1
 
    * - Staging ports
      - Top budget
-     - Top route
-     - Staging budget, in and out
-   * - ``est_*``
+     - Largest route
+     - Allowance
+     - Staging budget
+     - Left to staging
+   * - ``est_*`` inputs
      - 810
-     - 150
-     - 960
-   * - ``dm_*``
+     - 171
+     - 190
+     - 1,000
+     - 215
+   * - ``est_ready``
+     - 810
+     - 153
+     - 170
+     - 980
+     - 235
+   * - ``dm_ready``
      - 560
-     - 150
-     - 710
+     - 166
+     - 180
+     - 740
+     - 475
+   * - ``dm_*`` outputs
+     - 560
+     - 160
+     - 180
+     - 740
+     - 475
 
-This leaves staging 1,215 - 960 = 255 ps between an estimator pin and its
-register, so the stream's input and ready registers must stand at the west
-pins.
+The 215 ps left at the estimator inputs holds only the input buffer and one
+level of logic, so the stream's input flops stand at the west pins, and
+``est_valid`` and ``est_last`` reach the ``est_ready_q`` register only as its
+last selects. ``est_ready`` leaves that register through the reset gate alone.
+On the demapper side, ``dm_ready`` decides the pop of the result queue and
+fans out to every bit of its head, which takes most of the 475 ps.
 
 Channels between lanes and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,12 +177,40 @@ Channels between lanes and staging
 The lane data pins face staging across a channel of at most 12 um, and every
 output on either side of it is registered. The driving side keeps 315 ps for
 clock-to-output and its own route to the pin, and its output delay is
-therefore 1,215 - 315 = 900 ps. The channel allowance is 35 ps: the 12 um wire
-takes about 1 ps, and the rest covers a difference of up to 30 ps between the
+therefore 1,215 - 315 = 900 ps. The pins of a bus are spread along both
+outlines, so the top's wires run along the channel and are longer than its
+width, and none of them is buffered. The channel allowance covers the largest
+wire delay seen in each direction and a difference of up to 30 ps between the
 mean clock arrivals of the two partitions, which the top's clock tree must
-hold. The receiving side's input delay is 315 + 35 = 350 ps, which leaves it
-865 ps (crossbar to the bank address pins in staging, result queue in the
-lane).
+hold, with at least 10 ps to spare. The receiving side's input delay is 315 ps
+plus the allowance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Largest wire delay
+     - Clock difference
+     - Allowance
+     - Receiver input delay
+     - Left to receiver
+   * - lane to staging
+     - 122
+     - 30
+     - 170
+     - 485
+     - 730
+   * - staging to lane
+     - 15
+     - 30
+     - 70
+     - 385
+     - 830
+
+The longest channel wire carries ``lane_enabled`` (122 ps). It reaches staging
+with a slew of about 430 ps, which the staging constraints, with their
+``BUFx2_ASAP7_75t_R`` driver, do not model, so the spare in the receiver's
+budget must cover it.
 
 Top strip
 ~~~~~~~~~
@@ -171,7 +237,7 @@ Scan and shift
 
 Scan ports and, in ``shift``, every ``clk`` port take half the period of the
 chain's clock, as at the top. ``scan_in[0]`` and ``scan_out[0]`` belong to
-``clk`` and bit 1 to ``ring_clk``. ``scan_en`` is timed against both clocks.
+``clk`` and bit 1 to ``ring_clk``. ``scan_en`` is timed against ``clk`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +248,7 @@ chain's clock, as at the top. ``scan_in[0]`` and ``scan_out[0]`` belong to
      - Out
    * - ``qrd_lane``
      - ``rd_data``, ``res_ready``
-     - 350
+     - 385
      -
    * - ``qrd_lane``
      - ``lane_enabled``, ``rd_*``, ``res_*`` outputs
@@ -198,15 +264,15 @@ chain's clock, as at the top. ``scan_in[0]`` and ``scan_out[0]`` belong to
      - 700
    * - ``qrd_staging``
      - ``est_*``
-     - 960
-     - 960
+     - 1,000
+     - 980
    * - ``qrd_staging``
      - ``dm_*``
-     - 710
-     - 710
+     - 740
+     - 740
    * - ``qrd_staging``
      - ``lane_*`` inputs
-     - 350
+     - 485
      -
    * - ``qrd_staging``
      - ``lane_rd_data``, ``lane_res_ready``
@@ -226,8 +292,59 @@ chain's clock, as at the top. ``scan_in[0]`` and ``scan_out[0]`` belong to
      - 6,000
 
 The sign-off configurations of the partitions hold these budgets as their
-``[[timing.port]]`` entries. The split is a plan, and it can only be confirmed
-by flat timing of the placed levels.
+``[[timing.port]]`` entries.
+
+Placed check
+~~~~~~~~~~~~
+
+The budgets were checked on a placement of the three levels (``make
+place-top``) without timing repair, at SS with placement parasitics, the
+``func`` constraints and ideal clocks. The routes in the tables above come
+from the same placement. A path between staging and a top port has an end-to-end
+slack equal to the staging slack plus the part of the allowance that its
+route leaves. A channel path has the slacks of both partitions plus the part
+of the allowance that the wire and the 30 ps clock difference leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Partition slack
+     - Spare allowance
+     - End-to-end slack
+   * - ``est_*`` inputs
+     - 15 (staging)
+     - 19
+     - 35
+   * - ``est_ready``
+     - 26 (staging)
+     - 17
+     - 43
+   * - ``dm_ready``
+     - 13 (staging)
+     - 14
+     - 27
+   * - ``dm_*`` outputs
+     - 293 (staging)
+     - 20
+     - 313
+   * - lane to staging
+     - 72 (lane) + 87 (staging)
+     - 18
+     - 177
+   * - staging to lane
+     - 88 (staging) + 269 (lane)
+     - 25
+     - 382
+
+The partition views carry the delay of the partition's still unbuffered clock
+net as a clock tree path, and with ideal clocks the top subtracts it from
+every clock-to-output arc. Until the clock trees are built the top therefore
+sees the outputs of staging about 0.4 ns and those of a lane about 2.6 ns too
+early, and its own slack on those paths means nothing. The end-to-end slacks
+above use the partitions' own clock-to-pin delays instead. The views' setup
+arcs at the partition inputs come within about 40 ps of the partitions' own
+paths.
 
 Exceptions
 ----------
@@ -250,6 +367,9 @@ Exceptions
    * - ``set_max_delay 1250 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n`` and ``ring_rst_n``
      - top
      - the resets are asserted asynchronously and released through the reset synchronizers, so they carry a bound and no port budget
+   * - ``set_max_delay 10000`` from ``scan_en``, in ``flow`` only
+     - all
+     - the enable switches only between shift cycles of 10,000 ps on both clocks, and sign-off never sees the bound because both sign-off modes hold ``scan_en``
 
 No clock groups or full false paths are used, because they would remove the
 bound on the crossings. The crossings are listed in the sign-off

@@ -27,7 +27,7 @@ output_ns = [0.0, 0.7]
 [[timing.port]]
 name = ["rd_*", "res_*", "lane_enabled"]
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.385]
 output_ns = [0.0, 0.9]
 
 # ring, one stop to the next

@@ -20,15 +20,15 @@ sdc = ["flow/constraints/qrd_staging_shift.sdc"]
 [[timing.port]]
 name = ["est_*"]
 modes = ["func"]
-input_ns = [0.0, 0.96]
-output_ns = [0.0, 0.96]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 0.98]
 
 # demapper stream, through the top to its east edge
 [[timing.port]]
 name = ["dm_*"]
 modes = ["func"]
-input_ns = [0.0, 0.71]
-output_ns = [0.0, 0.71]
+input_ns = [0.0, 0.74]
+output_ns = [0.0, 0.74]
 
 # ports facing the top strip
 [[timing.port]]
@@ -41,7 +41,7 @@ output_ns = [0.0, 0.7]
 [[timing.port]]
 name = ["lane_*"]
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.485]
 output_ns = [0.0, 0.9]
 
 # ring, one stop to the next

@@ -41,7 +41,7 @@ if {$mode eq "shift"} {
     set channel_in [expr {$clk_period / 2}]
     set channel_out [expr {$clk_period / 2}]
 } else {
-    set channel_in 350
+    set channel_in 385
     set channel_out 900
 }
 set channel_inputs [get_ports {rd_data* res_ready}]
@@ -78,12 +78,18 @@ set_input_delay {*}$clk_edge -max [expr {$clk_period / 2}] [get_ports {scan_in[0
 set_input_delay {*}$clk_edge -min 0 [get_ports {scan_in[0] scan_en}]
 set_input_delay {*}$ring_edge -max 5000 [get_ports {scan_in[1]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[1]}]
-set_input_delay {*}$ring_edge -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$clk_edge -max [expr {$clk_period / 2}] [get_ports {scan_out[0]}]
 set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[0]}]
 set_output_delay {*}$ring_edge -max 5000 [get_ports {scan_out[1]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[1]}]
+
+# scan enable in the flow
+if {$mode eq "flow"} {
+    # scan_en switches only between shift cycles of 10 ns on both clocks, so its paths get one
+    # shift period here instead of the flow period or the 1250 ps ring crossing bound. This also
+    # covers the ring_clk scan flops, and the hold checks to clk registers stay in place.
+    set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # ring stop crossings
 # the request and acknowledge toggles pass two-flop synchronizers and the address and data they

@@ -38,26 +38,30 @@ set ring_edge [at_mean_arrival ring_clk]
 
 # estimator stream, through the top from its west edge
 if {$mode eq "shift"} {
-    set estimator [expr {$clk_period / 2}]
+    set estimator_in [expr {$clk_period / 2}]
+    set estimator_out [expr {$clk_period / 2}]
 } else {
-    set estimator 960
+    set estimator_in 1000
+    set estimator_out 980
 }
 set estimator_inputs [get_ports {est_valid est_data* est_sop est_last est_exp*}]
-set_input_delay {*}$clk_edge -max $estimator $estimator_inputs
+set_input_delay {*}$clk_edge -max $estimator_in $estimator_inputs
 set_input_delay {*}$clk_edge -min 0 $estimator_inputs
-set_output_delay {*}$clk_edge -max $estimator [get_ports est_ready]
+set_output_delay {*}$clk_edge -max $estimator_out [get_ports est_ready]
 set_output_delay {*}$clk_edge -min 0 [get_ports est_ready]
 
 # demapper stream, through the top to its east edge
 if {$mode eq "shift"} {
-    set demapper [expr {$clk_period / 2}]
+    set demapper_in [expr {$clk_period / 2}]
+    set demapper_out [expr {$clk_period / 2}]
 } else {
-    set demapper 710
+    set demapper_in 740
+    set demapper_out 740
 }
 set demapper_outputs [get_ports {dm_valid dm_data* dm_exp* dm_flags*}]
-set_input_delay {*}$clk_edge -max $demapper [get_ports dm_ready]
+set_input_delay {*}$clk_edge -max $demapper_in [get_ports dm_ready]
 set_input_delay {*}$clk_edge -min 0 [get_ports dm_ready]
-set_output_delay {*}$clk_edge -max $demapper $demapper_outputs
+set_output_delay {*}$clk_edge -max $demapper_out $demapper_outputs
 set_output_delay {*}$clk_edge -min 0 $demapper_outputs
 
 # clk ports facing the lane channels
@@ -65,7 +69,7 @@ if {$mode eq "shift"} {
     set channel_in [expr {$clk_period / 2}]
     set channel_out [expr {$clk_period / 2}]
 } else {
-    set channel_in 350
+    set channel_in 485
     set channel_out 900
 }
 set channel_inputs [get_ports {lane_enabled* lane_rd_valid* lane_rd_bank* lane_rd_record* lane_rd_word* lane_res_valid* lane_res_last* lane_res_data* lane_res_exp* lane_res_flags*}]
@@ -103,12 +107,18 @@ set_input_delay {*}$clk_edge -max [expr {$clk_period / 2}] [get_ports {scan_in[0
 set_input_delay {*}$clk_edge -min 0 [get_ports {scan_in[0] scan_en}]
 set_input_delay {*}$ring_edge -max 5000 [get_ports {scan_in[1]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[1]}]
-set_input_delay {*}$ring_edge -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$clk_edge -max [expr {$clk_period / 2}] [get_ports {scan_out[0]}]
 set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[0]}]
 set_output_delay {*}$ring_edge -max 5000 [get_ports {scan_out[1]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[1]}]
+
+# scan enable in the flow
+if {$mode eq "flow"} {
+    # scan_en switches only between shift cycles of 10 ns on both clocks, so its paths get one
+    # shift period here instead of the flow period or the 1250 ps ring crossing bound. This also
+    # covers the ring_clk scan flops, and the hold checks to clk registers stay in place.
+    set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # ring stop crossings
 # the request and acknowledge toggles pass two-flop synchronizers and the address and data they

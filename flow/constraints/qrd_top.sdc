@@ -74,12 +74,18 @@ set_input_delay {*}$clk_edge -max [expr {$clk_period / 2}] [concat $clk_scan_in 
 set_input_delay {*}$clk_edge -min 0 [concat $clk_scan_in [get_ports scan_en]]
 set_input_delay {*}$ring_edge -max 5000 $ring_scan_in
 set_input_delay {*}$ring_edge -min 0 $ring_scan_in
-set_input_delay {*}$ring_edge -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$clk_edge -max [expr {$clk_period / 2}] $clk_scan_out
 set_output_delay {*}$clk_edge -min 0 $clk_scan_out
 set_output_delay {*}$ring_edge -max 5000 $ring_scan_out
 set_output_delay {*}$ring_edge -min 0 $ring_scan_out
+
+# scan enable in the flow
+if {$mode eq "flow"} {
+    # scan_en switches only between shift cycles of 10 ns on both clocks, so its paths get one
+    # shift period here instead of the flow period or the 1250 ps ring crossing bound. This also
+    # covers the ring_clk scan flops, and the hold checks to clk registers stay in place.
+    set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # resets
 # rst_n and ring_rst_n are asserted asynchronously and released through the two-flop

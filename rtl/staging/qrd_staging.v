@@ -41,7 +41,8 @@ module qrd_staging (
 );
 
     // partition reset register
-    // Its port copy sits inside the est_ready and dm_valid flops.
+    // The writer gates est_ready with its own copy, and dm_valid carries one
+    // inside its flop.
     reg core_rst_q;
 
     always @(posedge clk) begin

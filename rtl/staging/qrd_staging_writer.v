@@ -26,8 +26,8 @@ module qrd_staging_writer (
 
     // input capture
     // The est_* pins feed these flops directly because the estimator leaves
-    // only about 400 ps of the cycle. A beat is decoded in the cycle after
-    // it was accepted, so est_ready and batch_ready are formed after the flops.
+    // little of the cycle. A beat is decoded in the cycle after it was
+    // accepted, so the state below runs one edge behind the port.
     reg        in_valid;
     reg        in_sop;
     reg        in_last;
@@ -75,24 +75,30 @@ module qrd_staging_writer (
     wire [1:0] lane_next = rst ? 2'd0 : lane + {1'b0, close};
     wire       lane_on_next = lane_enabled[lane_next];
 
-    // est_ready_q, retimed behind the input flops
-    // The three flags below are est_ready for no beat, for a beat short of
-    // beat 39, and for beat 39 of a record that does not fill the batch. They
-    // also carry the port copy of the partition reset register, so est_ready
-    // is one select on the captured beat.
-    reg ready_idle;
-    reg ready_inside;
-    reg ready_end;
+    // est_ready register
+    // The flags are est_ready_q for no beat, for a beat short of beat 39, and
+    // for beat 39 of a record that does not fill the batch. est_valid and
+    // est_last arrive late in the cycle, so they only select among them.
+    wire ready_idle = holds_next & (~empty_next | lane_on_next);
+    wire ready_inside = holds_next & ~last_beat_next;
+    wire ready_end = holds_next & last_beat_next & ~last_record_next;
+    wire ready_after_last = est_ready ? ready_inside : ready_idle;
+    wire ready_after_beat = est_ready ? (ready_inside | ready_end) : ready_idle;
+    wire ready_after_valid = est_last ? ready_after_last : ready_after_beat;
+    wire est_ready_next = est_valid ? ready_after_valid : ready_idle;
 
-    wire ready_base_next = ~core_rst & holds_next;
+    // The port copy of the partition reset register is held inverted, so
+    // synthesis cannot merge it with core_rst_q and hang that fanout tree
+    // on the est_ready port.
+    reg est_ready_q;
+    reg est_open;
 
     always @(posedge clk) begin
-        ready_idle <= ready_base_next & (~empty_next | lane_on_next);
-        ready_inside <= ready_base_next & ~last_beat_next;
-        ready_end <= ready_base_next & last_beat_next & ~last_record_next;
+        est_ready_q <= est_ready_next;
+        est_open <= ~core_rst;
     end
 
-    assign est_ready = beat ? (ready_inside | (ready_end & ~in_last)) : ready_idle;
+    assign est_ready = est_ready_q & est_open;
 
     // first word of each region
     reg [7:0] region_base;
