@@ -14,6 +14,8 @@
     "rtl/lane/qrd_lane_schedule.v",
     "rtl/lane/qrd_result_presenter.v",
     "rtl/lane/qrd_rotgen.v",
+    "rtl/lane/qrd_rotgen_booth.v",
+    "rtl/lane/qrd_rotgen_csa.v",
     "rtl/lane/qrd_row_buffer.v",
     "rtl/lane/qrd_seed_ram.v"
   ],

@@ -282,6 +282,14 @@ and floor() is an arithmetic shift.
      - outputs
      - see `Generator outputs`_
 
+The table gives each quantity the stage in which the model defines it. The
+RTL keeps every product in carry-save form (a sum row and a carry row) across
+its stage boundary and adds the rows at the start of the next stage. It
+finishes the top bits of y1 in stage 11, forms eps modulo 2^30, forms the
+residual product and the c and s products in stage 12, and resolves the
+residual's sign in stage 13 together with the increment and the rounding.
+Only the outputs of stage 13 are specified, and they are unchanged.
+
 Y is 2^33/sqrt(Sn) correctly rounded to an integer (op 0) or to a multiple of
 4 (op 1), in (2^17, 2^18], and rho = Y 2^(e-33). The exponent of S,
 floor(log2 S) = 30 - 2e + Sn[31], is known from stage 3 flops at the start of

@@ -145,12 +145,30 @@ module qrd_rotgen (
     s5_offset <= s4_octave ? s4_sn[23:8] : s4_sn[22:7];
   end
 
-  // stage 6 seed tangent
+  // stage 6 seed tangent, t = 8 slope - floor(d curve / 2^16)
+  // products leave their stage in carry-save form and the next stage adds the two rows, so that
+  // a multiplier operand comes from an adder rather than straight from a wide-fanout flop
   wire [16:0] seed_base = seed_rdata[31:15];
   wire [9:0] seed_slope = seed_rdata[14:5];
   wire [4:0] seed_curve = seed_rdata[4:0];
-  wire [20:0] curve_product = s5_offset * seed_curve;
-  wire [12:0] tangent = {seed_slope, 3'b000} - {8'd0, curve_product[20:16]};
+  wire [28:0] tangent_sum;
+  wire [28:0] tangent_carry;
+
+  // 8 slope 2^16 + 2^16 - 1 - d curve, whose bits 28:16 are t
+  qrd_rotgen_booth #(
+    .X_WIDTH(16),
+    .Y_WIDTH(5),
+    .WIDTH(29),
+    .SUBTRACT(1)
+  ) u_tangent (
+    .x(s5_offset),
+    .y(seed_curve),
+    .addend({seed_slope, 3'b000, 16'hffff}),
+    .sum(tangent_sum),
+    .carry(tangent_carry)
+  );
+
+  wire [16:0] tangent_low = {1'b0, tangent_sum[15:0]} + {1'b0, tangent_carry[15:0]};
 
   reg s6_valid;
   reg s6_op;
@@ -162,7 +180,9 @@ module qrd_rotgen (
   reg [3:0] s6_shift;
   reg [15:0] s6_offset;
   reg [16:0] s6_base;
-  reg [12:0] s6_tangent;
+  reg [12:0] s6_tangent_sum;
+  reg [12:0] s6_tangent_carry;
+  reg s6_tangent_cin;
 
   always @(posedge clk) begin
     s6_valid <= s5_valid;
@@ -175,12 +195,30 @@ module qrd_rotgen (
     s6_shift <= s5_shift;
     s6_offset <= s5_offset;
     s6_base <= seed_base;
-    s6_tangent <= tangent;
+    s6_tangent_sum <= tangent_sum[28:16];
+    s6_tangent_carry <= tangent_carry[28:16];
+    s6_tangent_cin <= tangent_low[16];
   end
 
-  // stage 7 quadratic seed
-  wire [28:0] tangent_product = s6_offset * s6_tangent;
-  wire [17:0] seed = {1'b1, s6_base} - {7'd0, tangent_product[28:18]};
+  // stage 7 quadratic seed, y0 = 2^17 + base - floor(d t / 2^18)
+  wire [12:0] tangent = s6_tangent_sum + s6_tangent_carry + {12'd0, s6_tangent_cin};
+  wire [35:0] seed_sum;
+  wire [35:0] seed_carry;
+
+  qrd_rotgen_booth #(
+    .X_WIDTH(13),
+    .Y_WIDTH(16),
+    .WIDTH(36),
+    .SUBTRACT(1)
+  ) u_seed (
+    .x(tangent),
+    .y(s6_offset),
+    .addend({1'b1, s6_base, 18'h3ffff}),
+    .sum(seed_sum),
+    .carry(seed_carry)
+  );
+
+  wire [18:0] seed_low = {1'b0, seed_sum[17:0]} + {1'b0, seed_carry[17:0]};
 
   reg s7_valid;
   reg s7_op;
@@ -190,7 +228,9 @@ module qrd_rotgen (
   reg signed [16:0] s7_im;
   reg [31:0] s7_sn;
   reg [3:0] s7_shift;
-  reg [17:0] s7_seed;
+  reg [17:0] s7_seed_sum;
+  reg [17:0] s7_seed_carry;
+  reg s7_seed_cin;
 
   always @(posedge clk) begin
     s7_valid <= s6_valid;
@@ -201,11 +241,29 @@ module qrd_rotgen (
     s7_im <= s6_im;
     s7_sn <= s6_sn;
     s7_shift <= s6_shift;
-    s7_seed <= seed;
+    s7_seed_sum <= seed_sum[35:18];
+    s7_seed_carry <= seed_carry[35:18];
+    s7_seed_cin <= seed_low[18];
   end
 
-  // stage 8 newton, root estimate
-  wire [41:0] root_product = s7_sn[31:8] * s7_seed;
+  // stage 8 newton, root estimate u = floor(floor(sn / 2^8) y0 / 2^15)
+  wire [17:0] seed = s7_seed_sum + s7_seed_carry + {17'd0, s7_seed_cin};
+  wire [41:0] root_sum;
+  wire [41:0] root_carry;
+
+  qrd_rotgen_booth #(
+    .X_WIDTH(18),
+    .Y_WIDTH(24),
+    .WIDTH(42)
+  ) u_root (
+    .x(seed),
+    .y(s7_sn[31:8]),
+    .addend(42'd0),
+    .sum(root_sum),
+    .carry(root_carry)
+  );
+
+  wire [15:0] root_low = {1'b0, root_sum[14:0]} + {1'b0, root_carry[14:0]};
 
   reg s8_valid;
   reg s8_op;
@@ -216,7 +274,9 @@ module qrd_rotgen (
   reg [31:0] s8_sn;
   reg [3:0] s8_shift;
   reg [17:0] s8_seed;
-  reg [26:0] s8_root;
+  reg [26:0] s8_root_sum;
+  reg [26:0] s8_root_carry;
+  reg s8_root_cin;
 
   always @(posedge clk) begin
     s8_valid <= s7_valid;
@@ -227,13 +287,32 @@ module qrd_rotgen (
     s8_im <= s7_im;
     s8_sn <= s7_sn;
     s8_shift <= s7_shift;
-    s8_seed <= s7_seed;
-    s8_root <= root_product[41:15];
+    s8_seed <= seed;
+    s8_root_sum <= root_sum[41:15];
+    s8_root_carry <= root_carry[41:15];
+    s8_root_cin <= root_low[15];
   end
 
-  // stage 9 newton, error term
-  wire [44:0] square_product = s8_root * s8_seed;
-  wire [45:0] newton_error = {3'b001, 43'd0} - {1'b0, square_product};
+  // stage 9 newton, error term eps = floor((2^43 - u y0) / 2^19)
+  // bits 29:19 are all that is kept, so the product is formed modulo 2^30 where 2^43 vanishes
+  wire [26:0] root = s8_root_sum + s8_root_carry + {26'd0, s8_root_cin};
+  wire [29:0] error_sum;
+  wire [29:0] error_carry;
+
+  qrd_rotgen_booth #(
+    .X_WIDTH(27),
+    .Y_WIDTH(18),
+    .WIDTH(30),
+    .SUBTRACT(1)
+  ) u_error (
+    .x(root),
+    .y(s8_seed),
+    .addend(30'd0),
+    .sum(error_sum),
+    .carry(error_carry)
+  );
+
+  wire [19:0] error_low = {1'b0, error_sum[18:0]} + {1'b0, error_carry[18:0]};
 
   reg s9_valid;
   reg s9_op;
@@ -244,7 +323,9 @@ module qrd_rotgen (
   reg [31:0] s9_sn;
   reg [3:0] s9_shift;
   reg [17:0] s9_seed;
-  reg signed [10:0] s9_error;
+  reg [10:0] s9_error_sum;
+  reg [10:0] s9_error_carry;
+  reg s9_error_cin;
 
   always @(posedge clk) begin
     s9_valid <= s8_valid;
@@ -256,14 +337,20 @@ module qrd_rotgen (
     s9_sn <= s8_sn;
     s9_shift <= s8_shift;
     s9_seed <= s8_seed;
-    s9_error <= newton_error[29:19];
+    s9_error_sum <= error_sum[29:19];
+    s9_error_carry <= error_carry[29:19];
+    s9_error_cin <= error_low[19];
   end
 
   // stage 10 newton, update
   // the error term is below 2^-14, so ten bits of the seed are enough for the update
-  wire signed [21:0] correction_product = $signed({1'b0, s9_seed[17:8]}) * s9_error;
+  wire signed [10:0] error = s9_error_sum + s9_error_carry + {10'd0, s9_error_cin};
+  wire signed [21:0] correction_product = $signed({1'b0, s9_seed[17:8]}) * error;
   wire signed [7:0] correction = correction_product[21:14];
-  wire [20:0] refined = {s9_seed, 3'b000} + {{13{correction[7]}}, correction};
+
+  // bits 20:8 of y1 differ from those of 8 y0 by at most one, and the step is taken in stage 11
+  // so that the sign of the correction does not fan out to thirteen bits here
+  wire [8:0] refined_low = {1'b0, s9_seed[4:0], 3'b000} + {1'b0, correction};
 
   reg s10_valid;
   reg s10_op;
@@ -272,8 +359,12 @@ module qrd_rotgen (
   reg signed [16:0] s10_re;
   reg signed [16:0] s10_im;
   reg [31:0] s10_sn;
+  reg [33:0] s10_step_sn;
   reg [3:0] s10_shift;
-  reg [20:0] s10_refined;
+  reg [12:0] s10_seed_high;
+  reg [7:0] s10_refined_low;
+  reg s10_refined_up;
+  reg s10_refined_down;
 
   always @(posedge clk) begin
     s10_valid <= s9_valid;
@@ -283,14 +374,34 @@ module qrd_rotgen (
     s10_re <= s9_re;
     s10_im <= s9_im;
     s10_sn <= s9_sn;
+    s10_step_sn <= s9_op ? {s9_sn, 2'b00} : {2'b00, s9_sn};
     s10_shift <= s9_shift;
-    s10_refined <= refined;
+    s10_seed_high <= s9_seed[17:5];
+    s10_refined_low <= refined_low[7:0];
+    s10_refined_up <= refined_low[8] & ~correction[7];
+    s10_refined_down <= ~refined_low[8] & correction[7];
   end
 
-  // stage 11 candidate, midpoint and first residual product
-  wire [17:0] candidate = s10_op ? {s10_refined[20:5], 2'b00} : s10_refined[20:3];
-  wire [18:0] midpoint = s10_op ? {s10_refined[20:5], 3'b100} : {s10_refined[20:3], 1'b1};
-  wire [50:0] midpoint_product = s10_sn * midpoint;
+  // stage 11 y1, midpoint and the first residual product B = sn M
+  wire [12:0] refined_high = s10_refined_up ? s10_seed_high + 13'd1 : (s10_refined_down ? s10_seed_high - 13'd1 : s10_seed_high);
+  wire [20:0] refined = {refined_high, s10_refined_low};
+
+  // the op moves only the three low bits of the midpoint
+  wire [18:0] midpoint_11 = {refined[20:5], s10_op ? 3'b100 : {refined[4:3], 1'b1}};
+  wire [50:0] product_sum;
+  wire [50:0] product_carry;
+
+  qrd_rotgen_booth #(
+    .X_WIDTH(32),
+    .Y_WIDTH(19),
+    .WIDTH(51)
+  ) u_product (
+    .x(s10_sn),
+    .y(midpoint_11),
+    .addend(51'd0),
+    .sum(product_sum),
+    .carry(product_carry)
+  );
 
   reg s11_valid;
   reg s11_op;
@@ -298,11 +409,14 @@ module qrd_rotgen (
   reg [15:0] s11_a;
   reg signed [16:0] s11_re;
   reg signed [16:0] s11_im;
-  reg [31:0] s11_sn;
+  reg [33:0] s11_step_sn;
   reg [3:0] s11_shift;
-  reg [17:0] s11_candidate;
-  reg [18:0] s11_midpoint;
-  reg [50:0] s11_product;
+  reg [17:0] s11_truncated;
+  reg [15:0] s11_top_a;
+  reg signed [16:0] s11_top_re;
+  reg signed [16:0] s11_top_im;
+  reg [50:0] s11_product_sum;
+  reg [50:0] s11_product_carry;
 
   always @(posedge clk) begin
     s11_valid <= s10_valid;
@@ -311,21 +425,91 @@ module qrd_rotgen (
     s11_a <= s10_a;
     s11_re <= s10_re;
     s11_im <= s10_im;
-    s11_sn <= s10_sn;
+    s11_step_sn <= s10_step_sn;
     s11_shift <= s10_shift;
-    s11_candidate <= candidate;
-    s11_midpoint <= midpoint;
-    s11_product <= midpoint_product;
+    s11_truncated <= refined[20:3];
+    s11_top_a <= refined[20] ? s10_a : 16'd0;
+    s11_top_re <= refined[20] ? s10_re : 17'sd0;
+    s11_top_im <= refined[20] ? s10_im : 17'sd0;
+    s11_product_sum <= product_sum;
+    s11_product_carry <= product_carry;
   end
 
-  // stage 12 residual sign and both root candidates
-  // only the low 56 bits of sn * midpoint^2 are formed because they already hold its distance from 2^68
-  wire [55:0] residual = {5'd0, s11_product} * {37'd0, s11_midpoint};
-  wire [33:0] step_sn = s11_op ? {s11_sn, 2'b00} : {2'b00, s11_sn};
-  wire [51:0] total_down = {1'b0, s11_product} - {18'd0, step_sn};
-  wire [51:0] total_up = {1'b0, s11_product} + {18'd0, step_sn};
+  // stage 12 residual, both root candidates and the products with the lower candidate
+  wire [50:0] product = s11_product_sum + s11_product_carry;
+  wire [17:0] candidate = {s11_truncated[17:2], s11_op ? 2'b00 : s11_truncated[1:0]};
+  wire [18:0] midpoint = {s11_truncated[17:2], s11_op ? 3'b100 : {s11_truncated[1:0], 1'b1}};
+
+  // sn M^2 modulo 2^56, whose bit 55 is the sign of its distance from 2^68
+  wire [55:0] residual_sum;
+  wire [55:0] residual_carry;
+
+  qrd_rotgen_booth #(
+    .X_WIDTH(51),
+    .Y_WIDTH(19),
+    .WIDTH(56)
+  ) u_residual (
+    .x(product),
+    .y(midpoint),
+    .addend(56'd0),
+    .sum(residual_sum),
+    .carry(residual_carry)
+  );
+
+  wire [51:0] total_down = {1'b0, product} - {18'd0, s11_step_sn};
+  wire [51:0] total_up = {1'b0, product} + {18'd0, s11_step_sn};
   wire [18:0] twice_root_down = total_down[51:33] >> s11_shift;
   wire [18:0] twice_root_up = total_up[51:33] >> s11_shift;
+
+  // a T and b T, where the rows of bit 17 of T are formed in stage 11 because that bit would
+  // otherwise select whole rows straight from its flop
+  wire [33:0] cosine_sum;
+  wire [33:0] cosine_carry;
+  wire [36:0] sine_re_sum;
+  wire [36:0] sine_re_carry;
+  wire [36:0] sine_im_sum;
+  wire [36:0] sine_im_carry;
+
+  qrd_rotgen_booth #(
+    .X_WIDTH(16),
+    .Y_WIDTH(17),
+    .WIDTH(34)
+  ) u_cosine (
+    .x(s11_a),
+    .y(candidate[16:0]),
+    .addend({1'b0, s11_top_a, 17'd0}),
+    .sum(cosine_sum),
+    .carry(cosine_carry)
+  );
+
+  qrd_rotgen_booth #(
+    .X_WIDTH(17),
+    .Y_WIDTH(17),
+    .WIDTH(37),
+    .X_SIGNED(1)
+  ) u_sine_re (
+    .x(s11_re),
+    .y(candidate[16:0]),
+    .addend({{3{s11_top_re[16]}}, s11_top_re, 17'd0}),
+    .sum(sine_re_sum),
+    .carry(sine_re_carry)
+  );
+
+  qrd_rotgen_booth #(
+    .X_WIDTH(17),
+    .Y_WIDTH(17),
+    .WIDTH(37),
+    .X_SIGNED(1)
+  ) u_sine_im (
+    .x(s11_im),
+    .y(candidate[16:0]),
+    .addend({{3{s11_top_im[16]}}, s11_top_im, 17'd0}),
+    .sum(sine_im_sum),
+    .carry(sine_im_carry)
+  );
+
+  wire [18:0] candidate_up = {1'b0, candidate} + (s11_op ? 19'd4 : 19'd1);
+  wire [4:0] rho_shift_down = 5'd19 - {1'b0, s11_shift};
 
   reg s12_valid;
   reg s12_op;
@@ -333,11 +517,20 @@ module qrd_rotgen (
   reg [15:0] s12_a;
   reg signed [16:0] s12_re;
   reg signed [16:0] s12_im;
-  reg [3:0] s12_shift;
-  reg [17:0] s12_candidate;
-  reg s12_increment;
+  reg [55:0] s12_residual_sum;
+  reg [55:0] s12_residual_carry;
   reg [16:0] s12_twice_root_down;
   reg [16:0] s12_twice_root_up;
+  reg [33:0] s12_cosine_sum;
+  reg [33:0] s12_cosine_carry;
+  reg [36:0] s12_sine_re_sum;
+  reg [36:0] s12_sine_re_carry;
+  reg [36:0] s12_sine_im_sum;
+  reg [36:0] s12_sine_im_carry;
+  reg [15:0] s12_rho_down;
+  reg [15:0] s12_rho_up;
+  reg [4:0] s12_rho_shift_down;
+  reg [4:0] s12_rho_shift_up;
 
   always @(posedge clk) begin
     s12_valid <= s11_valid;
@@ -346,41 +539,48 @@ module qrd_rotgen (
     s12_a <= s11_a;
     s12_re <= s11_re;
     s12_im <= s11_im;
-    s12_shift <= s11_shift;
-    s12_candidate <= s11_candidate;
-    s12_increment <= residual[55];
+    s12_residual_sum <= residual_sum;
+    s12_residual_carry <= residual_carry;
     s12_twice_root_down <= twice_root_down[16:0];
     s12_twice_root_up <= twice_root_up[16:0];
+    s12_cosine_sum <= cosine_sum;
+    s12_cosine_carry <= cosine_carry;
+    s12_sine_re_sum <= sine_re_sum;
+    s12_sine_re_carry <= sine_re_carry;
+    s12_sine_im_sum <= sine_im_sum;
+    s12_sine_im_carry <= sine_im_carry;
+    s12_rho_down <= candidate[17:2];
+    s12_rho_up <= candidate_up[18] ? 16'h8000 : candidate_up[17:2];
+    s12_rho_shift_down <= rho_shift_down;
+    s12_rho_shift_up <= rho_shift_down - {4'd0, candidate_up[18]};
   end
 
-  // stage 13 c, s, r and rho
-  // the increment enters the products as one more row, so no carry chain precedes the multipliers
+  // stage 13 residual sign, then c, s, r and rho
+  wire [55:0] residual = s12_residual_sum + s12_residual_carry;
+  wire increment = residual[55];
+
   wire [17:0] a_step = s12_op ? {s12_a, 2'b00} : {2'b00, s12_a};
-  wire [33:0] c_sum = s12_a * s12_candidate + (s12_increment ? {16'd0, a_step} : 34'd0) + 34'h20000;
+  wire [33:0] c_sum = s12_cosine_sum + s12_cosine_carry + (increment ? {16'd0, a_step} : 34'd0) + 34'h20000;
   wire [15:0] cosine = {c_sum[33] | s12_zero, c_sum[32:18]};
 
-  wire signed [18:0] candidate_signed = {1'b0, s12_candidate};
-  wire signed [18:0] re_step = s12_op ? {s12_re, 2'b00} : {{2{s12_re[16]}}, s12_re};
-  wire signed [18:0] re_increment = s12_increment ? re_step : 19'sd0;
-  wire signed [18:0] re_round = s12_re[16] ? 19'sh1ffff : 19'sh20000;
-  wire signed [36:0] re_sum = s12_re * candidate_signed + re_increment + re_round;
+  wire [18:0] re_step = s12_op ? {s12_re, 2'b00} : {{2{s12_re[16]}}, s12_re};
+  wire [36:0] re_round = s12_re[16] ? 37'h1ffff : 37'h20000;
+  wire [36:0] re_sum = s12_sine_re_sum + s12_sine_re_carry + (increment ? {{18{re_step[18]}}, re_step} : 37'd0) + re_round;
   wire signed [18:0] re_rounded = re_sum[36:18];
   wire [15:0] sine_re = (re_rounded > 19'sd32767) ? 16'h7fff : re_rounded[15:0];
 
-  wire signed [18:0] im_step = s12_op ? {s12_im, 2'b00} : {{2{s12_im[16]}}, s12_im};
-  wire signed [18:0] im_increment = s12_increment ? im_step : 19'sd0;
-  wire signed [18:0] im_round = s12_im[16] ? 19'sh1ffff : 19'sh20000;
-  wire signed [36:0] im_sum = s12_im * candidate_signed + im_increment + im_round;
+  wire [18:0] im_step = s12_op ? {s12_im, 2'b00} : {{2{s12_im[16]}}, s12_im};
+  wire [36:0] im_round = s12_im[16] ? 37'h1ffff : 37'h20000;
+  wire [36:0] im_sum = s12_sine_im_sum + s12_sine_im_carry + (increment ? {{18{im_step[18]}}, im_step} : 37'd0) + im_round;
   wire signed [18:0] im_rounded = im_sum[36:18];
   wire [15:0] sine_im = (im_rounded > 19'sd32767) ? 16'h7fff : im_rounded[15:0];
 
-  wire [16:0] twice_root = s12_increment ? s12_twice_root_up : s12_twice_root_down;
+  wire [16:0] twice_root = increment ? s12_twice_root_up : s12_twice_root_down;
   wire [17:0] root_rounded = {1'b0, twice_root} + 18'd1;
-  wire [15:0] root = root_rounded[16] ? 16'h7fff : root_rounded[16:1];
+  wire [15:0] radius = root_rounded[16] ? 16'h7fff : root_rounded[16:1];
 
-  wire [18:0] rho_full = {1'b0, s12_candidate} + (s12_increment ? (s12_op ? 19'd4 : 19'd1) : 19'd0);
-  wire [15:0] rho = rho_full[18] ? 16'h8000 : rho_full[17:2];
-  wire [4:0] rho_shift = 5'd19 - {1'b0, s12_shift} - {4'd0, rho_full[18]};
+  wire [15:0] rho = increment ? s12_rho_up : s12_rho_down;
+  wire [4:0] rho_shift = increment ? s12_rho_shift_up : s12_rho_shift_down;
 
   reg s13_valid;
   reg [15:0] s13_c;
@@ -397,7 +597,7 @@ module qrd_rotgen (
     s13_c <= cosine;
     s13_s_re <= sine_re;
     s13_s_im <= sine_im;
-    s13_r <= root;
+    s13_r <= radius;
     s13_zero <= s12_zero;
     s13_rho <= s12_zero ? 16'hffff : rho;
     s13_rho_shift <= s12_zero ? 5'd3 : rho_shift;

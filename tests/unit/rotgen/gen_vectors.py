@@ -25,6 +25,18 @@ def ties(op, a, b_re, b_im):
     return found
 
 
+def newton_steps(a, b_re, b_im, table):
+    """y0, u, eps and y1 of the generator, or zeros for S = 0 where the hardware values are not checked."""
+    s = a * a + b_re * b_re + b_im * b_im
+    if s == 0:
+        return 0, 0, 0, 0
+    sn, _ = lane_math._normalize(s)
+    index, offset = lane_math.seed_index(sn)
+    y0 = lane_math.seed_value(table[index], offset)
+    return (y0, lane_math.newton_root(sn, y0), lane_math.newton_error(sn, y0) & 0x7FF,
+            lane_math.newton(sn, y0))
+
+
 def operands(rng):
     cases = []
 
@@ -90,7 +102,8 @@ def main():
 
     cases, found = operands(rng)
     counts = {"zero": 0, "sat": 0, "c_one": 0, "s_max": 0, "r_max": 0, "rho_carry": 0}
-    with open(os.path.join(args.out, "vectors.txt"), "w") as handle:
+    with open(os.path.join(args.out, "vectors.txt"), "w") as handle, \
+            open(os.path.join(args.out, "newton.txt"), "w") as newton:
         for op, a, b_re, b_im in cases:
             result = lane_math.rotgen(op, a, b_re, b_im, table)
             counts["zero"] += result["zero"]
@@ -102,6 +115,7 @@ def main():
             gap = 1 if rng.random() < 0.1 else 0
             values = [gap, op, a, b_re & 0xFFFF, b_im & 0xFFFF] + [result[name] & 0xFFFF for name in FIELDS]
             handle.write(" ".join("%x" % value for value in values) + "\n")
+            newton.write(" ".join("%x" % value for value in newton_steps(a, b_re, b_im, table)) + "\n")
 
     print("vectors %d" % len(cases))
     print("ties " + " ".join("%s=%d" % item for item in sorted(found.items())))

@@ -61,6 +61,15 @@ module tb_rotgen;
   reg [15:0] expect_rho_shift [0:MAX_VECTORS-1];
   reg [15:0] expect_sat [0:MAX_VECTORS-1];
   integer applied_cycle [0:MAX_VECTORS-1];
+  reg [17:0] expect_seed [0:MAX_VECTORS-1];
+  reg [26:0] expect_root [0:MAX_VECTORS-1];
+  reg [10:0] expect_error [0:MAX_VECTORS-1];
+  reg [20:0] expect_refined [0:MAX_VECTORS-1];
+  integer newton_vectors;
+  integer seed_checked;
+  integer root_checked;
+  integer error_checked;
+  integer refined_checked;
 
   integer vectors;
   integer applied;
@@ -109,6 +118,59 @@ module tb_rotgen;
       $finish;
     end
     $readmemh(path, seed_words);
+
+    if (!$value$plusargs("newton=%s", path)) begin
+      $display("FAIL no +newton=");
+      $finish;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("FAIL cannot open %0s", path);
+      $finish;
+    end
+    newton_vectors = 0;
+    fields = 4;
+    while (fields == 4 && newton_vectors < MAX_VECTORS) begin
+      fields = $fscanf(file, "%h %h %h %h\n", expect_seed[newton_vectors], expect_root[newton_vectors],
+        expect_error[newton_vectors], expect_refined[newton_vectors]);
+      if (fields == 4) begin
+        newton_vectors = newton_vectors + 1;
+      end
+    end
+    $fclose(file);
+  end
+
+  // y0, u, eps and y1 inside the generator, which the outputs alone do not pin down because the
+  // residual check corrects a y1 that is off by a little; S = 0 is skipped
+  always @(negedge clk) begin
+    if (dut.s7_valid === 1'b1) begin
+      if (expect_zero[seed_checked] == 16'd0 && dut.seed !== expect_seed[seed_checked]) begin
+        $display("FAIL vector %0d: y0 %0h, expected %0h", seed_checked, dut.seed, expect_seed[seed_checked]);
+        errors = errors + 1;
+      end
+      seed_checked = seed_checked + 1;
+    end
+    if (dut.s8_valid === 1'b1) begin
+      if (expect_zero[root_checked] == 16'd0 && dut.root !== expect_root[root_checked]) begin
+        $display("FAIL vector %0d: u %0h, expected %0h", root_checked, dut.root, expect_root[root_checked]);
+        errors = errors + 1;
+      end
+      root_checked = root_checked + 1;
+    end
+    if (dut.s9_valid === 1'b1) begin
+      if (expect_zero[error_checked] == 16'd0 && dut.error !== expect_error[error_checked]) begin
+        $display("FAIL vector %0d: eps %0h, expected %0h", error_checked, dut.error, expect_error[error_checked]);
+        errors = errors + 1;
+      end
+      error_checked = error_checked + 1;
+    end
+    if (dut.s10_valid === 1'b1) begin
+      if (expect_zero[refined_checked] == 16'd0 && dut.refined !== expect_refined[refined_checked]) begin
+        $display("FAIL vector %0d: y1 %0h, expected %0h", refined_checked, dut.refined, expect_refined[refined_checked]);
+        errors = errors + 1;
+      end
+      refined_checked = refined_checked + 1;
+    end
   end
 
   // compare every output cycle with the vector applied twelve cycles earlier
@@ -147,6 +209,10 @@ module tb_rotgen;
     cycle = 0;
     applied = 0;
     checked = 0;
+    seed_checked = 0;
+    root_checked = 0;
+    error_checked = 0;
+    refined_checked = 0;
     errors = 0;
     in_valid = 1'b0;
     in_op = 1'b0;
@@ -192,6 +258,10 @@ module tb_rotgen;
 
     if (vectors == 0 || checked != vectors) begin
       $display("FAIL checked %0d of %0d vectors", checked, vectors);
+      errors = errors + 1;
+    end
+    if (newton_vectors != vectors || refined_checked != vectors || seed_checked != vectors) begin
+      $display("FAIL checked y1 of %0d and y0 of %0d of %0d vectors", refined_checked, seed_checked, vectors);
       errors = errors + 1;
     end
     if (errors == 0) begin
