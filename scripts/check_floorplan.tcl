@@ -446,12 +446,50 @@ if {[catch {
       }
     }
   }
+  # a synchronizer's second stage is a plain flop fed by a first stage (named
+  # by the pattern) through a few gates or buffers
+  proc driver_of {net} {
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return NULL
+  }
+  proc fed_by_first_stage {inst} {
+    set frontier [list [driver_of [[$inst findITerm D] getNet]]]
+    for {set depth 0} {$depth < 5} {incr depth} {
+      set next {}
+      foreach source $frontier {
+        if {$source eq "NULL"} {
+          continue
+        }
+        if {[string match DFF* [[$source getMaster] getName]]} {
+          if {[string match $::env(PNR_SYNC_PATTERN) [$source getName]]} {
+            return 1
+          }
+          continue
+        }
+        foreach iterm [$source getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend next [driver_of [$iterm getNet]]
+          }
+        }
+      }
+      set frontier $next
+    }
+    return 0
+  }
   set plain {}
   set loose_enable {}
   set scan_flops {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match DFF* $master] && ![string match $::env(PNR_SYNC_PATTERN) [$inst getName]]} {
+    if {[string match DFF* $master] && ![string match $::env(PNR_SYNC_PATTERN) [$inst getName]] &&
+        ![fed_by_first_stage $inst]} {
       lappend plain [$inst getName]
     }
     if {[string match SDFH* $master]} {
