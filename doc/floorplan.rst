@@ -56,8 +56,8 @@ inputs (scripts, the previous checkpoint, netlist, SDC and the settings in
      - ``7_place.odb``
      - ``repair_design``, detailed placement, placed timing at SS
 
-``abstract.tcl`` then writes a partition's LEF abstract and its SS timing
-model for the top (``make abstract-lane``, ``abstract-staging``), and
+``views.tcl`` then writes a routed partition's LEF abstract and its timing
+models for the top (``make abstract-lane``, ``abstract-staging``), and
 ``make pnr-images`` draws the pictures in ``doc/images/``. Every run uses four
 threads. Timing is read with the SS Liberty of all three threshold flavours
 and the typical SRAM views, with the flow SDC (``LEVEL_flow.sdc``), which
@@ -315,9 +315,9 @@ and fanout (the chain nets included), and detailed placement legalizes.
 Partition views for the top
 ---------------------------
 
-``write_abstract_lef -bloat_occupied_layers`` gives each placed partition's
+``write_abstract_lef -bloat_occupied_layers`` gives each routed partition's
 outline, pins and obstructions. ``write_timing_model`` gives its timing at
-SS, in a session with that one corner, because with several corners loaded
+each corner, in a session with that one corner, because with several corners loaded
 every view takes the slow clock-to-output. ``set_driving_cell`` is ignored in
 that session, because the model would otherwise count the clock port's
 driver into every arc.
@@ -446,3 +446,127 @@ The pictures show each level after detailed placement (M1 and M2 hidden).
 
    ``qrd_top``: lanes 0 and 1 (MY) on the west, staging in the middle, lanes
    2 and 3 (R0) on the east, M7 straps over the partitions.
+
+Clock tree and routing
+----------------------
+
+The partitions continue from the placed checkpoint through four more stages.
+Each stage reads both corners: SS for setup and FF for hold, with the
+typical SRAM views in both. A partition's own views for the top are read from
+``NAME_slow.lib`` and ``NAME_fast.lib`` where they exist. ``make cts-lane``,
+``groute-lane``, ``route-lane`` and ``final-lane`` (likewise for the other
+levels) stop after each stage, and ``final-LEVEL`` ends with the GDS.
+``PNR_THREADS`` sets the thread count of these stages (4 unless given).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Checkpoint
+     - Work
+   * - 8
+     - ``cts.tcl``
+     - ``8_cts.odb``
+     - clock trees, setup and hold repair
+   * - 9
+     - ``route_global.tcl``
+     - ``9_groute.odb``
+     - global route, repair on routed parasitics, antenna check
+   * - 10
+     - ``route_detail.tcl``
+     - ``10_route.odb``
+     - detailed route
+   * - 11
+     - ``finish.tcl``
+     - ``final.odb``
+     - filler, DEF and netlist, extraction and routed timing
+
+The trees of ``clk`` and ``ring_clk`` are built with a ``BUFx12`` root and
+``BUFx4`` to ``BUFx12`` buffers in LVT, the flavour of the flops. Clock wires
+are estimated with the M5 resistance (19 ohm/um) instead of the platform's
+clock figure of 51 ohm/um. No non-default rule is applied, because repair
+after the tree stops on the tree's rules.
+
+The SRAM clock pins (``clk``, ``wclk`` and ``rclk``) are disconnected before
+the tree is built and then connected to the leaf net of the nearest register
+that shared their clock net. Left on the net, they would get a tree of their
+own, clocked well ahead of the registers, and every SRAM input would need
+about 50 ps of hold buffering.
+
+After the tree, ``clock_tree_built`` is set and the flow SDC is read again,
+so that port delays count from the mean register arrival, and clocks are
+propagated. Setup is repaired with a margin of 10 ps after the tree and 5 ps
+after global route, and hold with a margin of 6 ps at both corners. The hold
+margin covers the 4 to 6 ps by which hold inside a block reads worse in flat
+timing of the top than in the block alone. ``scan_en`` stays free, so the
+scan chains get their hold repair here.
+
+Global routing uses M2 to M6 for signals and clocks, with 45% of M2 and 25% of
+M3 to M6 held back for the detailed router. ASAP7 has no antenna rules, so
+``repair_antennas`` and ``check_antennas`` find nothing. Detailed routing may
+use M1 for pin access. Filler cells of all three flavours fill every row.
+Timing at the final stage uses parasitics extracted with the platform's
+``rcx_patterns.rules``.
+
+``make final-lane`` streams ``final.gds`` with KLayout from the final DEF. A
+run-time copy of the platform's technology file is written to
+``build/LEVEL/pnr/klayout.lyt``, with LEF paths relative to that folder,
+because KLayout resolves them from the DEF's folder and drops the vias
+without an error when it cannot. The cell layouts are merged as instances.
+The fake SRAMs have no layout and stay empty cells (``GDS_ALLOW_EMPTY``).
+
+``make abstract-lane`` (and ``abstract-staging``) writes the views of the
+routed partition for the top: ``NAME_slow.lib``, ``NAME_typical.lib`` and
+``NAME_fast.lib``, each in a session with that one corner loaded, and the LEF
+abstract ``NAME.lef``. The SS view is also written as ``NAME.lib`` for the
+top's earlier stages. As for the placed views, ``set_driving_cell`` is ignored
+in these sessions.
+
+The routed partitions give the figures below. Timing is the flow SDC on
+extracted parasitics, the worst over both corners. Staging was routed from an
+older placement than the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``qrd_lane``
+     - ``qrd_staging``
+   * - Hold buffers after the tree
+     - 1,763
+     - 3,650
+   * - ``clk`` insertion delay (SRAM pins included)
+     - 168 to 414 ps
+     - 138 to 425 ps
+   * - ``clk`` setup skew
+     - 234 ps
+     - 237 ps
+   * - Global route overflow
+     - 0
+     - 0
+   * - Setup WNS, global route
+     - -4.4 ps
+     - -51.0 ps
+   * - Setup WNS, routed
+     - +29.5 ps
+     - -44.0 ps
+   * - Hold WNS, routed
+     - -3.8 ps
+     - -5.4 ps
+   * - Detailed route violations
+     - 0 after 5 passes
+     - 0 after 9 passes
+   * - Filler cells
+     - 216,638
+     - 266,653
+
+A clock gate whose enable is tied high (the present lane has one,
+``_107101_``, in front of 208 loop context registers) is replaced by a wire
+before the tree is built. OpenSTA passes no rising edge through such a gate,
+so the flow would leave its registers untimed while sign-off times them. In
+the routed lane above, which was built before this step was added, the tree
+builder put 17 delay buffers ahead of that gate, the registers behind it were
+clocked about 735 ps after the root against 280 ps for their neighbours in
+the scan chain, and their scan inputs missed hold by up to 386 ps at SS in
+sign-off.

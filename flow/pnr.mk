@@ -47,13 +47,13 @@ endef
 
 # $(call pnr_level,level,short name)
 define pnr_level
-$(call pnr_stage,$(1),,1_floorplan,floorplan,$$($(1)_NETLIST) $$($(1)_FLOW_SDC) $(addsuffix .lef,$($(1)_BLOCKS)) $(addsuffix .lib,$($(1)_BLOCKS)))
+$(call pnr_stage,$(1),,1_floorplan,floorplan,$$($(1)_NETLIST) $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc $(addsuffix .lef,$($(1)_BLOCKS)) $(addsuffix .lib,$($(1)_BLOCKS)))
 $(call pnr_stage,$(1),build/$(1)/pnr/1_floorplan.odb,2_macros,macros)
 $(call pnr_stage,$(1),build/$(1)/pnr/2_macros.odb,3_pins,pins,$(if $(filter qrd_staging,$(1)),build/qrd_lane/pnr/1_floorplan.odb))
 $(call pnr_stage,$(1),build/$(1)/pnr/3_pins.odb,4_pdn,pdn)
-$(call pnr_stage,$(1),build/$(1)/pnr/4_pdn.odb,5_global_place,global_place,$$($(1)_FLOW_SDC))
-$(call pnr_stage,$(1),build/$(1)/pnr/5_global_place.odb,6_scan,scan,$$($(1)_FLOW_SDC))
-$(call pnr_stage,$(1),build/$(1)/pnr/6_scan.odb,7_place,detail_place,$$($(1)_FLOW_SDC))
+$(call pnr_stage,$(1),build/$(1)/pnr/4_pdn.odb,5_global_place,global_place,$$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),build/$(1)/pnr/5_global_place.odb,6_scan,scan,$$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),build/$(1)/pnr/6_scan.odb,7_place,detail_place,$$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 
 .PHONY: floorplan-$(2) gpl-$(2) place-$(2) check-floorplan-$(2)
 floorplan-$(2): build/$(1)/pnr/4_pdn.odb
@@ -73,16 +73,18 @@ doc/images/$(1).png: build/$(1)/pnr/7_place.odb $(PNR_SCRIPTS)/image.tcl
 	@convert build/$(1)/pnr/reports/layout.png -resize 560x -colors 32 $$@
 endef
 
-# a partition's views for the top, from the placed block at SS alone
+# a partition's views for the top, from the routed block, one corner a session
 define pnr_abstract
-build/$(1)/pnr/$(1).lef build/$(1)/pnr/$(1).lib &: build/$(1)/pnr/7_place.odb $(PNR_SCRIPTS)/abstract.tcl $$($(1)_FLOW_SDC)
-	@echo "pnr $(1) abstract"
-	@$$(call pnr_env,$(1),build/$(1)/pnr/7_place.odb,$$($(1)_FLOW_SDC)) $$(PNR_OPENROAD) \
-	  $(PNR_SCRIPTS)/abstract.tcl > build/$(1)/pnr/logs/abstract.log 2>&1 \
-	  || { tail -20 build/$(1)/pnr/logs/abstract.log; exit 1; }
+build/$(1)/pnr/$(1)_%.lib: build/$(1)/pnr/final.odb $(PNR_SCRIPTS)/views.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc
+	@echo "pnr $(1) $$* view"
+	@$$(call pnr_env,$(1),build/$(1)/pnr/final.odb,$$($(1)_FLOW_SDC)) PNR_CORNER=$$* $$(PNR_OPENROAD) \
+	  $(PNR_SCRIPTS)/views.tcl > build/$(1)/pnr/logs/views_$$*.log 2>&1 \
+	  || { tail -20 build/$(1)/pnr/logs/views_$$*.log; exit 1; }
+
+build/$(1)/pnr/$(1).lef build/$(1)/pnr/$(1).lib: build/$(1)/pnr/$(1)_slow.lib
 
 .PHONY: abstract-$(2)
-abstract-$(2): build/$(1)/pnr/$(1).lef
+abstract-$(2): $(foreach corner,slow typical fast,build/$(1)/pnr/$(1)_$(corner).lib)
 endef
 
 $(eval $(call pnr_level,qrd_lane,lane))
@@ -93,3 +95,41 @@ $(eval $(call pnr_abstract,qrd_staging,staging))
 
 .PHONY: pnr-images
 pnr-images: doc/images/qrd_lane.png doc/images/qrd_staging.png doc/images/qrd_top.png
+
+# clock tree to GDS
+PNR_THREADS ?= 4
+export PNR_THREADS
+PNR_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+PNR_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+PNR_KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call pnr_route,level,short name)
+define pnr_route
+$(call pnr_stage,$(1),build/$(1)/pnr/7_place.odb,8_cts,cts,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),build/$(1)/pnr/8_cts.odb,9_groute,route_global,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),build/$(1)/pnr/9_groute.odb,10_route,route_detail,$(PNR_SCRIPTS)/corners.tcl)
+$(call pnr_stage,$(1),build/$(1)/pnr/10_route.odb,final,finish,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+
+# the fake SRAMs have no layout and stay empty cells in the GDS
+build/$(1)/pnr/final.gds: build/$(1)/pnr/final.odb
+	@echo "pnr $(1) gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_LYT) \
+	  --output build/$(1)/pnr/klayout.lyt --reference-dir build/$(1)/pnr \
+	  --lef-files $(PNR_KIT_LEFS) $(addsuffix .lef,$($(1)_BLOCKS))
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/pnr/final.def \
+	  -rd in_files="$(PNR_KIT_GDS) $(addsuffix .gds,$($(1)_BLOCKS))" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=build/$(1)/pnr/klayout.lyt -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > build/$(1)/pnr/logs/gds.log 2>&1 || { rm -f $$@; tail -20 build/$(1)/pnr/logs/gds.log; exit 1; }
+
+.PHONY: cts-$(2) groute-$(2) route-$(2) final-$(2)
+cts-$(2): build/$(1)/pnr/8_cts.odb
+groute-$(2): build/$(1)/pnr/9_groute.odb
+route-$(2): build/$(1)/pnr/10_route.odb
+final-$(2): build/$(1)/pnr/final.gds
+endef
+
+$(eval $(call pnr_route,qrd_lane,lane))
+$(eval $(call pnr_route,qrd_staging,staging))
+$(eval $(call pnr_route,qrd_top,top))

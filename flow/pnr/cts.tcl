@@ -1,0 +1,126 @@
+source [file dirname [info script]]/corners.tcl
+
+set block [ord::get_db_block]
+
+# clock gates with the enable tied high
+# OpenSTA passes no rising edge through such a gate, so the flow would leave
+# its registers untimed and the tree builder delays them. The gate is replaced
+# by a wire, which is what it does.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [[$inst findITerm ENA] getNet]
+  set tie ""
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq ""} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  puts "clock gate [$inst getName] tied on, [llength $loads] loads moved to [$clock getName]"
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $clock
+  }
+  odb::dbNet_destroy $gated
+  if {[llength [$enable getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $enable
+  }
+}
+
+# sram clock pins
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well
+# ahead of the registers. Their clock pins are taken off before the tree is built
+# and hung on the nearest leaf of the same clock afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [lsearch {clk wclk rclk} [[$iterm getMTerm] getName]] < 0} {
+      continue
+    }
+    set sinks {}
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+        lappend sinks $sink
+      }
+    }
+    lappend sram_pins [list $iterm $net $sinks]
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# reattach the srams
+foreach entry $sram_pins {
+  lassign $entry iterm root sinks
+  set target $root
+  set best -1
+  lassign [$iterm getAvgXY] found x y
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set target [$sink getNet]
+    }
+  }
+  $iterm connect $target
+  puts "sram clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$target getName]"
+}
+
+detailed_placement
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set rpt $out/reports/cts.rpt
+file delete $rpt
+tee -append -file $rpt {report_clock_skew -setup -digits 1}
+tee -append -file $rpt {report_clock_skew -hold -digits 1}
+tee -append -file $rpt {report_clock_latency -digits 1}
+tee -append -file $rpt {report_worst_slack -max -digits 1}
+tee -append -file $rpt {report_worst_slack -min -digits 1}
+
+# repair, hold at every corner
+repair_timing -setup -setup_margin 10 -max_passes 20
+repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+write_db $out/8_cts.odb
+
+estimate_parasitics -placement
+tee -append -file $rpt {report_worst_slack -max -digits 1}
+tee -append -file $rpt {report_worst_slack -min -digits 1}
+tee -append -file $rpt {report_tns -digits 1}
+tee -append -file $rpt {report_design_area}
+tee -append -file $rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -append -file $rpt {report_checks -path_delay max -group_path_count 1 -format end}
+tee -append -file $rpt {report_checks -path_delay min -group_path_count 1 -format end}
