@@ -556,6 +556,49 @@ The pass order inside a row and the use of the 16 back-substitution passes
 are the lane's own, as long as each element is computed as in
 `Arithmetic`_.
 
+Size
+----
+
+``ARRAY_WIDTH`` is 2, two complex multiply-adds a lane, which give one rotated
+element a cycle. Width 1 would take about 520 cycles a record and miss the
+90-cycle goal, and width 3 only adds cells, so 2 is both the width nearest the
+planned size and the only one that meets the throughput with the fewest
+cells. The model and the RTL take the width as a parameter; the RTL builds
+width 2 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells
+     - Instances
+   * - ``qrd_lane``
+     - 65,014
+     - 69,130
+     - 4
+   * - ``qrd_staging``
+     - 11,662
+     - 13,835
+     - 1
+   * - ``qrd_top`` (own logic)
+     - 831
+     - 1,197
+     - 1
+   * - Total
+     - 272,549
+     - 293,552
+     -
+
+The partitions' figures come from commit ``a7373b3`` (``make place-lane
+place-staging``) and the top's from its placement with the partitions'
+placement views (run p3). The total is about 2.2 times the 132,000 cells
+planned. Each lane holds about 9,200 flops (the 16-stage loop context of 208
+bits a slot, the row buffer of 2,240 bits, the generator's pipeline of about
+1,900 flops), every one of which needs an inverter behind its QN-only scan
+flop, and the rotation generator alone is about 31,000 cells because of the
+residual check that makes its reciprocal square root correctly rounded.
+
 Clocks, resets and modes
 ------------------------
 

@@ -1,0 +1,13 @@
+run,commit,level,stage reached,setup WNS ps,TNS ps,hold WNS ps,overflow,DRC,cells,area um2,record
+s1,d80858f,qrd_lane,synthesis,,,,,,60917,,s1-first-synthesis.rst
+s1,d80858f,qrd_staging,synthesis,,,,,,11212,,s1-first-synthesis.rst
+s1,d80858f,qrd_top,synthesis,,,,,,827,,s1-first-synthesis.rst
+p1,d80858f,qrd_lane,detailed placement,-456.5,-112759,-6.1,,,64729,9596,p1-first-placement.rst
+p1,d80858f,qrd_staging,detailed placement,-187.2,-6392,-6.0,,,12735,13300,p1-first-placement.rst
+p1,d80858f,qrd_top,detailed placement,-66.6,-66.6,12.8,,,1135,91537,p1-first-placement.rst
+p2,5a72283,qrd_lane,detailed placement,11.0,0,11.8,,,68208,9983,p2-lane-lvt-repair.rst
+r1,ab1ce92,qrd_lane,GDS,29.5,0,-3.8,0,0,,,r1-first-route.rst
+r1,ab1ce92,qrd_staging,GDS,-44,,-5.4,0,0,,,r1-first-route.rst
+p3,a7373b3,qrd_lane,detailed placement,10.8,0,13.1,,,69130,10072,p3-final-placement.rst
+p3,a7373b3,qrd_staging,detailed placement,14.8,0,12.2,,,13835,13349,p3-final-placement.rst
+p3,357fc1c,qrd_top,detailed placement,55.2,0,23.8,,,1197,91497,p3-final-placement.rst
