@@ -27,6 +27,9 @@ mkdir -p build
 # correctly rounded layers in the model
 step "model quotients" python3 tests/unit/model/check_quotients.py
 
+# no unknown control output after reset, four-state
+step "four-state simulation" tests/fourstate/run.sh
+
 # design and bench of every level, mutants over the whole RTL
 for level in $levels; do
     step "signoff $level lock,design,bench" signoff run signoff/$level.toml --only lock,design,bench --out build/signoff/ci_$level

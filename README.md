@@ -44,14 +44,14 @@ Figures from the runs in `runs/runs.csv`: placement p3 (commit `a7373b3`, the to
 Closed: the specification (`doc/`), the bit- and cycle-exact reference model,
 the full RTL, the self-checking testbench (nine runs, about 8 s), synthesis,
 constraints by mode, the floorplan, power grid, placement and scan chains of
-every level, and the project's own floorplan, scan, SLVT and cell-count
-checks.
+every level, and the project's own floorplan, scan, SLVT, cell-count,
+loop-slack and four-state checks.
 
 Open, each with its figure in `signoff/pending`: the total cell count (2.2
 times the plan), hold and clock slew on the routed lane, the routed staging
 partition's `est_ready` path, the top's clock tree and routing, DRC and LVS,
 gate-level simulation, equivalence, crossings on the final netlists, the
-project's own scan-shift, four-state and flat-timing scripts, a whole
+project's own scan-shift and flat-timing scripts, a whole
 sign-off run of every level, and the ECO. Timing figures through an SRAM are
 estimates, because the SRAM views are typical only.
 
