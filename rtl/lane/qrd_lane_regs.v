@@ -80,7 +80,9 @@ module qrd_lane_regs (
     // the seed table is written one cycle after the access
     always @(posedge clk) begin
         seed_addr <= seed_pointer;
-        seed_wdata <= reg_wdata;
+        if (seed_write) begin
+            seed_wdata <= reg_wdata;
+        end
     end
 
 endmodule
