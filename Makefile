@@ -142,3 +142,7 @@ ci-check: $(addprefix validate-,$(LEVELS))
 	for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
 	done
+
+# scan shift through the placed partitions
+scan-sim:
+	python3 tests/scan/scan_sim.py qrd_lane qrd_staging

@@ -273,10 +273,9 @@ synchronizer's flops, which have an asynchronous reset and no ``DFFHQN``
 form. Clock gates must have their test enable on ``scan_en`` as well, and
 the swap moves any that are not.
 
-Note that only the instance name marks a synchronizer stage. The present
-netlists name each second stage after the synchronizer's output wire (for
-example ``u_ring_stop.core_down``), so those stages are swapped and chained
-like any other flop until synthesis keeps ``sync`` in their names.
+Synthesis keeps the names of the first stages, and a second stage is found
+as the flop that a first stage feeds through at most two gates, so both stay
+out of the chains. The floorplan check finds them the same way.
 
 Global placement is timing-driven in the partitions, with a target density
 of 0.62 in the lane and 0.60 in staging, and one site of padding on each side
@@ -362,13 +361,11 @@ that stops the check.
 Results
 -------
 
-The placed figures below come from ``build/LEVEL/pnr/reports/place.rpt``,
-read at SS with ideal clocks and placement parasitics. "Flow SDC" is the flow
-constraint set as read by placement, in which ``scan_en`` is free. Its worst
-paths run from ``scan_en`` (input delay 5 ns on ``ring_clk``) into the
-``clk`` flops' ``SE`` pins under the 1.25 ns bound between the clocks, so the
-same figures are also given with ``scan_en`` held at 0, as in ``func``. No
-``repair_timing`` runs at this point, and the clock trees are not built.
+The placed figures come from ``build/LEVEL/pnr/reports/place.rpt`` of run p3
+(``runs/p3-final-placement.rst``), read at SS with ideal clocks and placement
+parasitics after setup repair, with ``scan_en`` held at 0 as in ``func``. The
+first placement, before the flavour change and timing repair, is recorded as
+run p1.
 
 .. list-table::
    :header-rows: 1
@@ -377,59 +374,44 @@ same figures are also given with ``scan_en`` held at 0, as in ``func``. No
      - ``qrd_lane``
      - ``qrd_staging``
      - ``qrd_top``
-   * - Synthesized cells
-     - 54,121
-     - 11,386
-     - 811
+   * - Die (um)
+     - 164.6 x 110.2
+     - 131.3 x 195.5
+     - 476.9 x 250.6
+   * - Utilization at floorplan
+     - 55.1%
+     - 52.0%
+     - 80.6% (partitions included)
    * - Placed cells (no taps)
-     - 64,067
-     - 12,735
-     - 902
+     - 69,130
+     - 13,835
+     - 1,197
    * - Tap cells
-     - 2,039
+     - 2,276
      - 6,862
      - 4,357
    * - Macros
      - 3
      - 16
      - 5
-   * - Utilization at floorplan
-     - 55.0%
-     - 52.0%
-     - 80.6% (partitions included)
-   * - Placed cell and macro area
-     - 9,596 um2 (61%)
-     - 13,300 um2 (53%)
-     - 91,470 um2 (81%)
-   * - Setup WNS, flow SDC
-     - -4,486.6 ps
-     - -4,356.5 ps
-     - -724.8 ps
-   * - Setup TNS, flow SDC
-     - -36,107,768 ps
-     - -9,536,379 ps
-     - -16,982 ps
-   * - Setup WNS, ``scan_en`` at 0
-     - -456.5 ps
-     - -187.2 ps
-     - -102.2 ps
-   * - Setup TNS, ``scan_en`` at 0
-     - -112,759 ps
-     - -6,392 ps
-     - -102.2 ps
-   * - Hold WNS
-     - -6.1 ps
-     - -6.0 ps
-     - 7.7 ps
-   * - Scan chains
-     - 8,595 (``clk``), 79 (``ring_clk``)
-     - 2,250, 78
-     - 121, 79
+   * - Setup WNS
+     - +10.8 ps
+     - +14.8 ps
+     - +55.2 ps
+   * - Hold WNS (no clock tree)
+     - +13.1 ps
+     - +12.2 ps
+     - +23.8 ps
+   * - Scan flops (chains ``clk`` and ``ring_clk``)
+     - 9,197
+     - 2,327
+     - 200
 
-The lane's worst ``func`` path ends in the generator
-(``u_loop.u_rotgen.s12_increment``). Staging's ends at ``est_ready``, and the
-top's at ``u_staging/dm_ready``, through the partition's timing model. The
-top's worst flow path is ``scan_en`` into ``u_lane3``.
+The top's figures come from a placement with the partitions' placement views
+and without setup repair. Those views carry each partition's unbuffered clock
+net as a clock path, so partition outputs reach the top up to 2.6 ns early and
+only paths into the partitions are judged correctly. The routed views that
+``views.tcl`` writes replace them.
 
 The pictures show each level after detailed placement (M1 and M2 hidden).
 
