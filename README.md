@@ -45,13 +45,13 @@ Closed: the specification (`doc/`), the bit- and cycle-exact reference model,
 the full RTL, the self-checking testbench (nine runs, about 8 s), synthesis,
 constraints by mode, the floorplan, power grid, placement and scan chains of
 every level, and the project's own floorplan, scan, SLVT, cell-count,
-loop-slack and four-state checks.
+loop-slack, four-state and scan shift checks.
 
 Open, each with its figure in `signoff/pending`: the total cell count (2.2
 times the plan), hold and clock slew on the routed lane, the routed staging
 partition's `est_ready` path, the top's clock tree and routing, DRC and LVS,
 gate-level simulation, equivalence, crossings on the final netlists, the
-project's own scan-shift and flat-timing scripts, a whole
+project's own flat-timing script, the scan shift at the top, a whole
 sign-off run of every level, and the ECO. Timing figures through an SRAM are
 estimates, because the SRAM views are typical only.
 
@@ -70,6 +70,8 @@ Verilator, Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make synth` | synthesis of every level |
 | `make place-lane`, `place-staging`, `place-top` | a level to detailed placement |
 | `make report-placed` | placed cell counts and utilization |
+| `make scan-sim` | shifts a pattern through every chain of the placed partitions |
+| `make final-lane`, `final-staging` | clock tree, routing, fill and GDS of a partition |
 
 `build/` holds every result and can be a link to a cache folder. `make`
 rebuilds every result from the committed files.
