@@ -9,7 +9,7 @@ stream into lane order and collects the results, and the top holds the lane
 schedule and the register ring. It is implemented in the ASAP7 kit at 800 MHz
 (SS, 0.63 V, 100 C).
 
-![qrd_top placed](doc/images/qrd_top.png)
+![qrd_top after placement, run p1](doc/images/qrd_top.png)
 
 The design is **not signed off**. Every level is synthesized and placed at
 full size and meets 1.25 ns at placement. The partitions have been taken
@@ -18,7 +18,7 @@ not, and no whole `signoff run` has passed at any level.
 
 ## Targets
 
-Figures from the runs in `runs/runs.csv`: placement p3 (commit `a7373b3`, the top at `357fc1c`), the bench and sign-off function checks at `a7373b3`.
+Figures come from the runs in `runs/runs.csv`: placement p3 (commit `a7373b3`, the top at `357fc1c`), the bench and mutants in the CI dry run at `f3e5381`, and coverage at `12f0035`. Since p3 the RTL has changed only by the `seed_wdata` enable of `dc5967a`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -64,7 +64,7 @@ Verilator, Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | Does |
 |---|---|
-| `make test` | the test command: function sign-off of every level, lane to global placement, floorplan and scan check, early sign-off of every level, SLVT share |
+| `make test` | the test command: quotient and four-state checks, function sign-off of every level with mutants, lane to placement, floorplan and scan check, early sign-off of every level, SLVT share |
 | `make bench` | the testbench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth` | synthesis of every level |
