@@ -349,7 +349,7 @@ class Model:
         lane = self.lanes[l]
         return lambda write, address, data: lane.registers(self.edge, write, address, data)
 
-    # writer helpers
+    # writer steps
 
     def has_beat(self):
         return self.beat > 0 or bool(self.writer is not None and self.regions[self.writer].records)
