@@ -11,3 +11,5 @@ r1,ab1ce92,qrd_staging,GDS,-44,,-5.4,0,0,,,r1-first-route.rst
 p3,a7373b3,qrd_lane,detailed placement,10.8,0,13.1,,,69130,10072,p3-final-placement.rst
 p3,a7373b3,qrd_staging,detailed placement,14.8,0,12.2,,,13835,13349,p3-final-placement.rst
 p3,357fc1c,qrd_top,detailed placement,55.2,0,23.8,,,1197,91497,p3-final-placement.rst
+r2,a7373b3,qrd_lane,GDS,23.9,0,-0.8,0,0,,,r2-routed-partitions.rst
+r2,a7373b3,qrd_staging,GDS,9.3,0,-11.0,0,0,,,r2-routed-partitions.rst

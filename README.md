@@ -12,9 +12,10 @@ schedule and the register ring. It is implemented in the ASAP7 kit at 800 MHz
 ![qrd_top after placement, run p1](doc/images/qrd_top.png)
 
 The design is **not signed off**. Every level is synthesized and placed at
-full size and meets 1.25 ns at placement. The partitions have been taken
-through clock trees and routing to GDS once, on earlier netlists; the top has
-not, and no whole `signoff run` has passed at any level.
+full size and meets 1.25 ns at placement. Both partitions are routed to GDS
+with no router violations and positive setup slack (run r2); hold misses by a
+few ps there, the top is not routed, and no whole `signoff run` has passed at
+any level.
 
 ## Targets
 
@@ -30,11 +31,11 @@ Figures come from the runs in `runs/runs.csv`: placement p3 (commit `a7373b3`, t
 | Placed cells, all levels | about 132,000 | 293,552 (lane 69,130 x 4, staging 13,835, top 1,197) | p3 |
 | Placed worst setup slack, SS, func | about -62 ps or better | lane +10.8 ps, staging +14.8 ps, top +55.2 ps | p3 |
 | Normalize stage slack (ECO reserve) | at least 80 ps | +551 ps | p2, `scripts/loop_slack.tcl` |
-| Routed lane, SS / FF setup, hold | met | +19.4 / +183 ps, hold -386 ps (one clock gate, fixed in the flow, not rerun) | r1, `signoff --only timing,layout` |
+| Routed setup / hold, flow SDC, SS and FF | met | lane +23.9 / -0.8 ps, staging +9.3 / -11.0 ps | r2 |
 | SLVT share | at most 28% each level | lane 0.2%, staging 0.0%, top 0.0% | p3, `scripts/slvt_share.py` |
 | Utilization | lane 55%, staging 52% | 55.1%, 52.0% at floorplan (57%, 53% after repair) | p3, floorplan check |
 | Channels between partitions | at most 12 um | 12 um | floorplan check |
-| Routing layers | M1 to M6 partitions, M1 to M7 top | partitions routed on M2 to M6 | r1 |
+| Routing layers | M1 to M6 partitions, M1 to M7 top | partitions routed on M2 to M6, no overflow, 0 router violations | r2 |
 | Setup / hold uncertainty | 35 / 8 ps | in every SDC | `signoff --early` |
 | Port budgets | est 810 ps, dm 560 ps, ring 5 ns | in the top's SDC | `signoff --early` |
 | Static IR drop | 3% per rail, shared 1.5% / 1.5% | lane 0.78% (estimate, typical SRAM views); top not run | r1 |
@@ -48,8 +49,7 @@ every level, and the project's own floorplan, scan, SLVT, cell-count,
 loop-slack, four-state and scan shift checks.
 
 Open, each with its figure in `signoff/pending`: the total cell count (2.2
-times the plan), hold and clock slew on the routed lane, the routed staging
-partition's `est_ready` path, the top's clock tree and routing, DRC and LVS,
+times the plan), hold on the routed partitions, the top's clock tree and routing, DRC and LVS,
 gate-level simulation, equivalence, crossings on the final netlists, the
 project's own flat-timing script, the scan shift at the top, a whole
 sign-off run of every level, and the ECO. Timing figures through an SRAM are
