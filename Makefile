@@ -17,7 +17,7 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v)) $(COMMON_RTL)
 
 .PHONY: test
 .PHONY: all cases bench designs synth synth-lane synth-staging synth-top early ci ci-check ci-place \
-	ci-floorplan-check report-cells report-placed \
+	ci-floorplan-check report-cells report-placed report-routed \
 	$(addprefix early-,$(LEVELS)) $(addprefix validate-,$(LEVELS))
 
 all: synth
@@ -100,6 +100,9 @@ $(SYNTH_NETLISTS): %.v: flow/synth/synth.tcl $(KIT_LIBS)
 # place and route
 -include flow/pnr.mk
 
+# own checks on the routed levels
+-include flow/checks.mk
+
 # early sign-off of the constraints
 # CI places only the lane, so the other levels are judged on their netlists.
 LANE_CI_DB ?= build/qrd_lane/pnr/6_scan.odb
@@ -124,6 +127,22 @@ report-placed: $(foreach level,$(LEVELS),build/$(level)/pnr/7_place.odb)
 	python3 scripts/cell_counts.py --stage placed --placed 'build/{level}/pnr/7_place.odb'
 	UTILIZATION_DBS="build/qrd_lane/pnr/7_place.odb build/qrd_staging/pnr/7_place.odb" \
 	openroad -no_splash -no_init -exit scripts/utilization.tcl
+
+report-routed: $(foreach level,$(LEVELS),build/$(level)/pnr/final.odb)
+	python3 scripts/cell_counts.py --stage placed --placed 'build/{level}/pnr/final.odb'
+	UTILIZATION_DBS="$^" openroad -no_splash -no_init -exit scripts/utilization.tcl
+	for level in $(LEVELS); do python3 scripts/slvt_share.py build/$$level/pnr/final.v --max 28 || exit 1; done
+
+# every level to GDS, signoff and the own checks; hours, so start it in the background
+.PHONY: signoff signoff-background
+signoff:
+	@mkdir -p build
+	scripts/signoff_all.sh 2>&1 | tee build/signoff.log; exit $${PIPESTATUS[0]}
+
+signoff-background:
+	@mkdir -p build
+	nohup scripts/signoff_all.sh > build/signoff.log 2>&1 &
+	@echo "make signoff runs in the background, log in build/signoff.log"
 
 # continuous integration
 FLOORPLAN_CHECK ?= check-floorplan-lane

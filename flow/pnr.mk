@@ -66,7 +66,7 @@ check-floorplan-$(2): build/$(1)/pnr/7_place.odb
 	  $$(PNR_OPENROAD) scripts/check_floorplan.tcl > build/$(1)/pnr/reports/check_floorplan.rpt 2>&1; \
 	  status=$$$$?; grep -E '^(PASS|FAIL|check_floorplan)' build/$(1)/pnr/reports/check_floorplan.rpt; exit $$$$status
 
-doc/images/$(1).png: build/$(1)/pnr/7_place.odb $(PNR_SCRIPTS)/image.tcl
+doc/images/$(1).png: build/$(1)/pnr/final.odb $(PNR_SCRIPTS)/image.tcl
 	@mkdir -p $$(@D)
 	@QT_QPA_PLATFORM=offscreen PNR_IN=$$< PNR_IMAGE=build/$(1)/pnr/reports/layout.png $$(PNR_OPENROAD) \
 	  $(PNR_SCRIPTS)/image.tcl > build/$(1)/pnr/logs/image.log 2>&1
@@ -82,6 +82,9 @@ build/$(1)/pnr/$(1)_%.lib: build/$(1)/pnr/final.odb $(PNR_SCRIPTS)/views.tcl $$(
 	  || { tail -20 build/$(1)/pnr/logs/views_$$*.log; exit 1; }
 
 build/$(1)/pnr/$(1).lef build/$(1)/pnr/$(1).lib: build/$(1)/pnr/$(1)_slow.lib
+
+build/$(1)/pnr/$(1).gds: build/$(1)/pnr/final.gds
+	cp $$< $$@
 
 .PHONY: abstract-$(2)
 abstract-$(2): $(foreach corner,slow typical fast,build/$(1)/pnr/$(1)_$(corner).lib)
@@ -107,13 +110,14 @@ PNR_KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_
 
 # $(call pnr_route,level,short name)
 define pnr_route
-$(call pnr_stage,$(1),build/$(1)/pnr/7_place.odb,8_cts,cts,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),build/$(1)/pnr/7_place.odb,8_cts,cts,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 $(call pnr_stage,$(1),build/$(1)/pnr/8_cts.odb,9_groute,route_global,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 $(call pnr_stage,$(1),build/$(1)/pnr/9_groute.odb,10_route,route_detail,$(PNR_SCRIPTS)/corners.tcl)
-$(call pnr_stage,$(1),build/$(1)/pnr/10_route.odb,final,finish,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),build/$(1)/pnr/10_route.odb,11_eco,eco,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),build/$(1)/pnr/11_eco.odb,final,finish,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 
 # the fake SRAMs have no layout and stay empty cells in the GDS
-build/$(1)/pnr/final.gds: build/$(1)/pnr/final.odb
+build/$(1)/pnr/final.gds: build/$(1)/pnr/final.odb $(addsuffix .gds,$($(1)_BLOCKS))
 	@echo "pnr $(1) gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_LYT) \
 	  --output build/$(1)/pnr/klayout.lyt --reference-dir build/$(1)/pnr \
@@ -123,10 +127,11 @@ build/$(1)/pnr/final.gds: build/$(1)/pnr/final.odb
 	  -rd tech_file=build/$(1)/pnr/klayout.lyt -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py \
 	  > build/$(1)/pnr/logs/gds.log 2>&1 || { rm -f $$@; tail -20 build/$(1)/pnr/logs/gds.log; exit 1; }
 
-.PHONY: cts-$(2) groute-$(2) route-$(2) final-$(2)
+.PHONY: cts-$(2) groute-$(2) route-$(2) eco-$(2) final-$(2)
 cts-$(2): build/$(1)/pnr/8_cts.odb
 groute-$(2): build/$(1)/pnr/9_groute.odb
 route-$(2): build/$(1)/pnr/10_route.odb
+eco-$(2): build/$(1)/pnr/11_eco.odb
 final-$(2): build/$(1)/pnr/final.gds
 endef
 

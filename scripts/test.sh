@@ -34,6 +34,7 @@ step "four-state simulation" tests/fourstate/run.sh
 for level in $levels; do
     step "signoff $level lock,design,bench" signoff run signoff/$level.toml --only lock,design,bench --out build/signoff/ci_$level
 done
+step "signoff qrd_top coverage" signoff run signoff/qrd_top.toml --only coverage --out build/signoff/ci_coverage
 step "signoff qrd_top mutants" signoff run signoff/qrd_top.toml --only mutants --out build/signoff/ci_mutants
 
 # lane through scan stitching, then the floorplan and scan check

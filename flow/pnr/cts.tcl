@@ -44,8 +44,8 @@ foreach inst [$block getInsts] {
 # sram clock pins
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off before the tree is built
-# and hung on the nearest leaf of the same clock afterwards.
-set sram_pins {}
+# and get a leaf buffer of their own afterwards.
+set detached {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || ![string match fake* [$master getName]]} {
@@ -56,13 +56,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [lsearch {clk wclk rclk} [[$iterm getMTerm] getName]] < 0} {
       continue
     }
-    set sinks {}
-    foreach sink [$net getITerms] {
-      if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-        lappend sinks $sink
-      }
-    }
-    lappend sram_pins [list $iterm $net $sinks]
+    lappend detached [list $iterm [$net getName]]
     $iterm disconnect
   }
 }
@@ -74,23 +68,58 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# reattach the srams
-foreach entry $sram_pins {
-  lassign $entry iterm root sinks
-  set target $root
-  set best -1
-  lassign [$iterm getAvgXY] found x y
-  foreach sink $sinks {
-    lassign [$sink getAvgXY] found sink_x sink_y
-    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-    if {$best < 0 || $distance < $best} {
-      set best $distance
-      set target [$sink getNet]
+# timing of the bare tree, to place the SRAMs
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each SRAM hangs from the net of its tree whose arrival, plus the SRAM's own
+# buffer (about 25 ps), comes closest to the mean clock arrival of the
+# registers that write it. A distant net costs 0.2 ps a micron on top, for the
+# wire it adds to that net.
+source [file dirname [info script]]/clock_leaves.tcl
+set nets [clock_nets $block]
+foreach entry $detached {
+  lassign $entry iterm root
+  set inst [$iterm getInst]
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set sum 0.0
+  set count 0
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
     }
   }
-  $iterm connect $target
-  puts "sram clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$target getName]"
+  if {$count == 0} {
+    set parent [leaf_parent $nets $iterm $root]
+    hang_clock_pin $block $iterm $parent
+    continue
+  }
+  set target [expr {$sum / $count - 25.0}]
+  lassign [$iterm getAvgXY] found x y
+  set best -1
+  foreach candidate $nets {
+    lassign $candidate net net_root leaf
+    if {$net_root ne $root} {
+      continue
+    }
+    set driver [net_driver $net]
+    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+    set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
+    if {$best < 0 || $cost < $best} {
+      set best $cost
+      set parent $net
+      set chosen $arrival
+    }
+  }
+  puts [format "sram %s: registers at %.1f ps, tree net at %.1f ps" [$inst getName] [expr {$target + 25.0}] $chosen]
+  hang_clock_pin $block $iterm $parent
 }
+global_connect
 
 detailed_placement
 

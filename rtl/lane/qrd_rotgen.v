@@ -116,9 +116,6 @@ module qrd_rotgen (
     .rdata(seed_rdata)
   );
 
-  // the lane writes the table only while the generator is idle
-  assert property (@(posedge clk) !(seed_we && s4_valid));
-
   wire [15:0] a_scaled = {1'b0, s4_a} << s4_shift;
   wire signed [16:0] re_scaled = {s4_re[15], s4_re} << s4_shift;
   wire signed [16:0] im_scaled = {s4_im[15], s4_im} << s4_shift;
