@@ -432,12 +432,12 @@ The pictures show each level after detailed placement (M1 and M2 hidden).
 Clock tree and routing
 ----------------------
 
-The partitions continue from the placed checkpoint through four more stages.
+The partitions continue from the placed checkpoint through five more stages.
 Each stage reads both corners: SS for setup and FF for hold, with the
 typical SRAM views in both. A partition's own views for the top are read from
 ``NAME_slow.lib`` and ``NAME_fast.lib`` where they exist. ``make cts-lane``,
-``groute-lane``, ``route-lane`` and ``final-lane`` (likewise for the other
-levels) stop after each stage, and ``final-LEVEL`` ends with the GDS.
+``groute-lane``, ``route-lane``, ``eco-lane`` and ``final-lane`` (likewise for
+the other levels) stop after each stage, and ``final-LEVEL`` ends with the GDS.
 ``PNR_THREADS`` sets the thread count of these stages (4 unless given).
 
 .. list-table::
@@ -460,6 +460,10 @@ levels) stop after each stage, and ``final-LEVEL`` ends with the GDS.
      - ``10_route.odb``
      - detailed route
    * - 11
+     - ``eco.tcl``
+     - ``11_eco.odb``
+     - repair on extracted parasitics, incremental route of the touched nets
+   * - 12
      - ``finish.tcl``
      - ``final.odb``
      - filler, DEF and netlist, extraction and routed timing
@@ -471,10 +475,27 @@ clock figure of 51 ohm/um. No non-default rule is applied, because repair
 after the tree stops on the tree's rules.
 
 The SRAM clock pins (``clk``, ``wclk`` and ``rclk``) are disconnected before
-the tree is built and then connected to the leaf net of the nearest register
-that shared their clock net. Left on the net, they would get a tree of their
-own, clocked well ahead of the registers, and every SRAM input would need
-about 50 ps of hold buffering.
+the tree is built. Left on the net, they would get a tree of their own,
+clocked well ahead of the registers, and every SRAM input would need about
+50 ps of hold buffering. After the tree, each pin gets a ``BUFx12`` of its own.
+It is fed from the net of the same tree whose arrival, plus about 25 ps for
+that buffer, is closest to the mean clock arrival of the registers that
+write the SRAM, with 0.2 ps added for each micron to the net's driver. An SRAM
+clock pin loads 25 fF, about four times the flops of a leaf together, so
+hanging it on a register leaf (as in run r2) slowed that leaf's edge to 72 ps
+at TT against the limit of 60 ps.
+
+The ECO stage works on the routed database with parasitics extracted at
+both corners. A register clock pin whose edge is slower than 60 ps at SS
+(the limit applies at TT, so this leaves margin) gets a leaf buffer of its own
+beside the nearest register leaf of its tree. ``repair_design``, hold repair
+with a margin of 10 ps and setup repair follow. The cells that were placed
+before are locked during legalization, so only new and resized cells move.
+The block is then routed again from a new global route. The detailed router
+of this OpenROAD treats the guides of untouched nets as work to do and their
+old wires as obstacles, so removing the wires of the touched nets only left
+882,227 violations after the first pass on the staging partition. Every
+signal wire is therefore removed before the detailed route.
 
 After the tree, ``clock_tree_built`` is set and the flow SDC is read again,
 so that port delays count from the mean register arrival, and clocks are

@@ -126,7 +126,8 @@ with the seed table of the lane as it is at that edge. The seed tables of the
 model hold zeros until the ring loads them.
 
 ``python3 model/cases.py`` writes every file in ``tests/cases/`` in about
-three minutes. ``python3 model/qrd_model.py NAME.stim`` prints the trace of one
+a quarter of an hour, of which ``resets`` takes eight minutes, and
+``python3 model/cases.py NAME ...`` writes only the runs named. ``python3 model/qrd_model.py NAME.stim`` prints the trace of one
 stimulus, and ``python3 model/qrd_model.py --summary`` prints the batch length,
 the array slots of one record and the steady-state figure. The summary fails
 when a pass of the lane needs more complex products than ``--array-width``
@@ -265,33 +266,33 @@ reset.
      - 1,024
      - ``rst_n`` pulse, enable, 1,024 records back to back
    * - ``backpressure``
-     - 66,804
-     - 192
+     - 107,864
+     - 592
      - random ``est_valid`` gaps and ``dm_ready``, ``dm_ready`` low for 20,000 cycles, ``est_last`` after records 99 and 140
    * - ``resets``
-     - 76,962
-     - 585
-     - six ring resets and nine ``clk`` resets in traffic, each at one phase of a register access, ``clk`` resets at eight phases of the period plus one of 3 ns, an access at the end of each reset
+     - 145,450
+     - 1,690
+     - six ring resets and nine ``clk`` resets in traffic, each at one phase of a register access, ``clk`` resets at eight phases of the period plus one of 3 ns, an access at the end of each reset, four ``rst_n`` pulses that end a lane's batch at its last cycle
    * - ``bursts``
      - 71,899
      - 247
      - bursts of 1, 15, 16, 17, 63, 65 and 70 records, three 300-cycle gaps, 10,000-cycle pauses inside a record and between records
    * - ``numeric``
-     - 39,525
+     - 39,513
      - 48
      - 19 corner records (full scale, zero matrix, zero columns, h00 = 0, equal columns, tiny values, exponents 127, 124, 125 and -128), then normalized random records
    * - ``lanes``
-     - 55,934
-     - 160
+     - 72,542
+     - 320
      - lane 2 disabled in traffic, refused seed writes, staging stopped at lane 2, partial seed reload, all lanes off and on
    * - ``banks``
      - 45,286
      - 96
      - ``est_valid`` duty cycles of 1/1 to 1/5 that move the row writes across the read bursts (319 writes land inside a read burst of their bank)
    * - ``ring``
-     - 42,611
+     - 62,923
      - 20
-     - every register, read-only writes, unmapped addresses and stops, broadcast reads and writes, stop 6, response headers from the host, a ``PROTOCOL`` error
+     - every register, read-only writes, unmapped addresses and stops, broadcast reads and writes, stop 6, response headers from the host to every stop, a ``PROTOCOL`` error with writes passing the staging stop, a second ``clk`` reset released one cycle later
 
 Coverage and mutants
 --------------------
@@ -329,6 +330,8 @@ generator instead of silently weakening the case.
      - A 50 ns ``rst_n`` pulse against a ``SEED_ADDR`` write on every lane stop, falling 3 ns before the applying edge so that the write is blocked while the stop waits for it, and one on lane 0 falling 2 ns before it, so that the write lands just ahead of the reset.
    * - ``resets``
      - Five overlaps of the two resets against a write: the ring reset outlasting the ``clk`` reset, the reverse, a ring reset inside a ``clk`` reset, a 5 ns ``clk`` pulse inside a ring reset, and a 9 ns ``clk`` pulse with a 30 ns ring reset starting 6 ns later.
+   * - ``resets``
+     - Four 20 ns ``rst_n`` pulses whose first edge in reset is the one that ends batch cycle 5,582 of a batch of lane 0, 1, 2 and 3 in turn. The schedule counters of that lane then stop on the last slot of the drain. Each pulse is followed by an enable and a ``STATUS`` read of the lane.
    * - ``bursts``
      - Record 5 without ``est_sop`` on beat 0 (no error), record 20 with ``est_sop`` on beat 7 and record 40 with ``est_last`` on beat 20. ``ERROR`` of the staging stop is read after each, written with 0 (the bit stays) and with 1 (the bit clears).
    * - ``lanes``
@@ -339,6 +342,12 @@ generator instead of silently weakening the case.
      - All lanes off while the writer is inside a batch, with ``est_valid`` low for 340 cycles and two staging ``STATUS`` reads in that pause. Lane 2 off for 200 ring cycles while a batch of its own waits complete, which it must not start.
    * - ``ring``
      - Every register read before the seed load and again after a ``clk`` reset that follows the traffic. Reads of the addresses one bit away (bits 2 to 10) from ``SCRATCH``, the staging ``ERROR`` and ``SEED_ADDR``, and writes to those of ``SCRATCH`` and ``SEED_ADDR``, followed by reads of both registers.
+   * - ``ring``
+     - Response headers (op 2 and op 3) from the host to stops 1 to 5 and 7, which every stop must pass on unchanged.
+   * - ``ring``
+     - A ``SCRATCH`` write and a ``SEED_ADDR`` write to lane 3, both with odd data, between the write of 0 to the staging ``ERROR`` and the next reads of it, while ``PROTOCOL`` is set. A stop that replayed its own last write on passing traffic would clear the bit.
+   * - ``ring``
+     - A second ``clk`` reset, released one ``clk`` cycle later in the ring period than the first, and then a read of ``ERROR`` on every lane. Every access is applied at the same phase of the ring period, so a flag that toggled in every cycle since reset would read wrong after one of the two resets.
    * - ``numeric``
      - Four records whose column 3 lies within 1 to 4 LSB (after the entry shift) of column 2 and whose y is large. Layers 2 and 3 then saturate in both directions and the correction pass clips.
    * - ``backpressure``
@@ -370,9 +379,9 @@ Run lengths
      - 592
      - 1.4 s
    * - ``resets``
-     - 111,930
-     - 1,274
-     - 1.5 s
+     - 145,450
+     - 1,690
+     - 4.4 s
    * - ``bursts``
      - 71,899
      - 247
@@ -390,9 +399,9 @@ Run lengths
      - 96
      - 0.6 s
    * - ``ring``
-     - 58,499
+     - 62,923
      - 20
-     - 0.7 s
+     - 1.6 s
    * - ``tb_smoke``
      - 395
      - 0
@@ -411,16 +420,16 @@ Coverage
      - Reached
      - Bar
    * - lines
-     - 857 of 860 (99.7%)
+     - 893 of 896 (99.7%)
      - 90%
    * - branches
-     - 428 of 429 (99.8%)
+     - 448 of 449 (99.8%)
      - 90%
 
 The saturating records of ``numeric`` reached the four saturation arms of
 ``qrd_array_round`` and ``qrd_array_correct``, which no earlier case reached.
 The one item left is the write of queue entry 4 in ``qrd_region_rotation``
-(lines 94 to 96). Five complete batches can wait only if no lane has started
+(lines 105 to 107). Five complete batches can wait only if no lane has started
 since reset. Batch 0 is filled only while lane 0 is enabled, and lane 0 then
 starts it as soon as it is complete, so at most four complete batches ever
 wait and the entry is unreachable. No exclusion is needed at this level.
@@ -429,15 +438,13 @@ Mutants
 ~~~~~~~
 
 The mutant check reads the RTL through Yosys and simulates the netlist that
-Yosys writes back. The write ``active_region[3 * start_lane +: 3] <=
-queue_region[0]`` in ``qrd_region_rotation`` comes back as a part-select with
-a negative base, which Verilator evaluates as out of range. The fields of
-lanes 1 to 3 are then never written, and every run fails with no mutant on
-(``workload`` first at cycle 36,664, on ``dm_data``). Until that write is
-split into four writes of fixed fields, the check ends in an error. The
-figures below were taken with a copy of the module written that way, which
-has the same RTL function, through a configuration that differs from
-``signoff/qrd_top.toml`` only in that file.
+Yosys writes back. A variable part-select such as ``active_region[3 *
+start_lane +: 3]`` comes back from Yosys with a negative base, which
+Verilator evaluates as out of range, so the fields of lanes 1 to 3 were never
+written and every run failed with no mutant on. ``qrd_region_rotation`` now
+writes the field of each lane as a fixed part-select. The top's draw was
+first judged with a copy of the module written that way, and the RTL as it
+stands gives the same counts and the same two survivors.
 
 .. list-table::
    :header-rows: 1
@@ -488,3 +495,229 @@ Two mutants survive. Neither can be caught by a case at the ports.
      - The valid bit only drives the chip enable of the seed table. The table is then also read in idle cycles whose data no stage uses, and a seed write takes the address first, so no output can change.
    * - ``qrd_lane_schedule`` line 92, ``start | row_burst`` stuck at 0 for ``read_gap`` of lane 1
      - The gap counter runs freely, so the second read of a burst follows the first after one to four cycles instead of four. The row buffer places the data by its record and word, and the burst ends long before the row is needed. The ports can only show it when writes to the bank of the burst meet those closer reads in the write buffer, which no case arranges.
+
+The configurations of the two partitions run the same bench and draw their
+mutants inside ``u_staging`` and ``u_lane0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Caught before the added content
+     - Caught now
+     - Bar
+   * - ``qrd_staging``, all modules
+     - 25 of 30
+     - 26 of 30
+     - 26
+   * - ``qrd_staging``, control logic
+     - 17 of 20
+     - 18 of 20
+     - 14
+   * - ``qrd_lane``, all modules
+     - 25 of 30
+     - 27 of 30
+     - 26
+   * - ``qrd_lane``, control logic
+     - 17 of 20
+     - 18 of 20
+     - 14
+
+Survivors of the partitions' draws that the added content catches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - ``qrd_ring_stop`` line 84, ``in_request`` stuck at 1, in the staging stop and in lane 0's
+     - ``ring``, response headers from the host to stops 1 and 2
+   * - ``qrd_ring_stop`` line 111, ``for_stop`` stuck at 1 in ``applying`` of the staging stop
+     - ``ring``, ``SCRATCH`` write passing the staging stop while ``PROTOCOL`` is set
+   * - ``qrd_lane_regs`` line 52, ``seed_refused`` inverted in lane 0
+     - ``ring``, ``ERROR`` reads after the second ``clk`` reset
+   * - ``qrd_lane_schedule`` line 35, ``running`` stuck at 1 in ``last_cycle`` of lane 0
+     - ``resets``, ``rst_n`` pulse on the last edge but one of a lane 0 batch
+
+The other survivors cannot change an output of ``qrd_top`` under any legal
+stimulus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - ``qrd_region_rotation`` line 105, ``close & (push_slot == 3'd4)`` stuck at 1
+     - Queue entry 4 is then loaded in every cycle, but it is read only when five complete batches wait, which cannot happen (see `Coverage`_). A pop copies it into entry 3 only when entry 3 leaves the queue, and the next close overwrites it there.
+   * - ``qrd_sync2`` line 12, ``clear`` stuck at 0 in the request synchronizer, in the staging stop and in lane 0's
+     - The ring side keeps ``request_toggle`` cleared up to the ring edge at which the reset state that blocks the ``clk`` side ends, and can toggle it one ring cycle later at the earliest, while the ``clk`` side leaves the blocked state within three ``clk`` cycles of that edge. The stages therefore hold zero when the gate on ``reg_req`` opens, with or without the clear.
+   * - ``qrd_write_buffer`` line 17, ``read | full`` stuck at 1 in ``hold`` of banks 5 and 15
+     - Every write then also passes through the holding register, which delays the second of two writes in consecutive cycles by one cycle. A write would be lost only if a third one followed while a read met it, but a bank receives at most two writes in consecutive cycles, into a region that no lane reads.
+   * - ``qrd_write_buffer`` line 27, ``full & read`` stuck at 0 in ``full`` of bank 1
+     - ``full`` and ``read`` can both be high only after four writes to one bank in consecutive cycles, because reads of a bank are at least four cycles apart, and a bank receives at most two.
+   * - ``qrd_ring_stop`` line 250, enable of ``error_held`` stuck at 1 in the staging stop
+     - The staging registers' error status depends only on the held address and write bit, which stay fixed from a message's header until the next message for the stop. The value loaded in every cycle is therefore the one loaded at the access whenever a response is launched.
+   * - ``qrd_factor_ram`` line 12, read enable of factor buffer 1 stuck at 1 in lane 0
+     - The loop and the result presenter register the macro's output exactly one cycle after each read that they request, and use no other word, so the reads of the other cycles are never seen.
+   * - ``qrd_rotgen`` line 457, bit 33 of ``total_up`` inverted in lane 0
+     - The bit reaches r only without a normalizing shift, when S is at least 2^30. Then 2 sqrt(S) is at least 65,535 and r saturates to 32,767 with either value of the bit.
+   * - ``qrd_lane_regs`` line 84, enable of ``seed_wdata`` inverted in lane 0
+     - The register then takes ``reg_wdata`` from the cycle before the seed write instead of from the write's own cycle. The ring stop holds that word from the message's last flit until the next message, so both are the same.
+   * - ``qrd_result_presenter`` line 118, reset of ``fetch1`` lost in lane 0
+     - The partition's reset register is high for at least two ``clk`` edges, and ``full`` is cleared at the first, so ``fetch1`` is low after the second edge in either case.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the routed top with the netlists of its
+partitions in place of their views, so every path across a partition boundary
+is timed on the cells and wires of both sides. ``scripts/flat_timing.sh``
+starts one OpenSTA session (``scripts/flat_timing.tcl``) for each mode and
+corner, at most four at a time and each on one thread, and judges the
+results.
+
+Each session reads the Liberty files of every Vt at its corner (SS, TT or
+FF). The three SRAM views are typical-only, so they are read at every corner.
+The routed netlists of the three levels are linked as ``qrd_top``. The SPEF of
+the top is read first and then, with ``read_spef -path``, that of
+``qrd_lane`` for each of ``u_lane0`` to ``u_lane3`` and that of
+``qrd_staging`` for ``u_staging``. The order matters because OpenSTA
+replaces the parasitics of a top net when the top's SPEF is read, but adds a
+partition's part of the net to them. The top's ``func`` or ``shift``
+constraints are then read with ``clock_tree_built`` set, and the clocks are
+propagated, as at the end of the flow. The top's constraints name no SRAM,
+so the session adds the 10% cell derate that the partitions' constraints give
+their SRAMs.
+
+The inputs are make variables and can point at any routed set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``FLAT_TOP_V``, ``FLAT_LANE_V``, ``FLAT_STAGING_V``
+     - ``build/LEVEL/pnr/final.v``
+   * - ``FLAT_TOP_SPEF``, ``FLAT_LANE_SPEF``, ``FLAT_STAGING_SPEF``
+     - ``build/LEVEL/pnr/final.spef``
+   * - ``FLAT_SDC``
+     - ``flow/constraints/qrd_top_{mode}.sdc``
+   * - ``FLAT_MODES``, ``FLAT_CORNERS``
+     - ``func shift``, ``ss tt ff``
+   * - ``FLAT_UNANNOTATED_MAX``
+     - 10
+
+``build/flat/MODE_CORNER.rpt`` gives the inputs, the link and annotation
+counts, setup and hold WNS, TNS and violating endpoints, the ten worst
+endpoints of each path group and the worst setup and hold paths in full. It
+then gives the same for the paths through a pin of ``u_lane0`` to
+``u_lane3`` or ``u_staging``, which are found in one search for both
+checks.
+``build/flat/summary.txt`` has one line for each mode and corner with these
+fields and a verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - ``setup_wns``, ``hold_wns``
+     - worst slack in ps
+   * - ``setup_tns``, ``hold_tns``
+     - total negative slack in ps
+   * - ``setup_violations``, ``hold_violations``
+     - endpoints with negative slack
+   * - ``setup_crossing``, ``hold_crossing``
+     - worst slack of a path through a partition pin, in ps
+   * - ``unannotated``
+     - drivers whose net has no parasitics or lacks some of its loads
+   * - ``time``
+     - run time of the session
+
+A run passes when no judged slack is negative. Setup is judged at SS and TT,
+and hold at every corner, in both modes. The FF setup figures are reported
+only. A run also fails when it cannot give a real answer:
+
+- an input file is missing,
+- an instance links to neither a Liberty cell nor a netlist, other than the
+  fillers and taps, which have no timing view,
+- more than ``FLAT_UNANNOTATED_MAX`` drivers have a net without parasitics
+  or with only part of its loads annotated (an output without a net, such as
+  that of a dummy load of the clock tree, is not counted),
+- OpenSTA stops on an error or reports one,
+- no setup or hold path is found, or no path crosses a partition boundary,
+- the summary line of the session cannot be parsed.
+
+``make flat-timing-bad`` runs ``func`` at SS on these inputs and succeeds
+only when each run fails for the expected reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Expected failure
+   * - ``flat-bad-tight``
+     - ``tests/cases/flat_tight_func.sdc``, 900 ps of setup uncertainty on ``clk``
+     - setup slack
+   * - ``flat-bad-missing``
+     - a lane SPEF that does not exist
+     - missing input
+   * - ``flat-bad-unannotated``
+     - ``tests/cases/flat_clock_net_only.spef``, which annotates only ``clk``, as the top's SPEF
+     - unannotated nets
+   * - ``flat-bad-black_box``
+     - no staging netlist
+     - black-box instance
+   * - ``flat-bad-broken``
+     - ``tests/cases/flat_broken.v``, a lane netlist with a syntax error
+     - OpenSTA error
+
+Clock tree report
+-----------------
+
+``make clock-report`` describes the routed clock trees of every level at SS
+and FF. ``scripts/clock_tree.sh`` starts one OpenROAD session
+(``scripts/clock_tree.tcl``) for each level and corner, at most four at a
+time. Each session reads ``final.odb`` and ``final.spef`` of the level, the
+Liberty files of the corner and, for the top, the partitions' slow or fast
+views. The level's ``func`` constraints are read with ``clock_tree_built``
+set and the clocks propagated. The derates are then removed, so the figures
+are nominal delays. Insertion delay is the arrival of the rising clock edge at
+a sink, counted from the clock port.
+
+For each clock (``clk`` and ``ring_clk``) the report gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sinks
+   * - register count
+     - clock pins of the flops that the clock reaches
+   * - insertion delay, minimum, mean and maximum
+     - register clock pins, SRAM clock pins and, at the top, the clock pins of
+       the partitions, each group on its own
+   * - skew
+     - maximum less minimum insertion delay among the registers
+
+Clock gates are part of the tree and are not counted as sinks. The SRAMs are
+left out of the register count and the skew. At the top, the figure for the
+partitions is the arrival at their clock pins, and the insertion inside each
+partition comes on top of it.
+
+The report for a level is ``build/clock/LEVEL.rpt``, which ends with OpenSTA's
+``report_clock_latency`` for each corner, and ``build/clock/summary.txt`` has
+one line for each level, corner and clock. ``CLOCK_DB_LEVEL``,
+``CLOCK_SPEF_LEVEL`` and ``CLOCK_BLOCK_LIBS_qrd_top`` point the report at
+other inputs, and ``CLOCK_DB_LEVEL`` may also name a routed netlist, which is
+then linked against the kit's LEF files. The report sets no limit on skew or
+insertion. It fails when an input is missing, when a clock is not defined or
+reaches no sink, when a register clock pin gets no arrival, or when OpenROAD
+reports an error.
+
+``make clock-report-bad`` runs the staging report at SS on a SPEF that does
+not exist (``clock-bad-missing``) and on
+``tests/cases/flat_clock_no_sinks.v``, whose clocks only drive buffers to
+output ports (``clock-bad-no_sinks``). It succeeds only when both fail for
+these reasons.

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import lane_math
 from qrd_model import (BEATS, CLK_FIRST_EDGE, CLK_PERIOD, L, LANES, Q, RING_FIRST_EDGE, RING_PERIOD,
                        Model, clk_time, pack_element, ring_time)
-from ring_model import OP_OK, OP_READ, OP_WRITE, STOP_ALL_LANES, header
+from ring_model import OP_ERROR, OP_OK, OP_READ, OP_WRITE, STOP_ALL_LANES, header
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -550,11 +550,19 @@ def ring(rng, boot):
     others = [read(STOP_ALL_LANES, CTRL), read(STOP_ALL_LANES, SEED_ADDR), write(STOP_ALL_LANES, SEED_ADDR, 0x20),
               read(6, 0), write(6, 1, 0x55AA55AA), message(OP_OK, TOP, SCRATCH, 0x1234),
               message(OP_OK, 6, 2, 0x4321), read(STOP_ALL_LANES, 9)]
+
+    # response headers from the host to every stop but the top, which each stop must pass on unchanged
+    for stop in [STAGING] + [lane_stop(l) for l in range(4)] + [STOP_ALL_LANES]:
+        others += [message(OP_OK, stop, STAGING_ERROR, 0x10001 * stop), message(OP_ERROR, stop, CTRL, 1)]
     case.add(at, *(top + staging + lane + others))
 
+    # while PROTOCOL is set, messages for other stops pass the staging stop between the write of 0 and
+    # the reads, both with odd data, so a stop that replays its own last write on passing traffic clears it
     later = ring_cycle_at(clk_time(boot + 12000))
     case.add(later, read(STAGING, STAGING_ERROR), write(STAGING, STAGING_ERROR, 0),
-             read(STAGING, STAGING_ERROR), write(STAGING, STAGING_ERROR, 1), read(STAGING, STAGING_ERROR),
+             write(TOP, SCRATCH, 0x0000FFFF), read(STAGING, STAGING_ERROR),
+             write(lane_stop(3), SEED_ADDR, 0x31), read(STAGING, STAGING_ERROR),
+             write(STAGING, STAGING_ERROR, 1), read(STAGING, STAGING_ERROR),
              read(STAGING, RECORDS_IN), read(STAGING, RECORDS_OUT), read(STAGING, STAGING_STATUS),
              read(TOP, STARTS), read(lane_stop(0), STATUS), read(lane_stop(3), STATUS),
              write(lane_stop(1), SEED_DATA, TABLE[0x20]), read(lane_stop(1), ERROR))
@@ -572,6 +580,26 @@ def ring(rng, boot):
     rise = off_edge(fall + 200000)
     case.clk_resets += [(fall, 0), (rise, 1)]
     case.add(ring_cycle_at(rise) + 200, *every_register())
+
+    # a second clk reset released one clk cycle later in the ring period, then the lanes' ERROR
+    # registers. Every access is applied at the same phase of the ring period, so a flag that
+    # toggles in every cycle from reset reads wrong after one of the two resets.
+    first_out = simulate(case, boot + 40000).first_edge_out
+    fall = off_edge(clk_time(boot + 33000))
+    rise = off_edge(fall + 200000 + CLK_PERIOD)
+    case.clk_resets += [(fall, 0), (rise, 1)]
+    case.add(ring_cycle_at(rise) + 20, *[read(lane_stop(l), ERROR) for l in range(4)])
+
+    model = simulate(case, boot + 40000)
+    assert (model.first_edge_out - first_out) % 2 == 1, (first_out, model.first_edge_out)
+    answers = replies(case, model)
+    assert all(reply == (OP_OK, 0) for request, reply in answers[-4:]), answers[-4:]
+    protocol = [reply for message, (request, reply) in zip(case.stimulus()["M"], answers)
+                if message[0] == later and request[0] == read(STAGING, STAGING_ERROR)[0]]
+    assert protocol == [(OP_OK, 1), (OP_OK, 1), (OP_OK, 1), (OP_OK, 0)], protocol
+    passed = [reply for request, reply in answers if request[0] >> 14 in (OP_OK, OP_ERROR)]
+    assert passed == [(request[0] >> 14, request[1] | request[2] << 16) for request, reply in answers
+                      if request[0] >> 14 in (OP_OK, OP_ERROR)], passed
     return case, boot + 40000
 
 
@@ -605,7 +633,7 @@ def sent_at(case, start):
 
 def resets(rng, boot):
     case = Case("resets")
-    records = [realistic(rng) for _ in range(1400)]
+    records = [realistic(rng) for _ in range(1800)]
     case.beats = stream(records)
     base = 0
 
@@ -682,8 +710,26 @@ def resets(rng, boot):
         case.ring_resets += [(falls[1], 0), (rises[1], 1)]
         case.add(ring_cycle_at(max(rises)), read(target, address), enable_all(), read(target, address),
                  read(STAGING, STAGING_STATUS))
-        restart(rises[0], last=k == len(OVERLAPS) - 1)
-    return case, at + 40000
+        restart(rises[0])
+
+    # a clk reset whose first edge in reset is the last edge but one of a batch, for each lane in
+    # turn, so that the lane's schedule counters stop on the last slot of the drain
+    rise = max(rises)
+    for l in range(LANES):
+        after = clk_cycle_at(rise)
+        model = recorded(case, after + 20000)
+        begin = next(n for n in range(after, after + 20000)
+                     if model.log[n][4][l][1] and not model.log[n - 1][4][l][1])
+        last = begin + L - 1
+        fall = off_edge(clk_time(last - 3) + CLK_PERIOD // 2)
+        rise = off_edge(fall + 20000)
+        case.clk_resets += [(fall, 0), (rise, 1)]
+        case.add(ring_cycle_at(rise), enable_all(), read(lane_stop(l), STATUS))
+        restart(rise, last=l == LANES - 1)
+        model = recorded(case, clk_cycle_at(rise) + 10)
+        stopped = next(n for n in range(begin, clk_cycle_at(rise)) if not model.log[n][4][l][1])
+        assert stopped == last, (l, begin, stopped)
+    return case, clk_cycle_at(rise) + 40000
 
 
 # one ID read and nothing else, for bringing up the testbench

@@ -54,8 +54,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
-
 # clock pins whose routed edge is slow
 # The limit is 60 ps at TT, and this session has SS and FF only, so the pins
 # are judged at SS with the same figure, which leaves some margin.
@@ -64,17 +62,23 @@ set clock_slew 60
 set nets [clock_nets $block]
 set slow_pins {}
 foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
   if {[get_property $pin slew_max] > $clock_slew} {
-    lappend slow_pins [sta::sta_to_db_pin $pin]
+    lappend slow_pins $iterm
   }
 }
 foreach iterm $slow_pins {
   hang_clock_pin $block $iterm [leaf_parent $nets $iterm [tree_root [$iterm getNet]]]
 }
-tee -append -file $rpt {puts "clock pins over $clock_slew ps at SS moved to their own leaf: [llength $slow_pins]"}
+set report [open $rpt a]
+puts $report "clock pins over $clock_slew ps at SS moved to their own leaf: [llength $slow_pins]"
+close $report
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 repair_timing -setup -setup_margin 0 -max_passes 5
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -95,18 +99,27 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {[info exists before($name)] && $before($name) eq [net_pins $net]} {
-    continue
-  }
-  incr touched
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {![info exists before($name)] || $before($name) ne [net_pins $net]} {
+    incr touched
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets rerouted"
-tee -append -file $rpt {puts "cells added [expr {[llength [$block getInsts]] - $cells_before}], nets rerouted $touched"}
-global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets touched"
+set report [open $rpt a]
+puts $report "cells added [expr {[llength [$block getInsts]] - $cells_before}], nets touched $touched"
+close $report
+
+# a new global route, then every signal wire goes
+# The detailed router treats guides of untouched nets as work to do and their
+# old wires as obstacles (882,227 violations after the first pass on the
+# staging partition), so the whole block is routed again from fresh guides.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-$::env(PNR_TOP_LAYER) 0.25
+global_route -congestion_report_file $out/reports/congestion_eco.rpt -verbose
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 detailed_route \
   -output_drc $out/reports/eco_drc.rpt \
