@@ -71,8 +71,9 @@ proc leaf_parent {nets iterm root} {
 
 # A clock pin with a heavy or distant load (an SRAM's is 25 fF, about four
 # times a leaf's flops together) gets a buffer of its own, fed from a net of
-# the tree and placed halfway between that net's driver and the pin.
-proc hang_clock_pin {block iterm parent} {
+# the tree and placed between that net's driver and the pin, halfway unless
+# told otherwise.
+proc hang_clock_pin {block iterm parent {share 0.5}} {
   lassign [$iterm getAvgXY] found x y
   lassign [[net_driver $parent] getLocation] driver_x driver_y
   set name [string map {. _ / _ "\\" "" \[ _ \] _ $ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
@@ -83,7 +84,7 @@ proc hang_clock_pin {block iterm parent} {
   [$buffer findITerm Y] connect $net
   $iterm disconnect
   $iterm connect $net
-  $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+  $buffer setLocation [expr {round($driver_x + $share * ($x - $driver_x))}] [expr {round($driver_y + $share * ($y - $driver_y))}]
   $buffer setPlacementStatus PLACED
   puts "clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its own buffer from [$parent getName]"
 }

@@ -119,6 +119,22 @@ foreach entry $detached {
   puts [format "sram %s: registers at %.1f ps, tree net at %.1f ps" [$inst getName] [expr {$target + 25.0}] $chosen]
   hang_clock_pin $block $iterm $parent
 }
+
+# partition clock pins
+# The tree builder balances a partition against its insertion delay but ends
+# in a long wire at the pin. A buffer beside the pin keeps that edge sharp.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fake* [$master getName]]} {
+    continue
+  }
+  foreach name {clk ring_clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      hang_clock_pin $block $iterm [$iterm getNet] 0.95
+    }
+  }
+}
 global_connect
 
 detailed_placement
