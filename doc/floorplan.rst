@@ -491,11 +491,13 @@ both corners. A register clock pin whose edge is slower than 60 ps at SS
 beside the nearest register leaf of its tree. ``repair_design``, hold repair
 with a margin of 10 ps and setup repair follow. The cells that were placed
 before are locked during legalization, so only new and resized cells move.
-The block is then routed again from a new global route. The detailed router
-of this OpenROAD treats the guides of untouched nets as work to do and their
-old wires as obstacles, so removing the wires of the touched nets only left
-882,227 violations after the first pass on the staging partition. Every
-signal wire is therefore removed before the detailed route.
+The detailed router of this OpenROAD treats the guides of untouched nets as
+work to do and their old wires as obstacles, so removing the wires of the
+touched nets only left 882,227 violations after the first pass on the staging
+partition. The global router therefore guides the touched nets (it routes
+only those while the old wires are present), every signal wire is then
+removed, the other nets keep the guides of stage 9 (their cells did not
+move), and the block is routed again in full.
 
 After the tree, ``clock_tree_built`` is set and the flow SDC is read again,
 so that port delays count from the mean register arrival, and clocks are

@@ -108,19 +108,18 @@ set report [open $rpt a]
 puts $report "cells added [expr {[llength [$block getInsts]] - $cells_before}], nets touched $touched"
 close $report
 
-# every signal wire goes, then a new global route
+# a new global route, then every signal wire goes
 # The detailed router treats guides of untouched nets as work to do and their
 # old wires as obstacles (882,227 violations after the first pass on the
-# staging partition), and with the old wires present the global router laid
-# only 26 um of guides on a trial top, so the whole block is routed again.
+# staging partition), so the whole block is routed again from fresh guides.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-$::env(PNR_TOP_LAYER) 0.25
+global_route -congestion_report_file $out/reports/congestion_eco.rpt -verbose
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-$::env(PNR_TOP_LAYER) 0.25
-global_route -congestion_report_file $out/reports/congestion_eco.rpt -verbose
 
 detailed_route \
   -output_drc $out/reports/eco_drc.rpt \
