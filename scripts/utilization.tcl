@@ -4,7 +4,7 @@ if {[info exists ::env(UTILIZATION_DBS)]} {
     set databases {build/qrd_lane/pnr/5_global_place.odb build/qrd_staging/pnr/5_global_place.odb}
 }
 
-puts [format "%-40s %10s %10s %10s %8s" database core_um2 macro_um2 cells_um2 util]
+puts [format "%-40s %15s %10s %10s %10s %8s" database die_um core_um2 macro_um2 cells_um2 util]
 foreach database $databases {
     if {![file isfile $database]} {
         puts "Error: $database does not exist"
@@ -35,6 +35,8 @@ foreach database $databases {
 
     # macros take their area out of the core, cell utilization is against the rest
     set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-    puts [format "%-40s %10.1f %10.1f %10.1f %7.1f%%" $database $core_area $macro_area $cell_area $utilization]
+    set die [$block getDieArea]
+    set outline [format "%.1fx%.1f" [expr {double([$die dx]) / $micron}] [expr {double([$die dy]) / $micron}]]
+    puts [format "%-40s %15s %10.1f %10.1f %10.1f %7.1f%%" $database $outline $core_area $macro_area $cell_area $utilization]
     odb::dbDatabase_destroy $db
 }
