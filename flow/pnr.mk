@@ -110,7 +110,7 @@ PNR_KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_
 
 # $(call pnr_route,level,short name)
 define pnr_route
-$(call pnr_stage,$(1),build/$(1)/pnr/7_place.odb,8_cts,cts,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),$(or $($(1)_CTS_IN),build/$(1)/pnr/7_place.odb),8_cts,cts,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 $(call pnr_stage,$(1),build/$(1)/pnr/8_cts.odb,9_groute,route_global,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 $(call pnr_stage,$(1),build/$(1)/pnr/9_groute.odb,10_route,route_detail,$(PNR_SCRIPTS)/corners.tcl)
 $(call pnr_stage,$(1),build/$(1)/pnr/10_route.odb,11_eco,eco,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
@@ -134,6 +134,10 @@ route-$(2): build/$(1)/pnr/10_route.odb
 eco-$(2): build/$(1)/pnr/11_eco.odb
 final-$(2): build/$(1)/pnr/final.gds
 endef
+
+# the top buffers its ports after placement, in a stage of its own
+qrd_top_CTS_IN := build/qrd_top/pnr/7_ports.odb
+$(eval $(call pnr_stage,qrd_top,build/qrd_top/pnr/7_place.odb,7_ports,ports,$$(qrd_top_FLOW_SDC)))
 
 $(eval $(call pnr_route,qrd_lane,lane))
 $(eval $(call pnr_route,qrd_staging,staging))

@@ -61,12 +61,14 @@ reason = "in shift the reset synchronizers are off the chains and the reset inpu
 [[crossing]]
 scheme = "synchroniser"
 from = ["*request_toggle", "*acknowledge_toggle"]
-gated_by = ["*ring_rst_q", "*core_down", "*core_hold", "*core_down_echo"]
+gated_by = ["*ring_rst_q", "ring_rst_copy_q", "*core_down", "*core_hold", "*core_down_echo"]
 reason = "ring stop request and acknowledge toggles, each into a two-flop synchronizer that the reset state of either domain clears"
 
+# Synthesis merges the top ring stop's ring_rst_q with ring_rst_copy_q, which
+# registers the same signal, and keeps the second name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["*core_hold", "*core_down", "*ring_rst_q"]
+from = ["*core_hold", "*core_down", "ring_rst_copy_q"]
 reason = "each domain's reset state is synchronized into the other domain, so a reset on either side clears both toggles"
 
 [[crossing]]
