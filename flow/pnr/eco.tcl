@@ -47,10 +47,12 @@ foreach net [$block getNets] {
 set cells_before [llength [$block getInsts]]
 
 # the unchanged cells keep their places; only new and resized cells move
-set locked {}
+# A resized cell must stay free, or its wider master overlaps a neighbour that
+# legalization cannot move (DPL-0033 at fill on the staging partition).
+set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend locked $inst
+    lappend placed [list [$inst getName] [[$inst getMaster] getName]]
   }
 }
 
@@ -80,12 +82,17 @@ close $report
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 repair_timing -setup -setup_margin 0 -max_passes 5
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+set locked {}
+foreach entry $placed {
+  lassign $entry name master
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
+check_placement -verbose
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
