@@ -162,6 +162,6 @@ ci-check: $(addprefix validate-,$(LEVELS))
 		signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
 	done
 
-# scan shift through the placed partitions
+# scan shift through every routed level, the top with its partitions
 scan-sim:
-	python3 tests/scan/scan_sim.py qrd_lane qrd_staging
+	python3 tests/scan/scan_sim.py qrd_lane qrd_staging qrd_top

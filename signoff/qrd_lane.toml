@@ -53,6 +53,11 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["rd_data[0]", "rd_data[1]", "rd_data[16]", "rd_data[17]", "rd_data[48]", "rd_data[49]"]
+reason = "the row buffer rounds each 16-bit element to 14 bits by adding 4 and dropping three bits, so the two low bits of an element never reach a result; bits 32 and 33 are also the exponent's and are read there"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

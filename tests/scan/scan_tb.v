@@ -18,12 +18,16 @@ module scan_tb;
     $readmemh(SETUP, setup);
     limit = 0;
     for (index = 0; index < WIDTH; index = index + 1)
-      if (2 * setup[3*index] + MARGIN > limit)
-        limit = 2 * setup[3*index] + MARGIN;
+      if ((2 * setup[3*index] + MARGIN + 2) * 14 > limit)
+        limit = (2 * setup[3*index] + MARGIN + 2) * 14;
   end
 
+  // ring_clk runs slower and out of phase, so a flop on the wrong clock breaks its chain
   always #5 clk = ~clk;
-  always #5 ring_clk = ~ring_clk;
+  initial begin
+    #3;
+    forever #7 ring_clk = ~ring_clk;
+  end
 
   scan_dut dut (
     .clk(clk),
@@ -77,10 +81,7 @@ module scan_tb;
   endgenerate
 
   // a chain whose clock never runs prints no result
-  integer tick = 0;
-  always @(posedge clk) begin
-    tick = tick + 1;
-    if (&done || tick > limit + 16)
+  always @(posedge clk)
+    if (&done || $time > limit)
       $finish;
-  end
 endmodule
