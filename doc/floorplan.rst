@@ -528,9 +528,8 @@ abstract ``NAME.lef``. The SS view is also written as ``NAME.lib`` for the
 top's earlier stages. As for the placed views, ``set_driving_cell`` is ignored
 in these sessions.
 
-The routed partitions give the figures below. Timing is the flow SDC on
-extracted parasitics, the worst over both corners. Staging was routed from an
-older placement than the lane.
+The routed partitions of run r3 give the figures below. Timing is the flow
+SDC on extracted parasitics, the worst over both corners.
 
 .. list-table::
    :header-rows: 1
@@ -538,33 +537,30 @@ older placement than the lane.
    * - Figure
      - ``qrd_lane``
      - ``qrd_staging``
-   * - Hold buffers after the tree
-     - 1,763
-     - 3,650
-   * - ``clk`` insertion delay (SRAM pins included)
-     - 168 to 414 ps
-     - 138 to 425 ps
-   * - ``clk`` setup skew
-     - 234 ps
-     - 237 ps
+   * - Hold buffers, tree / global route / ECO
+     - 2,121 / 317 / 629
+     - 58 / 469 / 322
+   * - ``clk`` setup skew after the ECO
+     - 239 ps
+     - 215 ps
    * - Global route overflow
      - 0
      - 0
    * - Setup WNS, global route
-     - -4.4 ps
-     - -51.0 ps
-   * - Setup WNS, routed
-     - +29.5 ps
-     - -44.0 ps
-   * - Hold WNS, routed
-     - -3.8 ps
-     - -5.4 ps
-   * - Detailed route violations
-     - 0 after 5 passes
-     - 0 after 9 passes
-   * - Filler cells
-     - 216,638
-     - 266,653
+     - +5.2 ps
+     - -116.7 ps
+   * - Setup / hold WNS, routed
+     - +35.8 / -2.1 ps
+     - -98.2 / -5.3 ps
+   * - Setup / hold WNS after the ECO
+     - +36.9 / +7.3 ps
+     - -14.2 / +0.2 ps
+   * - Detailed route violations after the ECO
+     - 0
+     - 0
+   * - Cell and SRAM area, utilization of the core
+     - 10,586 um2, 60.5%
+     - 14,003 um2, 56.1%
 
 A clock gate whose enable is tied high (the present lane has one,
 ``_107101_``, in front of 208 loop context registers) is replaced by a wire
