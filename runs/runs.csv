@@ -13,3 +13,7 @@ p3,a7373b3,qrd_staging,detailed placement,14.8,0,12.2,,,13835,13349,p3-final-pla
 p3,357fc1c,qrd_top,detailed placement,55.2,0,23.8,,,1197,91497,p3-final-placement.rst
 r2,a7373b3,qrd_lane,GDS,23.9,0,-0.8,0,0,,,r2-routed-partitions.rst
 r2,a7373b3,qrd_staging,GDS,9.3,0,-11.0,0,0,,,r2-routed-partitions.rst
+r3,c6ed188,qrd_lane,GDS,36.9,0,7.3,0,0,,10586,r3-eco-and-top.rst
+r3,c6ed188,qrd_staging,GDS,-14.2,-705,0.2,0,0,,14003,r3-eco-and-top.rst
+w1,c4d7a06,qrd_lane,signoff OPEN,36.9,0,7.3,,0,,,w1-whole-signoff.rst
+w1,c4d7a06,qrd_staging,signoff OPEN,-13.7,-664,0.2,,0,,,w1-whole-signoff.rst
