@@ -131,7 +131,7 @@ report-placed: $(foreach level,$(LEVELS),build/$(level)/pnr/7_place.odb)
 report-routed: $(foreach level,$(LEVELS),build/$(level)/pnr/final.odb)
 	python3 scripts/cell_counts.py --stage placed --placed 'build/{level}/pnr/final.odb'
 	UTILIZATION_DBS="$^" openroad -no_splash -no_init -exit scripts/utilization.tcl
-	for level in $(LEVELS); do python3 scripts/slvt_share.py build/$$level/pnr/final.v --max 28 || exit 1; done
+	for level in $(LEVELS); do python3 scripts/slvt_share.py build/$$level/pnr/final.odb --max 28 || exit 1; done
 
 # every level to GDS, signoff and the own checks; hours, so start it in the background
 .PHONY: signoff signoff-background
