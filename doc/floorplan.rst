@@ -562,6 +562,17 @@ SDC on extracted parasitics, the worst over both corners.
      - 10,586 um2, 60.5%
      - 14,003 um2, 56.1%
 
+At the top, the tree builder balances each partition's clock pin against
+the insertion delay in the partition's Liberty view (about 285 ps of ``clk``
+inside a lane at SS), so the top's own registers are clocked about that much
+after the partition pins. ``cts.tcl`` then puts a ``BUFx12`` at 95% of the way
+from the tree's last buffer to each partition clock pin, because the branch
+ended there in a long wire. ``ports.tcl``, a top-only stage after detailed
+placement, gives a ``BUFx4`` to any port whose net does not begin or end on a
+buffer. In run r3 it found every port buffered already by ``buffer_ports`` in
+``detail_place.tcl``; the 256 unbuffered ports of the trial top that prompted
+it came from the p3 placement, which predates that line.
+
 A clock gate whose enable is tied high (the present lane has one,
 ``_107101_``, in front of 208 loop context registers) is replaced by a wire
 before the tree is built. OpenSTA passes no rising edge through such a gate,
