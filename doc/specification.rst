@@ -746,3 +746,46 @@ see the floor and stay unitary.
 
 The normalize stage keeps at least 80 ps of setup slack at SS for the ECO, and
 the placement leaves room beside the generator.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``cd2efb0``, the last change to ``rtl/``,
+which run r3 built to GDS at every level. From here on an RTL change needs a reason from a report,
+a review finding or a failing test, and the change and its reason are
+recorded in the commit that makes it. The base revision ships with the
+regularization floor absent, as stated under ECO readiness, and the floor is
+added as an ECO on the frozen databases.
+
+The frozen levels measure as follows in run r3 (die outline, core area, and
+cell plus SRAM area over the core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um2)
+     - Cells and SRAMs (um2)
+     - Utilization
+   * - ``qrd_lane``
+     - 164.2 x 110.2
+     - 17,496
+     - 10,586
+     - 60.5%
+   * - ``qrd_staging``
+     - 131.3 x 195.5
+     - 24,971
+     - 14,003
+     - 56.1%
+   * - ``qrd_top``
+     - 492.5 x 261.4
+     - 122,276
+     - 98,352 (partitions included)
+     - 80.4%
+
+Two changes wait for the next netlist change, because each alters the
+synthesized netlists and so every layout. The ring stop's protocol assertion
+needs a term that holds it off until the stop's first ring reset (gate-level
+runs from random flop values stop on it), and synthesis should keep register
+names so that the RTL comparison can match the arrays' flops.
