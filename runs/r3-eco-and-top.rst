@@ -81,3 +81,49 @@ LVS. It failed structure on six unread ``rd_data`` bits (listed since under
 ``[[allow]]``: the row buffer's rounding never reads the two low bits of an
 element), and left gate-level simulation and the RTL comparison open, as in
 ``signoff/pending``.
+
+The top
+-------
+
+The top was built last, from the partitions' routed views of this run (one
+corner a session), with the flow of commit ``c6ed188``. Its die grew to
+492.5 x 261.4 um from 476.9 x 250.6 um in p3, since the outline follows the
+partitions' abstracts and channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup / hold WNS
+     - Hold buffers
+     - Worst setup endpoint
+   * - Clock tree, after repair
+     - -27.1 / +6.1 ps
+     - 190
+     - 
+   * - Global route, after repair
+     - -200.6 / -4.4 ps
+     - 856
+     - ``scan_out[4]``
+   * - Routed (stage 10)
+     - -84.6 / -8.8 ps
+     - 
+     - ``scan_out[4]``
+   * - After the ECO
+     - -81.4 / +10.1 ps (TNS -597 ps)
+     - 47
+     - ``scan_out[4]``
+
+The worst paths run from a partition's last scan flop to the top's
+``scan_out`` port, which the func and flow SDCs budget at half the 1.25 ns
+period like every other port without a budget of its own. The lane's own
+clock insertion and the route to the south edge leave about 80 ps short. In
+func the chains hold and nothing samples ``scan_out``, so the next revision
+of the top's SDC should give the scan ports a func budget of their own with
+that reason; this run was not repeated for it.
+
+The detailed router left one violation after 64 passes in both stage 10 and
+the ECO (a V4 cut-spacing marker between two ring data nets). Global routing
+needed 856 hold buffers and a single-threaded repair of about 30 minutes,
+mostly on the scan inputs of the partitions, whose views ask for about 250 ps
+of hold at their ``scan_in`` pins.
