@@ -18,3 +18,4 @@ r3,c6ed188,qrd_staging,GDS,-14.2,-705,0.2,0,0,,14003,r3-eco-and-top.rst
 w1,c4d7a06,qrd_lane,signoff OPEN,36.9,0,7.3,,0,,,w1-whole-signoff.rst
 w1,c4d7a06,qrd_staging,signoff OPEN,-13.7,-664,0.2,,0,,,w1-whole-signoff.rst
 r3,c6ed188,qrd_top,GDS,-81.4,-597,10.1,0,1,,98352,r3-eco-and-top.rst
+w1,567e7cd,qrd_top,signoff partial (DRC and LVS unfinished),-54.9,-494,10.1,,,,,w1-whole-signoff.rst

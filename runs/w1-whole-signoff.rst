@@ -86,3 +86,55 @@ routed staging netlist. Adding a reset-seen term to the assertion changed the
 synthesized staging netlist in a trial (ABC took another path through a dead
 register), so the fix waits for the next netlist change, as does keeping flop
 names through synthesis for the lane's RTL comparison.
+
+The top
+-------
+
+The top was run after both partitions, with their reports giving each
+partition instance its own run's power (51.1 mW a lane, 135.9 mW staging) in
+the top's power and IR drop. Its checks passed except those below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - open: setup -54.9 ps at SS in func on ``est_data`` into the staging pins (20 endpoints), -81.4 ps from ``u_lane2/scan_out[0]`` to ``scan_out[4]``
+   * - electrical
+     - open: slew up to 359 ps on 6 pins at SS
+   * - routing
+     - open: one V4 cut-spacing marker between two ring data nets
+   * - IR drop
+     - open: 2.02% on VDD, 2.42% on VSS, against 1.5%
+   * - gatesim
+     - open: assertions before reset from seeds 1 to 3; all-ones passes every run
+   * - levels
+     - open: the partitions are OPEN, not signed off
+   * - DRC, LVS
+     - not finished: the run was still in DRC and LVS 40 minutes after IR drop, when this record was written, and was stopped
+   * - verdict
+     - none, since the run did not end; the checks above and the passes are from its log
+
+Worst paths of each mode at the top::
+
+    qrd_top      func  SS setup    -81.4 ps  u_lane2 -> scan_out[4]
+    qrd_top      func  TT setup    +27.3 ps  u_lane2 -> scan_out[4]
+    qrd_top      func  FF hold     +10.1 ps  reg_wdata[7]$_DFF_P_ -> u_ring_stop.out_data[7]$_SDFF_PP0_
+    qrd_top      func  SS hold     +30.7 ps  u_ring_stop.read_data_held[29]$_SDFF_PN0_ -> u_regs.scratch[27]$_SDFF_PP0_
+    qrd_top      shift SS setup   +853.4 ps  reg_write$_DFF_P_ -> _1409_
+    qrd_top      shift TT setup   +973.9 ps  reg_write$_DFF_P_ -> _1409_
+    qrd_top      shift FF hold     +10.1 ps  reg_wdata[7]$_DFF_P_ -> u_ring_stop.out_data[7]$_SDFF_PP0_
+    qrd_top      shift SS hold     +30.7 ps  u_ring_stop.read_data_held[29]$_SDFF_PN0_ -> u_regs.scratch[27]$_SDFF_PP0_
+
+``make flat-timing`` read the routed netlists and parasitics of all three
+levels (2.18 million leaf instances with fill) and failed func: setup
+-191.3 ps at SS and -89.7 ps at TT, all on ``est_data`` into
+``u_staging/u_writer.in_data``, and hold met at every corner (+2.5 ps at FF).
+Shift met at every corner. The flat figure is worse than the top's -54.9 ps
+because the port budget counts from the mean clock arrival of all flat
+registers, which the lanes pull later than the top's own. ``make scan-sim``
+passed all 19 chain and coverage checks of the three routed levels, the top's
+chains through the partitions included, and ``make clock-report`` gave the
+insertion delays in ``build/clock``: the top's ``clk`` registers at 718 ps
+mean and the partition pins at 406 ps at SS.

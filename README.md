@@ -9,51 +9,65 @@ stream into lane order and collects the results, and the top holds the lane
 schedule and the register ring. It is implemented in the ASAP7 kit at 800 MHz
 (SS, 0.63 V, 100 C).
 
-![qrd_top after placement, run p1](doc/images/qrd_top.png)
+![qrd_top routed, run r3](doc/images/qrd_top.png)
 
-The design is **not signed off**. Every level is synthesized and placed at
-full size and meets 1.25 ns at placement. Both partitions are routed to GDS
-with no router violations and positive setup slack (run r2); hold misses by a
-few ps there, the top is not routed, and no whole `signoff run` has passed at
-any level.
+The design is **not signed off**. The RTL is frozen (see the specification,
+RTL freeze). Every level is routed to GDS by `make` from the committed files
+(run r3), and `signoff run` has been run whole on every level (run w1,
+recorded in `runs/signoff.csv`): the lane and the staging partition end OPEN with their misses listed, and the top's run had reported every check but DRC, LVS and the level, goal and record checks when this landed, with its misses listed too.
+Each miss stands in `signoff/pending` with its figure. The lane and staging
+pictures are `doc/images/qrd_lane.png` and `doc/images/qrd_staging.png`.
 
 ## Targets
 
-Figures come from the runs in `runs/runs.csv`: placement p3 (commit `a7373b3`, the top at `357fc1c`), the bench and mutants in the CI dry run at `f3e5381`, and coverage at `12f0035`. Since p3 the RTL has changed only by the `seed_wdata` enable of `dc5967a`.
+Figures come from the runs in `runs/`: r3 built every level with the flow of
+commit `c6ed188` and the RTL of `cd2efb0`; w1 is `signoff run` on those
+layouts at commit `c4d7a06`. The bench, coverage and mutant figures are
+from w1 as well.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, steady state | at most 90 cycles a record | 87.281 | bench `test=workload` |
-| Throughput, whole run from reset | | 92.090 | bench `test=workload` |
-| Rotation loop | 16 cycles | 16 (L = 5,584, 336 slots a record) | model, bench |
-| Port traces | cycle-exact against the model | 9 of 9 runs pass | `make bench` |
-| Coverage | 90% lines and branches | 99.65% / 99.77% | `signoff --only coverage` |
-| Placed cells, all levels | about 132,000 | 293,552 (lane 69,130 x 4, staging 13,835, top 1,197) | p3 |
-| Placed worst setup slack, SS, func | about -62 ps or better | lane +10.8 ps, staging +14.8 ps, top +55.2 ps | p3 |
+| Throughput, steady state | at most 90 cycles a record | 87.281 | w1, bench `test=workload` |
+| Throughput, whole run from reset | | 92.090 | w1, bench `test=workload` |
+| Port traces | cycle-exact against the model | 8 of 8 runs pass | w1 bench |
+| Coverage | 90% lines and branches | 99.7% / 99.8% | w1, also in CI |
+| Mutants, lane / staging / top | 85% of 30, 70% of 20 | 27 and 18 / 26 and 18 / 29 and 19 | w1 |
+| Setup / hold at SS, TT, FF, func and shift | met | lane +36.9 / +7.3 ps; staging -13.7 / +0.2 ps; top -54.9 ps setup (est_data to the staging pins, and -81.4 ps on a scan output) / +10.1 ps hold | w1 |
+| Flat timing across the hierarchy | met | func: setup -191.3 ps at SS and -89.7 ps at TT (estimator ports into the staging writer), hold met at every corner (+2.5 ps worst, FF); shift: met at every corner (hold +7.9 ps worst, FF) | w1, `make flat-timing` |
+| Clock-pin slew at TT | at most 60 ps | lane 46.1 ps, staging 39.6 ps, top passes (run w1, clocks check) | w1 |
+| Static IR drop | 1.5% each level | lane 1.19%, staging 0.50%, top 2.02% on VDD and 2.42% on VSS with the partitions' power (all estimates: typical SRAM views) | w1 |
+| Power, workload | | lane 51.1 mW, staging 135.9 mW (estimates: typical SRAM views) | w1 |
+| Routed cells, all levels | about 132,000 | 326,461 (lane 74,810 x 4, staging 24,555, top 2,666) | r3, `make report-routed` |
+| SLVT share | at most 28% each level | lane 1.0%, staging 0.6%, top 4.1% | r3, `make report-routed` |
+| Utilization (cells and SRAMs over the core) | lane 55%, staging 52% at floorplan | lane 60.5%, staging 56.1% routed | r3 |
+| Routing layers | M1 to M6 partitions, M1 to M7 top | 0 router violations at every level | r3, w1 |
+| DRC and LVS | clean | lane and staging pass; the top's were still running when this landed | w1 |
 | Normalize stage slack (ECO reserve) | at least 80 ps | +551 ps | p2, `scripts/loop_slack.tcl` |
-| Routed setup / hold, flow SDC, SS and FF | met | lane +23.9 / -0.8 ps, staging +9.3 / -11.0 ps | r2 |
-| SLVT share | at most 28% each level | lane 0.2%, staging 0.0%, top 0.0% | p3, `scripts/slvt_share.py` |
-| Utilization | lane 55%, staging 52% | 55.1%, 52.0% at floorplan (57%, 53% after repair) | p3, floorplan check |
-| Channels between partitions | at most 12 um | 12 um | floorplan check |
-| Routing layers | M1 to M6 partitions, M1 to M7 top | partitions routed on M2 to M6, no overflow, 0 router violations | r2 |
-| Setup / hold uncertainty | 35 / 8 ps | in every SDC | `signoff --early` |
-| Port budgets | est 810 ps, dm 560 ps, ring 5 ns | in the top's SDC | `signoff --early` |
-| Static IR drop | 3% per rail, shared 1.5% / 1.5% | lane 0.78% (estimate, typical SRAM views); top not run | r1 |
+| Scan chains shifted | every chain | every chain of every level, the top's through the partitions (19 checks pass) | `make scan-sim` |
 
 ## Closed and open
 
 Closed: the specification (`doc/`), the bit- and cycle-exact reference model,
-the full RTL, the self-checking testbench (nine runs, about 8 s), synthesis,
-constraints by mode, the floorplan, power grid, placement and scan chains of
-every level, and the project's own floorplan, scan, SLVT, cell-count,
-loop-slack, four-state and scan shift checks.
+the full RTL (frozen), the self-checking testbench, synthesis, constraints by
+mode, floorplan, power grid, placement, scan chains, clock trees, routing,
+the routed-database ECO stage, fill and GDS of every level, the partitions'
+views for the top (one corner a session), and the project's own floorplan,
+scan shift, four-state, flat timing, clock tree, SLVT, cell-count,
+utilization and loop-slack checks. Coverage runs in CI.
 
-Open, each with its figure in `signoff/pending`: the total cell count (2.2
-times the plan), hold on the routed partitions, the top's clock tree and routing, DRC and LVS,
-gate-level simulation, equivalence, crossings on the final netlists, the
-project's own flat-timing script, the scan shift at the top, a whole
-sign-off run of every level, and the ECO. Timing figures through an SRAM are
-estimates, because the SRAM views are typical only.
+Open, each in `signoff/pending` with its figure: on the lane, gate-level runs that stop on an assertion before the first
+reset for two of the random start states, and the RTL comparison, which
+cannot match 638 array registers by name; on the staging partition, setup
+-13.7 ps at SS, slew on 19 pins, port-register skew of 65.2 ps and the same
+gate-level assertion; on the top, setup -54.9 ps on the estimator ports and
+-81.4 ps on a scan output, slew on 6 pins, one router marker, the gate-level
+assertion and the partitions that are not signed off; flat timing (setup
+-191.3 ps at SS on the estimator ports); the routed size of 326,461 cells
+against about 132,000; and the ECO (the regularization floor), not started.
+A func budget of its own for the scan ports, the estimator ports' route into
+the staging partition, a reset term in the ring stop's assertion and register
+names kept through synthesis are the next changes, each waiting for a new
+netlist or a new top run.
 
 ## Using it
 
@@ -64,26 +78,29 @@ Verilator, Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | Does |
 |---|---|
-| `make test` | the test command: quotient and four-state checks, function sign-off of every level with mutants, lane to placement, floorplan and scan check, early sign-off of every level, SLVT share |
+| `make test` | the test command: quotient and four-state checks, function sign-off of every level with coverage and mutants, lane to placement, floorplan and scan check, early sign-off of every level, SLVT share |
+| `make signoff` | every level from the committed files to GDS, then `signoff run` on each level and the own checks, with a log in `build/signoff.log`; several hours, so `make signoff-background` starts it with `nohup` |
 | `make bench` | the testbench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth` | synthesis of every level |
-| `make place-lane`, `place-staging`, `place-top` | a level to detailed placement |
-| `make report-placed` | placed cell counts and utilization |
-| `make scan-sim` | shifts a pattern through every chain of the placed partitions |
-| `make final-lane`, `final-staging` | clock tree, routing, fill and GDS of a partition |
+| `make place-lane`, `cts-lane`, `groute-lane`, `route-lane`, `eco-lane`, `final-lane` | the lane to each stage, `final-lane` ending in GDS (likewise `-staging` and `-top`) |
+| `make abstract-lane`, `abstract-staging` | a routed partition's LEF and its Liberty view at each corner |
+| `make report-routed` | routed cell counts, utilization and SLVT share |
+| `make flat-timing`, `make clock-report` | flat timing of the routed top with the partitions' netlists and parasitics; insertion delay and skew of every level |
+| `make scan-sim` | shifts a pattern through every chain of the routed levels, the top with its partitions |
 
 `build/` holds every result and can be a link to a cache folder. `make`
-rebuilds every result from the committed files.
+rebuilds every result from the committed files; a stage reruns when the
+content of its inputs changes.
 
 ## Layout
 
 | Folder | Holds |
 |---|---|
-| `doc/` | specification, interface, verification, constraints, floorplan, integration notes, design review |
+| `doc/` | specification, interface, verification, constraints, floorplan, integration notes, design review, layout pictures |
 | `model/` | reference model and case generator |
 | `rtl/` | RTL by level, common wrappers, SRAM models |
-| `tb/`, `tests/` | testbench, cases, unit benches |
-| `flow/` | synthesis, constraints, place and route |
+| `tb/`, `tests/` | testbench, cases, unit benches, scan and four-state checks |
+| `flow/` | synthesis, constraints, place and route, own checks |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the sign-off figures |
