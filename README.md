@@ -13,8 +13,11 @@ schedule and the register ring. It is implemented in the ASAP7 kit at 800 MHz
 
 The design is **not signed off**. The RTL is frozen (see the specification,
 RTL freeze). Every level is routed to GDS by `make` from the committed files
-(run r3), and `signoff run` has been run whole on every level (run w1,
-recorded in `runs/signoff.csv`): the lane and the staging partition end OPEN with their misses listed, and the top's run had reported every check but DRC, LVS and the level, goal and record checks when this landed, with its misses listed too.
+(run r3). `signoff run` has been run whole on the lane and the staging
+partition (run w1, figures in `runs/signoff.csv`), which end OPEN with their
+misses listed. The top's whole run had reported every check but DRC, LVS and
+the level, goal and record checks when this landed, and its misses so far are
+listed too.
 Each miss stands in `signoff/pending` with its figure. The lane and staging
 pictures are `doc/images/qrd_lane.png` and `doc/images/qrd_staging.png`.
 
