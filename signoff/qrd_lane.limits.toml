@@ -39,3 +39,9 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.035]
+
+# outline fixed at RTL freeze: 164.2 x 110.2 um, the core holding the
+# scan-swapped cells and SRAMs at 55% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18100

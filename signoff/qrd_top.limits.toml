@@ -69,3 +69,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_matrix"
 max = 90
+
+# outline fixed at RTL freeze: 492.5 x 261.4 um, two lane columns and the
+# staging column with 12 um channels, and the north strip
+[[goal]]
+figure = "die_area_um2"
+max = 128800
