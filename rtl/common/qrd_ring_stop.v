@@ -208,7 +208,7 @@ module qrd_ring_stop (
     end
 
     // the host keeps one message outstanding, so nothing reaches a stop that owes a response
-    assert property (@(posedge ring_clk) disable iff (ring_rst_q)
+    assert property (@(posedge ring_clk) disable iff (ring_rst_q !== 1'b0)
         !((pending | refused | (sending != 2'd0)) & (forward | (head & head_apply))));
 
     assign ring_out_valid = out_valid & ~ring_rst_q;

@@ -346,7 +346,7 @@ module qrd_lane_loop #(
 
     // the lane writes the seed table only while the generator is idle; the
     // generator's valid pipeline has no reset, so the check starts after reset
-    assert property (@(posedge clk) disable iff (rst) !(seed_we && $past(generator_valid_1, 3)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(seed_we && $past(generator_valid_1, 3)));
 
     // stage 10: factor buffer read address
     wire [3:0] slot_10 = ctl[9][3:0];

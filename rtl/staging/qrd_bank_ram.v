@@ -18,6 +18,6 @@ module qrd_bank_ram (
         .ce_in(read | write)
     );
 
-    single_port: assert property (@(posedge clk) disable iff (rst) !(read && write));
+    single_port: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read && write));
 
 endmodule

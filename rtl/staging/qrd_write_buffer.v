@@ -36,6 +36,6 @@ module qrd_write_buffer (
     end
 
     // a held write that meets another read would be overwritten
-    overflow: assert property (@(posedge clk) disable iff (rst) !(read && full && write));
+    overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read && full && write));
 
 endmodule
