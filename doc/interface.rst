@@ -316,7 +316,12 @@ Lane (stops 2 to 5, or 7 for all lanes)
      - ``CTRL``
      - RW
      - 0
-     - bit 0 enable, bits 13:8 reserved for the regularization floor (read as zero)
+     - bit 0 enable, bits 13:8 ``FLOOR`` (below)
+   * - 0x000
+     - ``CTRL.FLOOR``
+     - RW, ECO revision only
+     - 0
+     - bits 13:8, regularization floor of the back-substitution reciprocals, taken by each batch at its start. The base revision reads zero and ignores writes.
    * - 0x001
      - ``STATUS``
      - RO
@@ -340,8 +345,10 @@ Lane (stops 2 to 5, or 7 for all lanes)
 
 A read of ``SEED_DATA`` returns an error response. A write to ``CTRL`` takes
 effect in the ``clk`` cycle after the access is applied, and a lane samples
-its enable at a batch boundary. Two accesses to one register can never meet,
-since the host has one message outstanding.
+its enable at a batch boundary. ``FLOOR`` and the edge from which a batch uses
+a new value are specified under ECO revision in the specification. Two
+accesses to one register can never meet, since the host has one message
+outstanding.
 
 Partition ports
 ---------------

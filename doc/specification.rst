@@ -735,14 +735,7 @@ ECO readiness
 
 The base revision ships without the regularization floor. The lane's
 ``CTRL`` register reserves bits 13:8 for the 6-bit floor field, which reads as
-zero. In the revised design the floor acts only on back-substitution
-reciprocals, where the generator's operand is the diagonal R[j][j]. The field
-is compared with the exponent of the normalized sum of squares, which for a
-reciprocal is the exponent of R[j][j]^2 (2 log2 R[j][j]), not that of
-R[j][j]. Where that exponent is below the field, the generator substitutes the
-diagonal whose square has the field as its exponent, so R[j][j] = 1000 (square
-1,000,000, exponent 19) against a field of 12 is left alone. Rotations never
-see the floor and stay unitary.
+zero. The floor itself is specified under `ECO revision`_.
 
 The normalize stage keeps at least 80 ps of setup slack at SS for the ECO, and
 the placement leaves room beside the generator.
@@ -789,3 +782,124 @@ synthesized netlists and so every layout. The ring stop's protocol assertion
 needs a term that holds it off until the stop's first ring reset (gate-level
 runs from random flop values stop on it), and synthesis should keep register
 names so that the RTL comparison can match the arrays' flops.
+
+ECO revision
+------------
+
+The ECO revision adds the regularization floor to the back-substitution
+reciprocals of every lane, so that a rank-deficient channel gives a bounded
+reciprocal instead of a saturated one. Everything else is as in the base
+revision, including every schedule, the 16-cycle loop and every port-visible
+cycle. With the floor field at its reset value of 0 the two revisions give
+identical port traces.
+
+Floor field
+~~~~~~~~~~~
+
+Each lane holds the 6-bit field ``FLOOR`` in bits 13:8 of its ``CTRL``
+register. It is cleared by a ``clk`` reset, keeps its value through a
+``ring_clk`` reset, and reads back as written. Because ``FLOOR`` shares the
+register with the enable bit, every write to ``CTRL`` sets both. In the base
+revision these bits read as zero and a write to them is ignored with an ok
+response, as for every unlisted bit, so a host can tell the revisions apart
+by writing a nonzero field and reading ``CTRL`` back.
+
+A batch takes the field once, at its start. At the edge e0 that samples
+``start`` the lane copies ``FLOOR`` as it was before that edge, and the batch
+uses this copy through its back-substitution. A write applied at ``clk`` edge
+k is therefore used by every batch of that lane whose start edge e0 is k+1 or
+later, and by no batch that started at edge k or earlier. The edge at which a
+ring write is applied follows from the cycle rules of the ring stops in the
+interface document, and the model reproduces it exactly.
+
+Substitution
+~~~~~~~~~~~~
+
+The floor acts in the normalize stage (stage 4), and only for op 1, where
+a = R[j][j], b = 0 and S = R[j][j]^2. Let F be the batch's copy of
+``FLOOR``. The floor applies when F is nonzero and S < 2^F. For S > 0 this is
+the case where the exponent of the sum of squares, floor(log2 S) = 30 - 2e +
+Sn[31], is below F, and S = 0 is always included. The generator then goes on
+as though S were 2^G, with G = min(F, 31). It takes e and Sn of 2^G (Sn is
+2^30 for even G and 2^31 for odd G), reads the table word of that Sn and
+clears the zero flag. Rotations (op 0) never see the field and stay unitary.
+
+A floored reciprocal is therefore that of the substituted diagonal 2^(G/2),
+rho 2^-shift = 2^(12 - G/2) correctly rounded to 16 significant bits, and
+``out_sat`` stays low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - G
+     - ``out_rho``
+     - ``out_rho_shift``
+   * - even, 2 to 30
+     - 32,768
+     - 3 + G/2
+   * - odd, 1 to 31
+     - 46,341
+     - 3 + (G + 1)/2
+
+Every other diagonal keeps its own reciprocal, so the reciprocal in use is
+that of max(R[j][j], 2^(G/2)). With F = 20 the diagonal 1,023 (S =
+1,046,529) is floored and 1,024 (S = 2^20) is not, and both give rho =
+32,768 with shift 13. With F = 21 the boundary lies between 1,448 (floored,
+46,341 with shift 14) and 1,449 (46,314 with shift 14). A diagonal of 1,000
+(S = 1,000,000, exponent 19) is floored for F = 20 or more and left alone for
+F = 19 or less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - F
+     - Effect
+   * - 0
+     - the floor never applies, and the lane is bit-exact with the base revision (a zero diagonal saturates and raises its flag)
+   * - 1
+     - floors the diagonals 0 and 1 only
+   * - 2 to 29
+     - floors every diagonal below 2^(F/2)
+   * - 30
+     - floors every diagonal, because R[j][j] is at most 32,767 and S stays below 2^30, and gives 32,768 with shift 18
+   * - 31 to 63
+     - floors every diagonal, and every value gives G = 31, 46,341 with shift 19
+
+Layers and flags
+~~~~~~~~~~~~~~~~
+
+The ten steps of back-substitution are unchanged. A floored layer is first
+the product x = RN(t rho 2^-shift) with the floor's rho and shift. The
+correction pass that follows still uses R[j][j] itself, by the rule of
+`Back-substitution`_. It leaves the product as it is when R[j][j] = 0, and
+otherwise moves each component by at most one LSB towards 2^12 t / R[j][j].
+A floored layer is thus the correctly rounded quotient of neither diagonal.
+For example, with F = 20, R[j][j] = 1,000 and t = 100, the product is 400
+and the correction gives 401, where the base revision gives 410 (2^12 x 100
+/ 1,000 = 409.6).
+
+A floored layer raises its flag for the reasons of the base revision other
+than a zero diagonal, that is, when its correction would leave the 16-bit
+range or a step forming its t, u or v saturates. R[j][j] is zero only when no
+row ever gave rotation j a nonzero sum of squares, and then row j of R and
+z[j] are zero as well. Such a layer is therefore 0 in both revisions, with
+its flag raised in the base revision and, for F of 1 or more, clear in the
+ECO revision.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The lane's register block holds ``FLOOR`` and the batch copy, 12 flops
+that join the lane's ``clk`` scan chain. The exponent comparison and the
+substitution multiplexers sit in front of the stage 4 registers of the
+generator, within the slack kept under `ECO readiness`_. No stage, port of
+the lane or schedule changes.
+
+The frozen RTL and model stay as they are, so ``make`` still builds the base
+revision. ``eco/rtl.patch`` and ``eco/model.patch`` make the ECO revision
+from copies of them. ``make eco-rtl`` and ``make eco-model`` write the
+patched copies under ``build/eco/``, and ``make eco-bench`` runs the
+testbench on every case of ``tests/cases/`` against traces of the patched
+model. In the patched model ``rotgen``, ``reciprocal``, ``bs_solve_layer``,
+``back_substitute``, ``detect`` and ``process_batch`` take the batch's field
+as a last argument ``floor`` (0 by default).
