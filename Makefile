@@ -165,3 +165,40 @@ ci-check: $(addprefix validate-,$(LEVELS))
 # scan shift through every routed level, the top with its partitions
 scan-sim:
 	python3 tests/scan/scan_sim.py qrd_lane qrd_staging qrd_top
+
+# ECO revision, from patched copies of the frozen RTL and model
+ECO_BUILD ?= build/eco
+ECO_CASES ?= $(ECO_BUILD)/cases
+
+.PHONY: eco-rtl eco-model eco-cases eco-bench eco-lint
+
+eco-rtl: $(ECO_BUILD)/rtl.stamp
+eco-model: $(ECO_BUILD)/model.stamp
+eco-cases: $(ECO_BUILD)/cases.stamp
+
+$(ECO_BUILD)/rtl.stamp: eco/rtl.patch $(wildcard rtl/*/*.v)
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_BUILD)/rtl
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < eco/rtl.patch
+	touch $@
+
+$(ECO_BUILD)/model.stamp: eco/model.patch $(wildcard model/*.py)
+	rm -rf $(ECO_BUILD)/model
+	mkdir -p $(ECO_BUILD)/model
+	cp model/*.py $(ECO_BUILD)/model
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < eco/model.patch
+	touch $@
+
+# traces of the patched model for the stimulus of tests/cases
+$(ECO_BUILD)/cases.stamp: $(ECO_BUILD)/model.stamp $(wildcard tests/cases/*.stim)
+	rm -rf $(ECO_BUILD)/cases
+	python3 $(ECO_BUILD)/model/cases.py --stimulus tests/cases --out $(ECO_BUILD)/cases
+	touch $@
+
+# ECO_CASES=tests/cases runs the patched RTL against the base traces instead
+eco-bench: $(ECO_BUILD)/rtl.stamp $(if $(filter $(ECO_BUILD)/cases,$(ECO_CASES)),$(ECO_BUILD)/cases.stamp)
+	scripts/eco_bench.sh -c $(ECO_CASES) $(ECO_BUILD)
+
+eco-lint: $(ECO_BUILD)/rtl.stamp
+	scripts/eco_lint.sh $(ECO_BUILD)
