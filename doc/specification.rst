@@ -892,14 +892,23 @@ Implementation
 The lane's register block holds ``FLOOR`` and the batch copy, 12 flops
 that join the lane's ``clk`` scan chain. The exponent comparison and the
 substitution multiplexers sit in front of the stage 4 registers of the
-generator, within the slack kept under `ECO readiness`_. No stage, port of
-the lane or schedule changes.
+generator, where `ECO readiness`_ keeps slack for them. No stage, port of the
+lane or schedule changes.
 
 The frozen RTL and model stay as they are, so ``make`` still builds the base
 revision. ``eco/rtl.patch`` and ``eco/model.patch`` make the ECO revision
 from copies of them. ``make eco-rtl`` and ``make eco-model`` write the
 patched copies under ``build/eco/``, and ``make eco-bench`` runs the
 testbench on every case of ``tests/cases/`` against traces of the patched
-model. In the patched model ``rotgen``, ``reciprocal``, ``bs_solve_layer``,
+model. With ``ECO_CASES=tests/cases`` it runs against the base traces
+instead, which the ECO revision matches except for the ``CTRL`` read-back
+after the ring case writes 0x3F01. ``make eco-lint`` lints and elaborates the
+patched lane.
+
+In the patched model ``rotgen``, ``reciprocal``, ``bs_solve_layer``,
 ``back_substitute``, ``detect`` and ``process_batch`` take the batch's field
-as a last argument ``floor`` (0 by default).
+as a last argument ``floor`` (0 by default), and every batch start is listed
+with its lane, record count and field in ``Model.batch_starts``. The patched
+``model/cases.py`` has ``floor_write()`` for a ring write of the field, takes
+``--out`` for the folder that it writes, and with ``--stimulus`` runs the
+model again on stimulus files written before.
