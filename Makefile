@@ -170,7 +170,7 @@ scan-sim:
 ECO_BUILD ?= build/eco
 ECO_CASES ?= $(ECO_BUILD)/cases
 
-.PHONY: eco-rtl eco-model eco-cases eco-bench eco-lint
+.PHONY: eco-rtl eco-model eco-cases eco-bench eco-lint eco-directed eco-unit
 
 eco-rtl: $(ECO_BUILD)/rtl.stamp
 eco-model: $(ECO_BUILD)/model.stamp
@@ -190,13 +190,26 @@ $(ECO_BUILD)/model.stamp: eco/model.patch $(wildcard model/*.py)
 	patch -s -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < eco/model.patch
 	touch $@
 
-# traces of the patched model for the stimulus of tests/cases
-$(ECO_BUILD)/cases.stamp: $(ECO_BUILD)/model.stamp $(wildcard tests/cases/*.stim)
+# traces of the patched model for the stimulus of tests/cases, then the floor's directed cases
+# checked layer by layer against the reference
+ECO_CHECKS := scripts/eco_cases.py $(wildcard tests/unit/eco/*.py) $(wildcard tests/cases/eco_*.exp)
+
+$(ECO_BUILD)/cases.stamp: $(ECO_BUILD)/model.stamp $(wildcard tests/cases/*.stim) $(ECO_CHECKS)
 	rm -rf $(ECO_BUILD)/cases
 	python3 $(ECO_BUILD)/model/cases.py --stimulus tests/cases --out $(ECO_BUILD)/cases
+	python3 tests/unit/eco/check_floor.py --model $(ECO_BUILD)/model
+	python3 scripts/eco_cases.py --model $(ECO_BUILD)/model --check $(ECO_BUILD)/cases
 	touch $@
 
-# ECO_CASES=tests/cases runs the patched RTL against the base traces instead
+# rewrites the directed cases (tests/cases/eco_*)
+eco-directed: $(ECO_BUILD)/model.stamp
+	python3 scripts/eco_cases.py --model $(ECO_BUILD)/model
+
+eco-unit: $(ECO_BUILD)/model.stamp
+	python3 tests/unit/eco/check_floor.py --model $(ECO_BUILD)/model
+
+# ECO_CASES=tests/cases runs the patched RTL against the committed traces instead, which are
+# the base traces but for the eco_* cases
 eco-bench: $(ECO_BUILD)/rtl.stamp $(if $(filter $(ECO_BUILD)/cases,$(ECO_CASES)),$(ECO_BUILD)/cases.stamp)
 	scripts/eco_bench.sh -c $(ECO_CASES) $(ECO_BUILD)
 
