@@ -25,8 +25,8 @@ sys.path.insert(0, os.path.abspath(args.model))
 
 import floor_reference as reference
 import lane_math
-from cases import (CTRL, STOP_ALL_LANES, Case, boot_end, clip, clk_cycle_at, floor_write, lane_stop, read,
-                   realistic, ring_cycle_at, ring_time, stream)
+from cases import (CTRL, STOP_ALL_LANES, Case, boot_end, clip, clk_cycle_at, floor_write, lane_stop, off_edge,
+                   read, realistic, replies, ring_cycle_at, ring_time, stream)
 from qrd_model import BEATS, L, LANES, Model, clk_time, parse_stimulus
 
 assert "floor" in lane_math.rotgen.__code__.co_varnames, "%s is not the patched model" % args.model
@@ -245,7 +245,7 @@ def boundaries():
 # cases
 
 FLOORS = {"eco_rank": [12, 17, 24, 31], "eco_zero_column": [1, 2, 13, 0], "eco_boundary": [20, 21, 19, 0],
-          "eco_floor_zero": [0, 0, 0, 0], "eco_floor_max": [63, 63, 63, 32]}
+          "eco_floor_zero": [0, 0, 0, 0], "eco_floor_max": [63, 63, 63, 32], "eco_resets": [20, 20, 20, 20]}
 
 
 def base_case(name, boot):
@@ -307,6 +307,36 @@ def floor_max(rng, boot):
     case.beats = stream(records, last_after=[5, 11, 17])
     case.records = len(records)
     return case, boot + 30000
+
+
+def resets(rng, boot):
+    case = Case("eco_resets")
+    case.valid = [(0, 0)]
+    case.add(0, floor_write(STOP_ALL_LANES, 20), *[read(lane_stop(l), CTRL) for l in range(LANES)])
+    records = rank_deficient(rng)[:4] * LANES
+    case.beats = stream(records, last_after=[3, 7, 11])
+    case.records = len(records)
+
+    # a ring reset once the writes are answered, then the traffic
+    sent = simulate(case.stimulus(boot + 3000)).host.sent[-1]
+    fall = off_edge(ring_time(sent + 30))
+    rise = off_edge(fall + 30000)
+    case.ring_resets += [(fall, 0), (rise, 1)]
+    case.add(ring_cycle_at(rise) + 20, *[read(lane_stop(l), CTRL) for l in range(LANES)])
+    start = clk_cycle_at(rise) + 2000
+    case.valid.append((start, 1))
+
+    # a clk reset after the last result, then CTRL again
+    model = simulate(case.stimulus(start + 3 * L))
+    fall = off_edge(clk_time(model.pop_edges[-1] + 500))
+    rise = off_edge(fall + 50000)
+    case.clk_resets += [(fall, 0), (rise, 1)]
+    case.add(ring_cycle_at(rise) + 20, *[read(lane_stop(l), CTRL) for l in range(LANES)])
+
+    model = simulate(case.stimulus(clk_cycle_at(rise) + 6000))
+    answers = [reply for request, reply in replies(case, model) if request[0] >> 11 & 7 in (2, 3, 4, 5)]
+    assert [data for _, data in answers[-12:]] == [0x1401] * 8 + [0] * 4, [hex(d) for _, d in answers[-12:]]
+    return case, clk_cycle_at(rise) + 6000
 
 
 MIDWRITE_LANE = 1
@@ -377,9 +407,10 @@ def midwrite(rng, boot):
 
 
 RUNS = [("eco_rank", rank), ("eco_zero_column", zero_column), ("eco_boundary", boundary),
-        ("eco_floor_zero", floor_zero), ("eco_floor_max", floor_max), ("eco_midwrite", midwrite)]
+        ("eco_floor_zero", floor_zero), ("eco_floor_max", floor_max), ("eco_midwrite", midwrite),
+        ("eco_resets", resets)]
 SEEDS = {"eco_rank": 101, "eco_zero_column": 102, "eco_boundary": 103, "eco_floor_zero": 104,
-         "eco_floor_max": 105, "eco_midwrite": 106}
+         "eco_floor_max": 105, "eco_midwrite": 106, "eco_resets": 107}
 
 
 # checks of a case against the specification
