@@ -561,43 +561,263 @@ Size
 
 ``ARRAY_WIDTH`` is 2, two complex multiply-adds a lane, which give one rotated
 element a cycle. Width 1 would take about 520 cycles a record and miss the
-90-cycle goal, and width 3 only adds cells, so 2 is both the width nearest the
-planned size and the only one that meets the throughput with the fewest
-cells. The model and the RTL take the width as a parameter; the RTL builds
-width 2 only.
+90-cycle goal, and width 3 only adds cells, so 2 is the smallest width that
+meets the throughput. The model and the RTL take the width as a parameter, and
+the RTL builds width 2 only. The first estimate of 132,000 cells is therefore
+corrected to the measured size below, with no logic added or removed to
+approach it. The SRAM count is unchanged at 28.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Synthesized cells
-     - Placed cells
-     - Instances
-   * - ``qrd_lane``
-     - 65,014
-     - 69,130
-     - 4
+     - First estimate
+     - Corrected plan, synthesized (``98dc1c5``)
+     - Routed (run r3)
+   * - ``qrd_lane``, each
+     - 26,000
+     - 64,944
+     - 74,810
+   * - ``qrd_lane``, four instances
+     - 104,000
+     - 259,776
+     - 299,240
    * - ``qrd_staging``
+     - 19,000
      - 11,662
-     - 13,835
-     - 1
+     - 24,555
    * - ``qrd_top`` (own logic)
+     - 9,000
      - 831
-     - 1,197
-     - 1
+     - 2,666
    * - Total
-     - 272,549
-     - 293,552
-     -
+     - 132,000
+     - 272,269
+     - 326,461
 
-The partitions' figures come from commit ``a7373b3`` (``make place-lane
-place-staging``) and the top's from its placement with the partitions'
-placement views (run p3). The total is about 2.2 times the 132,000 cells
-planned. Each lane holds about 9,200 flops (the 16-stage loop context of 208
-bits a slot, the row buffer of 2,240 bits, the generator's pipeline of about
-1,900 flops), every one of which needs an inverter behind its QN-only scan
-flop, and the rotation generator alone is about 31,000 cells because of the
-residual check that makes its reciprocal square root correctly rounded.
+The synthesized figures are the flat netlists of ``flow/synth/synth.tcl``
+with the Makefile's settings at commit ``98dc1c5``. The partitions' netlists
+are cell for cell those that run r3 placed. The routed figures are those of
+``make report-routed`` on run r3 (flow scripts of ``c6ed188``), and the lane's
+one layout is placed four times. Fillers, taps and decaps are not counted.
+
+Where the cells go
+~~~~~~~~~~~~~~~~~~
+
+The breakdown was obtained by running ``flow/synth/synth.tcl`` on commit
+``98dc1c5`` with ``--keep-hierarchy`` added to ``read_slang`` and ``flatten``
+left out, counting every unit with ``stat -top``, and scaling each unit's cells
+by the ratio of the flat count to the hierarchical one (0.984 for the
+partitions, 0.899 for the top). The hierarchical netlists are larger because
+constants and equal registers are not merged across unit boundaries. Flops
+and inverters are counted in the hierarchical netlists without scaling, and
+the total rows give the flat figures. Unit cells are rounded to tens.
+
+ASAP7's scan flop ``SDFH`` has only a QN output, so synthesis maps every flop
+to ``DFFHQN``, which the scan swap can replace one for one. Where the logic
+needs the true output, an inverter follows QN. ABC merges that inverter into
+the next gate for some flops, and the last column counts the inverters that
+remain directly on a QN output. They are part of the synthesized count.
+
+.. list-table:: ``qrd_lane``
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Flops
+     - Inverters on QN
+   * - Loop context, control and operand select
+     - ``u_loop`` (own logic)
+     - 9,950
+     - 3,888
+     - 3,399
+   * - Rotation generator with residual check
+     - ``u_loop.u_rotgen``
+     - 29,210
+     - 1,943
+     - 1,269
+   * - Multiply-add array
+     - ``u_loop.u_array``
+     - 17,880
+     - 305
+     - 235
+   * - Row buffer
+     - ``u_row_buffer``
+     - 4,540
+     - 2,240
+     - 2,240
+   * - Result presenter
+     - ``u_presenter``
+     - 2,200
+     - 620
+     - 247
+   * - Register block and ring stop
+     - ``u_regs``, ``u_ring_stop``
+     - 700
+     - 189
+     - 145
+   * - Schedule
+     - ``u_schedule``
+     - 270
+     - 64
+     - 59
+   * - Partition glue
+     - ``qrd_lane`` (own logic)
+     - 190
+     - 2
+     - 2
+   * - Total, flat
+     -
+     - 64,944
+     - 9,207
+     - 7,316
+
+The loop context is 208 bits a slot in each of the 16 stages, 3,324 flops
+after synthesis removes four constant bits, and 176 more flops carry each
+slot's control. The rotation generator is the largest unit because its
+reciprocal square root is correctly rounded. After the Newton step it forms
+both root candidates and their residual products (``u_product`` and
+``u_residual``, about 5,300 cells) and selects by the residual's sign in stage
+13. The row buffer keeps its 2,240 bits in flops, and every one of them has an
+inverter on QN. Of the lane's 13,444 inverters, 7,316 sit directly on a flop
+output.
+
+.. list-table:: ``qrd_staging``
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Flops
+     - Inverters on QN
+   * - Writer
+     - ``u_writer``
+     - 660
+     - 211
+     - 156
+   * - Bank glue (16 write queues and SRAM wrappers)
+     - ``g_bank[*].u_buffer``, ``g_bank[*].u_ram``
+     - 3,810
+     - 1,168
+     - 16
+   * - Bank-to-lane crossbar
+     - ``u_crossbar``
+     - 4,680
+     - 416
+     - 416
+   * - Collector and result queue
+     - ``u_collector``
+     - 1,260
+     - 291
+     - 149
+   * - Region rotation
+     - ``u_rotation``
+     - 290
+     - 64
+     - 27
+   * - Register block and ring stop
+     - ``u_regs``, ``u_ring_stop``
+     - 950
+     - 187
+     - 143
+   * - Partition glue
+     - ``qrd_staging`` (own logic)
+     - 10
+     - 1
+     - 1
+   * - Total, flat
+     -
+     - 11,662
+     - 2,337
+     - 860
+
+.. list-table:: ``qrd_top`` (own logic)
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Flops
+     - Inverters on QN
+   * - Ring stop
+     - ``u_ring_stop``
+     - 380
+     - 122
+     - 81
+   * - Register block
+     - ``u_regs``
+     - 160
+     - 32
+     - 32
+   * - Lane schedule
+     - ``u_schedule``
+     - 270
+     - 49
+     - 43
+   * - Reset synchronizers and glue
+     - ``u_core_rst_sync``, ``u_ring_rst_sync``, ``qrd_top``
+     - 20
+     - 8
+     - 5
+   * - Total, flat
+     -
+     - 831
+     - 209
+     - 142
+
+From synthesis to routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' growth was counted by instance name and master in the run r3
+databases after the floorplan, detailed placement, global routing and the
+final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``qrd_lane``
+     - ``qrd_staging``
+   * - Synthesized
+     - 64,944
+     - 11,662
+   * - Scan swap
+     - 0
+     - 0
+   * - Placement repair (buffers inserted less those of synthesis removed)
+     - +4,000
+     - +2,173
+   * - Clock tree, with its load cells
+     - +2,144
+     - +618
+   * - Hold buffers, clock tree and global routing
+     - +2,438
+     - +9,735
+   * - Hold buffers, ECO stage
+     - +1,299
+     - +322
+   * - Other repair
+     - -15
+     - +45
+   * - Routed
+     - 74,810
+     - 24,555
+
+The scan swap replaces 9,197 of the lane's 9,207 flops and 2,327 of the
+staging partition's 2,337 with ``SDFH`` of the same drive, and leaves the
+synchronizer stages as they are. It adds no cell, because the inverters behind
+QN are already in the synthesized netlist. Each hold buffer was traced to the
+first flop or SRAM pin that it feeds. In the lane about 2,960 of the 3,737
+delay scan-in paths between chain neighbours. In the staging partition about
+6,450 of the 10,057 sit ahead of the banks' input pins, and these account for
+most of that partition's growth.
+
+The top grows from 831 to 2,666 cells. Run r3 inserted 1,093 hold buffers
+there (190 after the clock tree, 856 after global routing and 47 in the ECO
+stage). The other 742 are port buffers, clock tree and repair buffers, which
+were not counted apart because the top's run r3 database has since been
+rebuilt.
 
 Clocks, resets and modes
 ------------------------
