@@ -207,9 +207,19 @@ module qrd_ring_stop (
         end
     end
 
+`ifndef SYNTHESIS
+    // a gate-level run may start from any flop values, so the check waits for
+    // the stop's first reset; the flag exists in simulation only
+    reg reset_seen = 1'b0;
+    always @(posedge ring_clk) begin
+        if (ring_rst_q)
+            reset_seen <= 1'b1;
+    end
+
     // the host keeps one message outstanding, so nothing reaches a stop that owes a response
-    assert property (@(posedge ring_clk) disable iff (ring_rst_q !== 1'b0)
+    assert property (@(posedge ring_clk) disable iff (ring_rst_q !== 1'b0 || !reset_seen)
         !((pending | refused | (sending != 2'd0)) & (forward | (head & head_apply))));
+`endif
 
     assign ring_out_valid = out_valid & ~ring_rst_q;
     assign ring_out_sop = out_sop & ~ring_rst_q;

@@ -35,7 +35,17 @@ module qrd_write_buffer (
         end
     end
 
+`ifndef SYNTHESIS
+    // a gate-level run may start from any flop values, so the check waits for
+    // the first reset; the flag exists in simulation only
+    reg reset_seen = 1'b0;
+    always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
+    end
+
     // a held write that meets another read would be overwritten
-    overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read && full && write));
+    overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(read && full && write));
+`endif
 
 endmodule
