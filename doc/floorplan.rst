@@ -203,8 +203,8 @@ south edges.
    * - ``qrd_top``
      - ``est_*``, in the channel between lanes 0 and 1
      - ``dm_*``, in the channel between lanes 2 and 3
-     - ``clk``, ``ring_clk``, resets, ``ring_*``
-     - ``scan_*``
+     - ``clk`` and ``ring_clk`` above the middle of staging, resets, ``ring_*``
+     - ``scan_*``, the lanes' at the foot of the channel beside their lanes
 
 A lane bus of staging (``lane_rd_data``, ``lane_res_data`` and the others)
 carries lane l in slice l, and each slice is placed on the edge that faces
@@ -245,8 +245,8 @@ Both partitions and the top share one grid pattern. Supplies are ``VDD`` and
      - straps, and the partitions' supply pins
    * - M7
      - 0.544 um
-     - 10.8 um
-     - 2.0 um
+     - 2.176 um
+     - 1.0 um
      - top only: straps over the partitions, and the top's supply pins
 
 A partition's supply pins are its M6 straps, so the partition routes on M1
@@ -256,6 +256,14 @@ top, a macro grid on each partition connects the top's M7 straps to the
 partition's M6 pins. Every M6 to M7 connection uses a cut pitch of
 0.34 x 0.08 um, because the default V6 arrays put cuts 34 nm apart where the
 rules want 45 nm.
+
+The top's M7 straps carry the partitions' whole current (four lanes and
+staging, about 340 mW at SS) down to their M6 pins. M7 may be at most
+0.64 um wide (rule M7.W.2), and its width must be an odd multiple of 32 nm
+(M7.W.3), so the straps stay at 0.544 um and are placed five times as densely
+as in the first grid, which gives five times the V6 connections into each
+partition. ``make grid-drc-top`` streams the grid stage with the partitions'
+GDS and runs the sign-off DRC on it before anything is placed on the grid.
 
 Tap cells (``TAPCELL_ASAP7_75t_R``) are placed every 25 um along each row and
 as end caps at both ends of every row segment, including the short rows
@@ -317,9 +325,12 @@ Partition views for the top
 ``write_abstract_lef -bloat_occupied_layers`` gives each routed partition's
 outline, pins and obstructions. ``write_timing_model`` gives its timing at
 each corner, in a session with that one corner, because with several corners loaded
-every view takes the slow clock-to-output. ``set_driving_cell`` is ignored in
-that session, because the model would otherwise count the clock port's
-driver into every arc.
+every view takes the slow clock-to-output. ``set_driving_cell`` and
+``set_load`` are ignored in that session, because the model would otherwise
+count the clock port's driver into every arc and the flow's 10 fF output load
+into every output arc, on top of the load that indexes its table. With the
+load read, one staging output (``lane_rd_data[215]``) came out 13.8 ps too
+slow at FF, which hid hold misses at the top.
 
 Floorplan check
 ---------------
@@ -562,16 +573,34 @@ SDC on extracted parasitics, the worst over both corners.
      - 10,586 um2, 60.5%
      - 14,003 um2, 56.1%
 
-At the top, the tree builder balances each partition's clock pin against
-the insertion delay in the partition's Liberty view (about 285 ps of ``clk``
-inside a lane at SS), so the top's own registers are clocked about that much
-after the partition pins. ``cts.tcl`` then puts a ``BUFx12`` at 95% of the way
-from the tree's last buffer to each partition clock pin, because the branch
-ended there in a long wire. ``ports.tcl``, a top-only stage after detailed
-placement, gives a ``BUFx4`` to any port whose net does not begin or end on a
-buffer. In run r3 it found every port buffered already by ``buffer_ports`` in
-``detail_place.tcl``; the 256 unbuffered ports of the trial top that prompted
-it came from the p3 placement, which predates that line.
+The top's router never takes a top net over a partition on M7, so a long
+top net to a partition pin has to run along the channels. At the top the
+partition clock pins are taken off the clock nets before the tree is built,
+and the tree builder clocks only the top's own registers. ``block_clocks.tcl``
+then feeds each partition pin from its clock port by a chain of ``BUFx12``
+every 60 um along the shortest path through the channels (a grid of 2 um
+squares outside every partition). The clock ports stand at the middle of the
+north edge, above staging, so that the longest chains (to the southern lanes,
+about 370 um) are as short as the channels allow.
+
+Every register of the hierarchy should then see the same clock, because the
+port budgets count from the mean clock arrival of the registers timed, and a
+flat analysis takes that mean over the whole hierarchy. Each partition's
+view session at the slow corner writes the mean register clock arrival
+behind its clock ports (``qrd_lane_clock.txt``: 350.6 ps of ``clk`` in the
+lane, 299.0 ps in staging). The stage adds it to each pin's arrival, takes
+the latest result as the target, and pads the top's own tree at its root and
+each early chain at its head with ``BUFx4`` stages until its registers are
+within half a stage of the target.
+
+Each lane's two ``scan_in`` and two ``scan_out`` ports stand at the foot of
+the channel beside its column. ``ports.tcl`` replaces the buffers that
+placement put on those nets by a chain of ``BUFx12f`` every 60 um along the
+channel to the lane's north pins, marked ``dont_touch`` so that repair keeps
+them, except the net into the lane's ``scan_in``, which hold repair may
+delay. The stage then repairs long wires to at most 100 um and slew to 240
+ps (the limit is 320 ps), which puts repeaters on the estimator and lane buses
+across the channels.
 
 A clock gate whose enable is tied high (the present lane has one,
 ``_107101_``, in front of 208 loop context registers) is replaced by a wire

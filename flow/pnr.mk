@@ -81,7 +81,7 @@ build/$(1)/pnr/$(1)_%.lib: build/$(1)/pnr/final.odb $(PNR_SCRIPTS)/views.tcl $$(
 	  $(PNR_SCRIPTS)/views.tcl > build/$(1)/pnr/logs/views_$$*.log 2>&1 \
 	  || { tail -20 build/$(1)/pnr/logs/views_$$*.log; exit 1; }
 
-build/$(1)/pnr/$(1).lef build/$(1)/pnr/$(1).lib: build/$(1)/pnr/$(1)_slow.lib
+build/$(1)/pnr/$(1).lef build/$(1)/pnr/$(1).lib build/$(1)/pnr/$(1)_clock.txt: build/$(1)/pnr/$(1)_slow.lib
 
 build/$(1)/pnr/$(1).gds: build/$(1)/pnr/final.gds
 	cp $$< $$@
@@ -108,9 +108,26 @@ PNR_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeregfile_128x64 fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 PNR_KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# the top's power grid over the partitions, streamed before placement so that
+# the grid is checked by DRC before anything is routed on it
+build/qrd_top/pnr/4_pdn.gds: build/qrd_top/pnr/4_pdn.odb $(addsuffix .gds,$(qrd_top_BLOCKS))
+	@echo "pnr qrd_top grid gds"
+	@PNR_IN=$< PNR_DEF=build/qrd_top/pnr/4_pdn.def $(PNR_OPENROAD) $(PNR_SCRIPTS)/def.tcl > build/qrd_top/pnr/logs/grid_def.log 2>&1
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_LYT) \
+	  --output build/qrd_top/pnr/klayout.lyt --reference-dir build/qrd_top/pnr \
+	  --lef-files $(PNR_KIT_LEFS) $(addsuffix .lef,$(qrd_top_BLOCKS))
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=qrd_top -rd in_def=build/qrd_top/pnr/4_pdn.def \
+	  -rd in_files="$(PNR_KIT_GDS) $(addsuffix .gds,$(qrd_top_BLOCKS))" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=build/qrd_top/pnr/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > build/qrd_top/pnr/logs/grid_gds.log 2>&1 || { rm -f $@; tail -20 build/qrd_top/pnr/logs/grid_gds.log; exit 1; }
+
+.PHONY: grid-drc-top
+grid-drc-top: build/qrd_top/pnr/4_pdn.gds
+	signoff run signoff/qrd_top.toml -D stage=4_pdn --only drc --out build/signoff/qrd_top-grid -j $(or $(SIGNOFF_JOBS),4)
+
 # $(call pnr_route,level,short name)
 define pnr_route
-$(call pnr_stage,$(1),$(or $($(1)_CTS_IN),build/$(1)/pnr/7_place.odb),8_cts,cts,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),$(or $($(1)_CTS_IN),build/$(1)/pnr/7_place.odb),8_cts,cts,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc $($(1)_CTS_EXTRA))
 $(call pnr_stage,$(1),build/$(1)/pnr/8_cts.odb,9_groute,route_global,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 $(call pnr_stage,$(1),build/$(1)/pnr/9_groute.odb,10_route,route_detail,$(PNR_SCRIPTS)/corners.tcl)
 $(call pnr_stage,$(1),build/$(1)/pnr/10_route.odb,11_eco,eco,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
@@ -135,9 +152,13 @@ eco-$(2): build/$(1)/pnr/11_eco.odb
 final-$(2): build/$(1)/pnr/final.gds
 endef
 
-# the top buffers its ports after placement, in a stage of its own
+# the top buffers its ports and chains the lanes' scan ports after placement,
+# in a stage of its own, and feeds the partitions' clock pins through the
+# channels with their own mean register latency
 qrd_top_CTS_IN := build/qrd_top/pnr/7_ports.odb
-$(eval $(call pnr_stage,qrd_top,build/qrd_top/pnr/7_place.odb,7_ports,ports,$$(qrd_top_FLOW_SDC)))
+qrd_top_CTS_EXTRA := $(PNR_SCRIPTS)/block_clocks.tcl $(PNR_SCRIPTS)/channels.tcl \
+  $(foreach block,$(qrd_top_BLOCKS),$(block)_clock.txt)
+$(eval $(call pnr_stage,qrd_top,build/qrd_top/pnr/7_place.odb,7_ports,ports,$$(qrd_top_FLOW_SDC) $(PNR_SCRIPTS)/channels.tcl))
 
 $(eval $(call pnr_route,qrd_lane,lane))
 $(eval $(call pnr_route,qrd_staging,staging))

@@ -1,10 +1,14 @@
 include = "signoff/qrd_top.limits.toml"
 design = "designs/qrd_top.json"
 
+# the routed layout, or an earlier stage's for a partial run (-D stage=4_pdn)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/qrd_top/synth/qrd_top.v"
-odb = "build/qrd_top/pnr/final.odb"
-gds = "build/qrd_top/pnr/final.gds"
+odb = "build/qrd_top/pnr/$stage.odb"
+gds = "build/qrd_top/pnr/$stage.gds"
 
 [[mode]]
 name = "func"

@@ -61,6 +61,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# partition clock pins off the tree
+# The tree builder reaches a partition pin in a straight line over the lanes,
+# and the router then takes the wire round them unbuffered. The pins come off
+# before the tree is built and get chains along the channels afterwards.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fake* [$master getName]]} {
+    continue
+  }
+  foreach name {clk ring_clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend partition_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
 clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets \
@@ -121,19 +140,8 @@ foreach entry $detached {
 }
 
 # partition clock pins
-# The tree builder balances a partition against its insertion delay but ends
-# in a long wire at the pin. A buffer beside the pin keeps that edge sharp.
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [string match fake* [$master getName]]} {
-    continue
-  }
-  foreach name {clk ring_clk} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      hang_clock_pin $block $iterm [$iterm getNet] 0.95
-    }
-  }
+if {[llength $partition_pins] > 0} {
+  source [file dirname [info script]]/block_clocks.tcl
 }
 global_connect
 

@@ -34,7 +34,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # the default V6 arrays put cuts 34 nm apart where the rules want 45,
 # so every M6 to M7 connection gets an explicit cut pitch.
 if {$level eq "qrd_top"} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+  # M7 may be at most 0.64 um wide, so the partitions' current needs more
+  # straps rather than wider ones
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 2.176 -offset 1.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
   define_pdn_grid -name partitions -macro -cells {qrd_lane qrd_staging} \

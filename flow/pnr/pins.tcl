@@ -93,6 +93,34 @@ switch $level {
 }
 set_io_pin_constraint -pin_names $north -region top:*
 
+# lane scan ports at the foot of the channel beside their lanes
+# A lane's chains then run up one channel to its north pins, and the ports
+# of the staging partition and the top keep the rest of the south edge.
+if {$level eq "qrd_top"} {
+  # clock ports at the middle of the north edge, above staging, so that the
+  # chains to the farthest lanes' clock pins are as short as the channels allow
+  set middle [expr {double([[[$block findInst u_staging] getBBox] xMin] + [[[$block findInst u_staging] getBBox] xMax]) / 2 / $micron}]
+  foreach {name offset} {clk -1.92 ring_clk 1.92} {
+    set x [expr {round(($middle + $offset) / 0.048) * 0.048 + 0.012}]
+    place_pin -pin_name $name -layer M5 -location [list $x $height] -pin_size {0.024 0.084}
+    puts [format "clock port %s at x %.3f um" $name $x]
+  }
+
+  set west_channel [expr {([[[$block findInst u_lane1] getBBox] xMax] + [[[$block findInst u_staging] getBBox] xMin]) / 2}]
+  set east_channel [expr {([[[$block findInst u_staging] getBBox] xMax] + [[[$block findInst u_lane3] getBBox] xMin]) / 2}]
+  foreach {first channel} [list 0 $west_channel 4 $east_channel] {
+    set x [expr {(double($channel) / $micron) - 1.92}]
+    set x [expr {round($x / 0.048) * 0.048 + 0.012}]
+    foreach direction {in out} {
+      for {set bit $first} {$bit < $first + 4} {incr bit} {
+        place_pin -pin_name scan_${direction}\[$bit\] -layer M5 -location [list $x 0] -pin_size {0.024 0.084}
+        puts [format "scan port scan_%s\[%d\] at x %.3f um, the foot of its lanes' channel" $direction $bit $x]
+        set x [expr {$x + 0.48}]
+      }
+    }
+  }
+}
+
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.048
 
 write_db $out/3_pins.odb
