@@ -4,10 +4,8 @@ Bitterroot-QRD floorplan
 The detector is placed as three levels. The lane partition (``qrd_lane``) is
 hardened once and placed four times, the staging partition (``qrd_staging``)
 once, and the top (``qrd_top``) places both as blocks beside its own logic.
-The outlines of the partitions follow from their synthesized cell area, and
-the top follows from the partitions. Every size below is recomputed by the
-flow from the netlist it reads, so the figures given for the present netlists
-change with the RTL.
+The outlines of every level were derived from the synthesized cell area at
+RTL freeze and are fixed since then.
 
 Flow
 ----
@@ -66,64 +64,54 @@ leaves ``scan_en`` free.
 Outlines
 --------
 
-A partition's core area is its cell area after the scan swap plus its SRAM
-area, divided by the target utilization. The core then takes the shape
-nearest 1.5:1 that still holds the SRAMs by the placement rules below. The
-width snaps to 0.432 um (sites and M5 tracks) and the height to two rows
-(0.54 um). The die is the core plus a margin of 1.08 um on each side.
+The outlines were derived at RTL freeze as follows, and ``floorplan.tcl`` now
+holds them as fixed core sizes in sites (0.432 um) and rows (0.54 um). It
+stops when a netlist no longer fits them: when the SRAMs do not fit by the
+placement rules below, or when a partition's cells and SRAMs fill more than
+its utilization target plus 2 points.
+
+A partition's core area was its cell area after the scan swap plus its SRAM
+area, divided by the target utilization, in the shape nearest the target
+aspect that still held the SRAMs. The die is the core plus a margin of
+1.08 um on each side (4.32 um at the top).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Utilization
-     - Shape (width : height)
-     - Smallest core that holds the SRAMs
-   * - ``qrd_lane``
-     - 55%
-     - 1.5 : 1
-     - height 2 x 33.6 + 3 x 2 = 73.2 um (two factor buffers and three halos)
-   * - ``qrd_staging``
-     - 52%
-     - 1 : 1.5
-     - width 4 x 16.72 + 6 x 10 = 126.9 um, height 4 x 42 + 5 x 2 = 178 um
-   * - ``qrd_top``
-     - set by the partitions
-     - about 2 : 1
-     - two lane columns, staging and two 12 um channels
-
-Staging stands upright because its four bank columns fix a width of at least
-126.9 um, and its height then falls out of the area. With the present
-netlists the figures are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Cell area
-     - SRAM area
+     - Utilization target
+     - Core, sites x rows
      - Core
      - Die
+     - Die area
    * - ``qrd_lane``
-     - 7,787 um2
-     - 913 um2
-     - 154.22 x 102.60 um
-     - 156.38 x 104.76 um
+     - 55%
+     - 375 x 200
+     - 162.00 x 108.00 um
+     - 164.16 x 110.16 um
+     - 18,084 um2
    * - ``qrd_staging``
-     - 1,741 um2
-     - 11,236 um2
+     - 52%
+     - 299 x 358
      - 129.17 x 193.32 um
      - 131.33 x 195.48 um
+     - 25,672 um2
    * - ``qrd_top``
-     - 126 um2
-     - 91,203 um2 (partitions)
-     - 468.29 x 241.92 um
-     - 476.93 x 250.56 um
+     - set by the partitions
+     - 1,120 x 468
+     - 483.84 x 252.72 um
+     - 492.48 x 261.36 um
+     - 128,715 um2
+
+The smallest cores that hold the SRAMs are 2 x 33.6 + 3 x 2 = 73.2 um high
+for the lane (two factor buffers and three halos) and 4 x 16.72 + 6 x 10 =
+126.9 um wide and 4 x 42 + 5 x 2 = 178 um high for staging, which therefore
+stands upright. At the present netlists the lane's cells and SRAMs fill
+55.1% of its core and staging's 52.0%.
 
 The top's die is two lane widths, the staging width and two 12 um channels
-across, plus a margin of 4.32 um on each side. Its height is the larger of
-the staging height and two lane heights with one channel and a 20 um strip
-for the top's own logic above them.
+across. Its height is the larger of the staging height and two lane heights
+with one channel and a 20 um strip for the top's own logic above them.
 
 Macro placement
 ---------------

@@ -164,21 +164,20 @@ switch $level {
 }
 
 # outline
-set util $::env(PNR_UTIL)
-set aspect $::env(PNR_ASPECT)
-if {$level eq "qrd_top"} {
-  set height $min_height
-  set width $min_width
-} else {
-  set core_area [expr {($cell_area + $macro_area) / $util}]
-  set height [expr {max(sqrt($core_area / $aspect), $min_height)}]
-  set width [expr {max($core_area / $height, $min_width)}]
+# The outlines are fixed since RTL freeze, in sites and rows of the core. A
+# netlist that no longer fits them at its utilization target stops here.
+set outlines {qrd_lane {375 200} qrd_staging {299 358} qrd_top {1120 468}}
+lassign [dict get $outlines $level] columns rows
+set core_width [expr {$columns * 0.432}]
+set core_height [expr {$rows * 0.54}]
+if {$core_width < $min_width || $core_height < $min_height} {
+  error [format "the fixed core of %.3f x %.3f um cannot hold the macros (%.3f x %.3f um)" $core_width $core_height $min_width $min_height]
 }
-
-# the core snaps to 0.432 um in x (sites and M5 tracks) and to two rows in y.
+set util [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$level ne "qrd_top" && $util > $::env(PNR_UTIL) + 0.02} {
+  error [format "the netlist fills %.1f%% of the fixed core, over its target of %.0f%%" [expr {100 * $util}] [expr {100 * $::env(PNR_UTIL)}]]
+}
 set margin $::env(PNR_MARGIN)
-set core_width [expr {max(round($width / 0.432), ceil($min_width / 0.432)) * 0.432}]
-set core_height [expr {max(round($height / 0.54), ceil($min_height / 0.54)) * 0.54}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan \
