@@ -581,14 +581,28 @@ the latest result as the target, and pads the top's own tree at its root and
 each early chain at its head with ``BUFx4`` stages until its registers are
 within half a stage of the target.
 
+Staging's ``clk`` pin is padded 50 ps past the common target. The registers
+that take the estimator stream are clocked about 60 ps ahead of staging's
+mean, and the estimator ports missed setup by 52 ps at the staging pins
+without the offset (run r6). The paths between staging and the lanes keep
+at least 295 ps of setup and 28 ps of hold at the top with it.
+
 Each lane's two ``scan_in`` and two ``scan_out`` ports stand at the foot of
 the channel beside its column. ``ports.tcl`` replaces the buffers that
 placement put on those nets by a chain of ``BUFx12f`` every 60 um along the
-channel to the lane's north pins, marked ``dont_touch`` so that repair keeps
-them, except the net into the lane's ``scan_in``, which hold repair may
-delay. The stage then repairs long wires to at most 100 um and slew to 240
-ps (the limit is 320 ps), which puts repeaters on the estimator and lane buses
-across the channels.
+channel to the lane's north pins, and does the same for each estimator and
+demapper port and its staging pin with a ``BUFx12f`` every 50 um, because
+the lower metals' resistance makes a single 180 um wire too slow. The chains
+are marked ``dont_touch`` so that repair keeps them, except the net into a
+partition input, which hold repair may delay. Every chain ends with a buffer
+4 um before its load.
+
+Any other load whose two L-shaped routes from its driver would both cross a
+partition (90 in all: the ring hops between the lanes, the batch count into
+the southern lanes) gets a chain of ``BUFx6f`` along the channels, since the
+router would take its wire round the partition at about twice the length
+that repair had buffered for. The stage then repairs long wires to at most
+100 um and slew to 240 ps (the limit is 320 ps).
 
 A clock gate whose enable is tied high (the present lane has one,
 ``_107101_``, in front of 208 loop context registers) is replaced by a wire

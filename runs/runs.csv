@@ -20,3 +20,10 @@ w1,c4d7a06,qrd_staging,signoff OPEN,-13.7,-664,0.2,,0,,,w1-whole-signoff.rst
 r3,c6ed188,qrd_top,GDS,-81.4,-597,10.1,0,1,,98352,r3-eco-and-top.rst
 w1,567e7cd,qrd_top,signoff partial (DRC and LVS unfinished),-54.9,-494,10.1,,,,,w1-whole-signoff.rst
 w2,3bb5437,qrd_top,signoff OPEN (whole run),-81.4,-494,10.1,,0,,,w2-top-signoff.rst
+r5,uncommitted,qrd_top,GDS,-27.9,-67,10.0,0,1,,98514,r5-top-rework.rst
+r6,uncommitted,qrd_top,routed (stopped in the ECO stage),-52.1,-1313,5.4,0,1,,,r5-top-rework.rst
+r7,88b02a3,qrd_top,GDS,-6.4,-6,9.9,0,1,2816,98676,r5-top-rework.rst
+w7,9980204,qrd_lane,signoff FAIL (a pending row whose miss is gone),36.9,0,7.3,,0,,,r5-top-rework.rst
+w8,88b02a3,qrd_lane,signoff OPEN,36.9,0,7.3,,0,,,r5-top-rework.rst
+w7,88b02a3,qrd_staging,signoff OPEN,-13.7,-664,0.2,,0,,,r5-top-rework.rst
+w7,88b02a3,qrd_top,signoff OPEN,-6.4,-6,10.1,,0,2816,,r5-top-rework.rst

@@ -37,16 +37,16 @@ qrd_top,bench_batch_cycles,5584
 qrd_top,bench_cycles_per_matrix,87.281
 qrd_top,bench_cycles_per_matrix_whole,92.09
 qrd_top,bench_slots_per_record,336
-qrd_top,cell_area_um2,344.861
+qrd_top,cell_area_um2,534.561
 qrd_top,core_area_um2,122276
 qrd_top,die_area_um2,128715
 qrd_top,excepted_endpoints,364
 qrd_top,exceptions,8
-qrd_top,hold_slack_ns,0.010101
+qrd_top,hold_slack_ns,0.010057
 qrd_top,max_delays_ns,1.25
 qrd_top,period_ns,1.25
-qrd_top,power_mw,341.146
-qrd_top,setup_slack_ns,-0.081362
+qrd_top,power_mw,341.016
+qrd_top,setup_slack_ns,-0.006384
 qrd_top,synth_cells,831
 qrd_top,timed_endpoints,3302
-qrd_top,wire_length_um,141667
+qrd_top,wire_length_um,143256

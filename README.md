@@ -9,83 +9,100 @@ stream into lane order and collects the results, and the top holds the lane
 schedule and the register ring. It is implemented in the ASAP7 kit at 800 MHz
 (SS, 0.63 V, 100 C).
 
-![qrd_top routed, run r3](doc/images/qrd_top.png)
+![qrd_top routed, run r7](doc/images/qrd_top.png)
 
 The design is **not signed off**. The RTL is frozen (see the specification,
-RTL freeze). Every level is routed to GDS by `make` from the committed files
-(run r3). `signoff run` has been run whole on every level, the partitions in
-run w1 and the top in run w2 (figures in `runs/signoff.csv`), and each ends
-OPEN with its misses listed; DRC and LVS pass at every level.
-Each miss stands in `signoff/pending` with its figure. The lane and staging
-pictures are `doc/images/qrd_lane.png` and `doc/images/qrd_staging.png`.
+RTL freeze). Every level is routed to GDS by `make` from the committed files:
+the partitions as in run r3, which a rebuild reproduced checkpoint for
+checkpoint, and the top as reworked in runs r5 to r7 (record
+`runs/r5-top-rework.rst`). The last whole `signoff run` of each level is
+recorded in `runs/signoff.csv`: the lane in run w8, staging in run w7 and
+the top in run w7. The lane and staging end OPEN with their misses listed,
+and the top OPEN on its setup, its router marker and its partitions. Each miss stands in
+`signoff/pending` with its figure. The lane and staging pictures are
+`doc/images/qrd_lane.png` and `doc/images/qrd_staging.png`.
 
 ## Targets
 
-Figures come from the runs in `runs/`: r3 built every level with the flow of
-commit `c6ed188` and the RTL of `cd2efb0`; w1 is `signoff run` on those
-layouts at commit `c4d7a06`, and w2 is the top's whole run at commit
-`3bb5437`. The bench, coverage and mutant figures are from w1 and w2.
+The partitions' layouts are those of run r3 (flow of commit `c6ed188`, RTL
+of `cd2efb0`), rebuilt identically at later commits. The top's layout is run
+r7, built by the flow of commit `88b02a3`. The sign-off runs w7 (staging
+and top) and w8 (lane) ran at commit `88b02a3`, whose RTL differs from
+`cd2efb0` only in assertions, and every netlist is byte-identical.
+Figures marked as estimates rest on the typical-only SRAM views.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, steady state | at most 90 cycles a record | 87.281 | w1, bench `test=workload` |
-| Throughput, whole run from reset | | 92.090 | w1, bench `test=workload` |
-| Port traces | cycle-exact against the model | 8 of 8 runs pass | w1 bench |
-| Coverage | 90% lines and branches | 99.7% / 99.8% | w1, also in CI |
-| Mutants, lane / staging / top | 85% of 30, 70% of 20 | 27 and 18 / 26 and 18 / 29 and 19 | w1, w2 |
-| Setup / hold at SS, TT, FF, func and shift | met | lane +36.9 / +7.3 ps; staging -13.7 / +0.2 ps; top -54.9 ps setup (est_data to the staging pins, and -81.4 ps on a scan output) / +10.1 ps hold | w1, w2 |
-| Flat timing across the hierarchy | met | func: setup -191.3 ps at SS and -89.7 ps at TT (estimator ports into the staging writer), hold met at every corner (+2.5 ps worst, FF); shift: met at every corner (hold +7.9 ps worst, FF) | w1, `make flat-timing` |
-| Clock-pin slew at TT | at most 60 ps | lane 46.1 ps, staging 39.6 ps, top passes (run w1, clocks check) | w1 |
-| Static IR drop | 1.5% each level | lane 1.19%, staging 0.50%, top 2.02% on VDD and 2.42% on VSS with the partitions' power (all estimates: typical SRAM views) | w1, w2 |
-| Power, workload | | lane 51.1 mW, staging 135.9 mW, top with its partitions 341.1 mW (estimates: typical SRAM views) | w1, w2 |
-| Routed cells, all levels | about 132,000 | 326,461 (lane 74,810 x 4, staging 24,555, top 2,666) | r3, `make report-routed` |
-| SLVT share | at most 28% each level | lane 1.0%, staging 0.6%, top 4.1% | r3, `make report-routed` |
+| Throughput, steady state | at most 90 cycles a record | 87.281 | w8, bench `test=workload` |
+| Throughput, whole run from reset | | 92.090 | w8, bench `test=workload` |
+| Port traces | cycle-exact against the model | 8 of 8 runs pass | w8 bench |
+| Coverage | 90% lines and branches | lines / branches: lane 100% / 100%, staging 99.0% / 99.3%, top 99.7% / 99.8% | w8, also in CI |
+| Mutants, lane / staging / top | 85% of 30, 70% of 20 | all / control: lane 90% / 90%, staging 86.7% / 90%, top 96.7% (29 of 30) / 95% (19 of 20) | w7, w8 |
+| Gate-level runs, seeds 1 to 3 and all-ones | cycle-exact | pass at every level, synthesized and routed netlists | w7, w8 |
+| Setup / hold at SS, TT, FF, func and shift | met | lane +36.9 / +7.3 ps; staging -13.7 / +0.2 ps (`dm_ready` to `dm_flags`); top -6.4 ps setup on one estimator port / +10.1 ps hold | w7, w8 |
+| Flat timing across the hierarchy | met | func: setup -0.3 ps at SS on one estimator port into the staging writer, met at TT (+102.4 ps) and FF; hold met at every corner (+1.6 ps worst, FF, inside a lane); shift: met at every corner | r7, `make flat-timing` |
+| Clock-pin slew at TT | at most 60 ps | lane 46.1 ps, staging 39.6 ps, top 16.3 ps; port-register skew passes except staging's 65.2 ps (limit 62.5 ps) | w7, w8 |
+| Slew, capacitance, fanout | limits of the libraries, slew 320 ps | lane and top pass (top worst 197 ps); staging 19 pins over at SS, worst 467 ps | w7, w8 |
+| Static IR drop | 1.5% each level, 3% summed | lane 1.19%, staging 0.50%, top 0.88% on VDD and 0.90% on VSS with every partition's own power at its pins; lane and top summed 2.07% on VDD and 2.09% on VSS (estimates: typical SRAM views) | w7, w8 |
+| Power, workload | | lane 51.1 mW, staging 135.9 mW, top with its partitions 341.0 mW (estimates: typical SRAM views) | w7, w8 |
+| SLVT share | at most 28% each level | lane 1.0%, staging 0.6%, top 0.5% | r7, `make report-routed` |
 | Utilization (cells and SRAMs over the core) | lane 55%, staging 52% at floorplan | lane 60.5%, staging 56.1% routed | r3 |
-| Routing layers | M1 to M6 partitions, M1 to M7 top | 0 router violations in the partitions; 1 V4 cut-spacing marker at the top, at `u_lane0`'s north pins | r3, w1, w2 |
-| DRC and LVS | clean | pass at every level | w1, w2 |
+| Outline | lane 18,100, staging 25,700, top 128,800 um2 | 18,084, 25,672, 128,715 um2 | w8, w7 |
+| Routing layers | M1 to M6 partitions, M1 to M7 top | 0 router violations in the partitions; 1 V4 cut-spacing marker at the top, at `u_lane0`'s north pins | r3, r7 |
+| DRC and LVS | clean | pass at every level (DRC on the 270 sampled windows of each die, no marker of a rule beyond the stock blocks') | w7, w8 |
 | Normalize stage slack (ECO reserve) | at least 80 ps | +551 ps | p2, `scripts/loop_slack.tcl` |
-| Scan chains shifted | every chain | every chain of every level, the top's through the partitions (19 checks pass) | `make scan-sim` |
+| Scan chains shifted | every chain | every chain of every level, the top's lane chains through its port chains (19 checks pass) | r7, `make scan-sim` |
+
+The requirements estimate the design at about 132,000 cells. With
+`ARRAY_WIDTH` at 2, the smallest width that meets 90 cycles a record, it
+measures more, and the plan is corrected to the measured size rather than
+padded or cut (specification, Size).
+
+| Level | Estimate | Corrected plan, synthesized | Routed (r3, top r7) |
+|---|---|---|---|
+| `qrd_lane`, each | 26,000 | 64,944 | 74,810 |
+| `qrd_lane`, four instances | 104,000 | 259,776 | 299,240 |
+| `qrd_staging` | 19,000 | 11,662 | 24,555 |
+| `qrd_top`, own logic | 9,000 | 831 | 2,816 |
+| Total | 132,000 | 272,269 | 326,611 |
 
 ## Closed and open
 
 Closed: the specification (`doc/`), the bit- and cycle-exact reference model,
 the full RTL (frozen), the self-checking testbench, synthesis, constraints by
-mode, floorplan, power grid, placement, scan chains, clock trees, routing,
-the routed-database ECO stage, fill and GDS of every level, the partitions'
-views for the top (one corner a session), and the project's own floorplan,
-scan shift, four-state, flat timing, clock tree, SLVT, cell-count,
-utilization and loop-slack checks. Coverage runs in CI.
+mode, the fixed outlines, floorplan, power grid, placement, scan chains, clock
+trees, routing, the routed-database ECO stage, fill and GDS of every level,
+the partitions' views for the top (one corner a session, without the flow's
+port drivers and loads), and the project's own floorplan, scan shift,
+four-state, flat timing, clock tree, SLVT, cell-count, utilization and
+loop-slack checks. Coverage and mutants run in CI. At the top the rework of
+runs r5 to r7 is in: M7 straps within the kit's maximum width, the lanes' scan
+ports and the estimator and demapper ports chained along the channels, every
+partition clock pin fed from its port through the channels with the
+registers of every level balanced, and the loads behind a partition chained
+round it. Gate-level runs from random start states now pass at every level,
+because the assertions that fired before the first reset wait for it in
+simulation. The top passes slew, clock-pin slew, IR drop and LVS, and flat
+timing meets hold at every corner.
 
-Open, each in `signoff/pending` with its figure: on the lane, gate-level
-runs that stop on an assertion before the first reset for two of the random
-start states, and the RTL comparison, which cannot match 638 array registers
-by name; on the staging partition, setup -13.7 ps at SS, slew on 19 pins,
-port-register skew of 65.2 ps and the same gate-level assertion; on the top,
-setup -54.9 ps on the estimator ports and -81.4 ps on a scan output, slew on
-6 pins, one router marker, IR drop of 2.02% on VDD and 2.42% on VSS, the
-gate-level assertion and the partitions that are not signed off; flat timing
-(setup -191.3 ps at SS on the estimator ports); the routed size of 326,461
-cells against about 132,000; and the ECO (the regularization floor), not
-started. A rework of the top is on the branch `top-rework` and not here (record
-`runs/t4-top.rst` there): every lane's scan ports at the foot of its channel
-with a buffer chain, each partition clock pin fed through the channels, the
-estimator ports' repeaters, slew repaired to 240 ps in the flow, and M7
-straps of 1.088 um at 3.6 um. Its run t10, on partitions rebuilt from the
-committed files with the same results as r3 (run r4, whose whole sign-off
-runs w5 wrote the same figures as w1), has setup -12.1 ps on one estimator
-port and passes slew, IR drop (0.67% on VDD, 0.98% on VSS, estimates) and
-LVS in its whole sign-off run w5, but fails DRC: the 1.088 um M7 straps
-break the kit's maximum M7 width of 0.64 um (263 markers of M7.W.2), so
-the grid needs narrower straps at a pitch near 3.6 um before the rework can
-replace the top here. Its flat timing improves setup to -100.7 ps at SS and
-fails hold at FF by 17.9 ps from the staging partition into the southern
-lanes. Part of that hold miss lies in the partitions' views, which are
-written with the flow SDC's output load of 10 fF still read, so that each
-output arc counts it on top of the load of its table (13.8 ps too slow at FF
-on one staging output, in a trial view); the views here are written the same
-way, and writing them without `set_load` is the next change to both tops.
-A reset term in the assertions and
-register names kept through synthesis wait for the next netlist.
+Open, each in `signoff/pending` with its figure:
+
+- the lane's RTL comparison, which cannot match 640 array and pipeline
+  registers by name;
+- staging's setup (-13.7 ps at SS on `dm_ready` to `dm_flags`), slew on 19
+  pins and port-register skew (65.2 ps against 62.5 ps);
+- the top's setup on one estimator port (-6.4 ps at SS), its V4 router
+  marker at `u_lane0`'s north ring pins, whose cause is the lane's pins at
+  one M5 track, and the partitions that are not signed off;
+- flat timing, -0.3 ps of setup at SS on the same estimator port;
+- `make grid-drc-top`, which fails on the top's unplaced cells at the grid
+  stage although its deck found no marker of M7.W.2 or of any rule beyond
+  the stock blocks'.
+
+The ECO revision (the regularization floor) has its specification, RTL and
+model patches in `eco/`, and its directed cases pass on the patched RTL
+against the patched model (`make eco-bench`). Its layout stage, sign-off
+configurations, the hand-off views and the release are not started.
 
 ## Using it
 
@@ -106,6 +123,8 @@ Verilator, Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make report-routed` | routed cell counts, utilization and SLVT share |
 | `make flat-timing`, `make clock-report` | flat timing of the routed top with the partitions' netlists and parasitics; insertion delay and skew of every level |
 | `make scan-sim` | shifts a pattern through every chain of the routed levels, the top with its partitions |
+| `make grid-drc-top` | the top's power grid with the partitions, streamed before placement and run through the DRC of `signoff` (about 3.5 hours) |
+| `make eco-bench`, `eco-lint` | the ECO revision's RTL and model patched onto copies, its regression with the directed cases, and its lint |
 
 `build/` holds every result and can be a link to a cache folder. `make`
 rebuilds every result from the committed files; a stage reruns when the
