@@ -24,7 +24,9 @@ module qrd_collector (
 
     wire       push = |(lane_res_valid & lane_res_ready);
     wire       pop = dm_valid & dm_ready;
-    wire [1:0] used_next = used + {1'b0, push} - {1'b0, pop};
+    wire [1:0] used_stay = used + {1'b0, push};
+    wire [1:0] used_pop = used_stay - 2'd1;
+    wire [1:0] used_next = pop ? used_pop : used_stay;
     wire [3:0] serving_next = (push & |(lane_res_last & serving)) ? {serving[2:0], serving[3]} : serving;
 
     integer lane;
@@ -41,10 +43,15 @@ module qrd_collector (
     // dm_valid and the head also carry the port copy of the partition reset
     // register. The head is cleared whenever dm_valid falls, so the result
     // fields leave straight from flops and read as zero while dm_valid is low.
-    wire showing = ~core_rst & ~rst & (used_next != 2'd0);
+    // both outcomes of the pop are formed first and dm_ready selects last, because it
+    // arrives late from the demapper and would otherwise fan out through the count
+    wire         showing_stay = ~core_rst & ~rst & (used_stay != 2'd0);
+    wire         showing_pop = ~core_rst & ~rst & (used_pop != 2'd0);
+    wire [139:0] head_stay = ~showing_stay ? 140'd0 : (push & (used == 2'd0)) ? incoming : head;
+    wire [139:0] head_pop = ~showing_pop ? 140'd0 : (push & ~used[1]) ? incoming : tail;
 
     always @(posedge clk) begin
-        dm_valid <= showing;
+        dm_valid <= pop ? showing_pop : showing_stay;
         if (rst) begin
             serving <= 4'd1;
             used <= 2'd0;
@@ -57,13 +64,7 @@ module qrd_collector (
     end
 
     always @(posedge clk) begin
-        if (~showing) begin
-            head <= 140'd0;
-        end else if (push & ((used == 2'd0) | ((used == 2'd1) & pop))) begin
-            head <= incoming;
-        end else if (pop) begin
-            head <= tail;
-        end
+        head <= pop ? head_pop : head_stay;
         if (push) begin
             tail <= incoming;
         end
