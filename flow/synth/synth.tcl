@@ -80,7 +80,18 @@ booth
 alumacc
 share
 opt -nosdff
+# word widths before and after memory
+set word_widths {}
+foreach {match width name} [regexp -all -inline {memory (?:width (\d+) )?(?:size \d+ )?(?:offset -?\d+ )?\\(\S+)} [tee -q -s result.string dump m:*]] {
+    dict set word_widths $name [expr {$width eq "" ? 1 : $width}]
+}
 memory -nomap
+set word_factors {}
+foreach {match name width} [regexp -all -inline {MEMID "\\\\([^"]+)"\s+parameter \\WIDTH (\d+)} [tee -q -s result.string dump t:\$mem_v2]] {
+    if {[dict exists $word_widths $name]} {
+        dict set word_factors $name [expr {$width / [dict get $word_widths $name]}]
+    }
+}
 opt_clean
 chformal -remove
 
@@ -120,6 +131,40 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 foreach gate [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R] {
     connect -port [lindex [split $gate /] 1] SE scan_en
 }
+
+# rtl names of widened words
+# memory packs an array with constant addresses into wide words, so flop [w][b]
+# holds rtl word w * factor + b / width. The flops and their nets are renamed
+# after mapping, where a rename cannot change the logic.
+set renames {}
+foreach object [concat [tee -q -s result.string select -list c:*] [tee -q -s result.string select -list w:*]] {
+    if {![regexp {^[^/]+/(([^/]+)\[(\d+)\]\[(\d+)\](\$.*)?)$} $object match name memory word bit suffix]} {
+        continue
+    }
+    if {![dict exists $word_factors $memory] || [dict get $word_factors $memory] == 1} {
+        continue
+    }
+    set width [dict get $word_widths $memory]
+    set word [expr {$word * [dict get $word_factors $memory] + $bit / $width}]
+    if {$width == 1} {
+        lappend renames $name [format {%s[%d]%s} $memory $word $suffix]
+    } else {
+        lappend renames $name [format {%s[%d][%d]%s} $memory $word [expr {$bit % $width}] $suffix]
+    }
+}
+# private names first, as a new name may still be held by a word not yet renamed
+yosys cd $top
+set index 0
+foreach {name new} $renames {
+    yosys rename $name \$word$index
+    incr index
+}
+set index 0
+foreach {name new} $renames {
+    yosys rename \$word$index $new
+    incr index
+}
+yosys cd
 
 # reports
 tee -o $out/$top.check.rpt check -assert -mapped
