@@ -94,11 +94,40 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Each SRAM hangs from the net of its tree whose arrival, plus the SRAM's own
-# buffer (about 25 ps), comes closest to the mean clock arrival of the
-# registers that write it. A distant net costs 0.2 ps a micron on top, for the
-# wire it adds to that net.
+# buffer and wire, comes closest to the mean clock arrival of the registers
+# that write it. The buffer with the SRAM's 25 fF pin takes about 45 ps at SS
+# and the wire about 0.4 ps a micron, but the load that the buffer adds to its
+# net varies, so each SRAM's arrival is measured and an SRAM more than 15 ps
+# off is hung again with its own error taken into account (on the staging
+# partition a fixed estimate put the banks 30 to 85 ps off).
 source [file dirname [info script]]/clock_leaves.tcl
 set nets [clock_nets $block]
+proc sram_net {nets iterm root target} {
+  lassign [$iterm getAvgXY] found x y
+  set best -1
+  foreach candidate $nets {
+    lassign $candidate net net_root leaf
+    if {$net_root ne $root} {
+      continue
+    }
+    set driver [net_driver $net]
+    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+    set cost [expr {abs($arrival + 45.0 + 0.4 * $distance - $target)}]
+    if {$best < 0 || $cost < $best} {
+      set best $cost
+      set parent $net
+    }
+  }
+  return $parent
+}
+
+proc sram_clock {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+set srams {}
 foreach entry $detached {
   lassign $entry iterm root
   set inst [$iterm getInst]
@@ -112,31 +141,52 @@ foreach entry $detached {
     }
   }
   if {$count == 0} {
-    set parent [leaf_parent $nets $iterm $root]
-    hang_clock_pin $block $iterm $parent
+    hang_clock_pin $block $iterm [leaf_parent $nets $iterm $root]
     continue
   }
-  set target [expr {$sum / $count - 25.0}]
-  lassign [$iterm getAvgXY] found x y
-  set best -1
-  foreach candidate $nets {
-    lassign $candidate net net_root leaf
-    if {$net_root ne $root} {
+  set mean [expr {$sum / $count}]
+  set net [sram_net $nets $iterm $root $mean]
+  hang_clock_pin $block $iterm $net
+  lappend srams [list $iterm $root $mean $mean $net]
+}
+
+# the nets are a few buffers apart, so an SRAM can swing between two of them,
+# and it ends on the one that came closest
+set best {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set next {}
+  foreach entry $srams {
+    lassign $entry iterm root mean target parent
+    set name [[$iterm getInst] getName]
+    set error [expr {[sram_clock $iterm] - $mean}]
+    puts [format "sram %s pass %d: registers at %.1f ps, clock at %.1f ps" $name $pass $mean [expr {$mean + $error}]]
+    if {![dict exists $best $name] || abs($error) < [lindex [dict get $best $name] 0]} {
+      dict set best $name [list [expr {abs($error)}] $parent]
+    }
+    if {abs($error) <= 15.0} {
       continue
     }
-    set driver [net_driver $net]
-    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
-    set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
-    if {$best < 0 || $cost < $best} {
-      set best $cost
-      set parent $net
-      set chosen $arrival
+    set net [$iterm getNet]
+    set buffer [net_driver $net]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set target [expr {$target - $error}]
+    if {$pass < 3} {
+      set parent [sram_net $nets $iterm $root $target]
+    } else {
+      set parent [lindex [dict get $best $name] 1]
     }
+    hang_clock_pin $block $iterm $parent
+    lappend next [list $iterm $root $mean $target $parent]
   }
-  puts [format "sram %s: registers at %.1f ps, tree net at %.1f ps" [$inst getName] [expr {$target + 25.0}] $chosen]
-  hang_clock_pin $block $iterm $parent
+  set srams $next
+}
+estimate_parasitics -placement
+foreach entry $srams {
+  set iterm [lindex $entry 0]
+  puts [format "sram %s: clock at %.1f ps" [[$iterm getInst] getName] [sram_clock $iterm]]
 }
 
 # partition clock pins
@@ -163,7 +213,11 @@ tee -append -file $rpt {report_worst_slack -min -digits 1}
 
 # repair, hold at every corner
 repair_timing -setup -setup_margin 10 -max_passes 20
-repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+# the ECO stage repairs what is left on extracted wires, so a repair that
+# reaches its buffer limit (RSZ-0060) does not stop the stage
+if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent 30} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 

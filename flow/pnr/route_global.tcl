@@ -24,7 +24,11 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_re
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -max_passes 10
-repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+# the ECO stage repairs what is left on extracted wires, so a repair that
+# reaches its buffer limit (RSZ-0060) does not stop the stage
+if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent 30} message]} {
+  puts "hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_timing.rpt
