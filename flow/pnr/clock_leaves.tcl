@@ -88,3 +88,64 @@ proc hang_clock_pin {block iterm parent {share 0.5}} {
   $buffer setPlacementStatus PLACED
   puts "clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its own buffer from [$parent getName]"
 }
+
+# clock gates whose port registers of clk sit late
+# A gate and its own branch put its registers about 50 ps behind the ungated
+# ones, and port budgets allow 5% of the period around the port registers'
+# mean, so a gate with port registers past 60% of that is returned.
+proc late_port_gates {} {
+  set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set port_clocks {}
+  foreach pin [concat [get_pins -quiet [get_fanout -from $inputs -endpoints_only]] \
+      [get_pins -quiet [get_fanin -to [all_outputs] -startpoints_only]]] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $clock_pin is_register_clock] && [get_full_name [get_property $clock_pin clocks]] eq "clk"} {
+        dict set port_clocks [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+
+  set arrivals {}
+  foreach {name pin} $port_clocks {
+    set iterm [sta::sta_to_db_pin $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![[[$iterm getInst] getMaster] isBlock] && [string is double -strict $arrival]} {
+      lappend arrivals [list $iterm $arrival]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return {}
+  }
+  set sum 0.0
+  foreach entry $arrivals {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+
+  set gates {}
+  foreach entry $arrivals {
+    lassign $entry iterm arrival
+    if {$arrival < $mean + 0.6 * $limit} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 10} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]] && [lsearch $gates $driver] < 0} {
+      lappend gates $driver
+    }
+  }
+  puts [format "port registers of clk: %d, mean clock arrival %.1f ps, %d late gates" [llength $arrivals] $mean [llength $gates]]
+  return $gates
+}
