@@ -12,14 +12,17 @@ qrd_top_FLOW_SDC ?= flow/constraints/qrd_top_flow.sdc
 # targets and margins by level
 PNR_COMMON := PNR_HALO=2 PNR_CHANNEL=10 PNR_TOP_CHANNEL=12 PNR_SYNC_PATTERN='*sync*' PNR_SCAN_BAND=5 \
   PNR_LANE_FLOORPLAN=build/qrd_lane/pnr/reports/floorplan.rpt
-qrd_lane_PNR := PNR_UTIL=0.55 PNR_ASPECT=1.5 PNR_MARGIN=1.08 PNR_DENSITY=0.62 PNR_TOP_LAYER=M6 \
+qrd_lane_PNR := PNR_UTIL=0.55 PNR_MARGIN=1.08 PNR_DENSITY=0.62 PNR_TOP_LAYER=M6 \
   PNR_SCAN_CHAINS='clk 0 ring_clk 1'
-qrd_staging_PNR := PNR_UTIL=0.52 PNR_ASPECT=0.667 PNR_MARGIN=1.08 PNR_DENSITY=0.60 PNR_TOP_LAYER=M6 \
+qrd_staging_PNR := PNR_UTIL=0.52 PNR_MARGIN=1.08 PNR_DENSITY=0.60 PNR_TOP_LAYER=M6 \
   PNR_SCAN_CHAINS='clk 0 ring_clk 1'
-qrd_top_PNR := PNR_UTIL=0 PNR_ASPECT=2 PNR_MARGIN=4.32 PNR_DENSITY=0.50 PNR_TOP_LAYER=M7 \
+qrd_top_PNR := PNR_UTIL=0 PNR_MARGIN=4.32 PNR_DENSITY=0.50 PNR_TOP_LAYER=M7 \
   PNR_TOP_STRIP=20 PNR_SCAN_CHAINS='clk 10 ring_clk 11'
 
 qrd_top_BLOCKS := build/qrd_lane/pnr/qrd_lane build/qrd_staging/pnr/qrd_staging
+
+# staging takes the lane's height from its floorplan report
+build/qrd_lane/pnr/reports/floorplan.rpt: build/qrd_lane/pnr/1_floorplan.odb ;
 
 # $(call pnr_env,level,input checkpoint,sdc)
 pnr_env = $(PNR_COMMON) $($(1)_PNR) FLOW_HOME=$(FLOW_HOME) PNR_LEVEL=$(1) PNR_DIR=build/$(1)/pnr \
@@ -49,7 +52,7 @@ endef
 define pnr_level
 $(call pnr_stage,$(1),,1_floorplan,floorplan,$$($(1)_NETLIST) $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc $(addsuffix .lef,$($(1)_BLOCKS)) $(addsuffix .lib,$($(1)_BLOCKS)))
 $(call pnr_stage,$(1),build/$(1)/pnr/1_floorplan.odb,2_macros,macros)
-$(call pnr_stage,$(1),build/$(1)/pnr/2_macros.odb,3_pins,pins,$(if $(filter qrd_staging,$(1)),build/qrd_lane/pnr/1_floorplan.odb))
+$(call pnr_stage,$(1),build/$(1)/pnr/2_macros.odb,3_pins,pins,$(wildcard flow/pins/$(1).pins) $(if $(filter qrd_staging,$(1)),build/qrd_lane/pnr/reports/floorplan.rpt))
 $(call pnr_stage,$(1),build/$(1)/pnr/3_pins.odb,4_pdn,pdn)
 $(call pnr_stage,$(1),build/$(1)/pnr/4_pdn.odb,5_global_place,global_place,$$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 $(call pnr_stage,$(1),build/$(1)/pnr/5_global_place.odb,6_scan,scan,$$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
@@ -110,20 +113,21 @@ PNR_KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_
 
 # the top's power grid over the partitions, streamed before placement so that
 # the grid is checked by DRC before anything is routed on it
-build/qrd_top/pnr/4_pdn.gds: build/qrd_top/pnr/4_pdn.odb $(addsuffix .gds,$(qrd_top_BLOCKS))
+build/qrd_top/pnr/4_grid.gds: build/qrd_top/pnr/4_pdn.odb $(PNR_SCRIPTS)/grid.tcl $(addsuffix .gds,$(qrd_top_BLOCKS))
 	@echo "pnr qrd_top grid gds"
-	@PNR_IN=$< PNR_DEF=build/qrd_top/pnr/4_pdn.def $(PNR_OPENROAD) $(PNR_SCRIPTS)/def.tcl > build/qrd_top/pnr/logs/grid_def.log 2>&1
+	@PNR_IN=$< PNR_OUT=build/qrd_top/pnr/4_grid.odb PNR_DEF=build/qrd_top/pnr/4_grid.def $(PNR_OPENROAD) \
+	  $(PNR_SCRIPTS)/grid.tcl > build/qrd_top/pnr/logs/grid_def.log 2>&1 || { tail -20 build/qrd_top/pnr/logs/grid_def.log; exit 1; }
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_LYT) \
 	  --output build/qrd_top/pnr/klayout.lyt --reference-dir build/qrd_top/pnr \
 	  --lef-files $(PNR_KIT_LEFS) $(addsuffix .lef,$(qrd_top_BLOCKS))
-	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=qrd_top -rd in_def=build/qrd_top/pnr/4_pdn.def \
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=qrd_top -rd in_def=build/qrd_top/pnr/4_grid.def \
 	  -rd in_files="$(PNR_KIT_GDS) $(addsuffix .gds,$(qrd_top_BLOCKS))" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=build/qrd_top/pnr/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
 	  > build/qrd_top/pnr/logs/grid_gds.log 2>&1 || { rm -f $@; tail -20 build/qrd_top/pnr/logs/grid_gds.log; exit 1; }
 
 .PHONY: grid-drc-top
-grid-drc-top: build/qrd_top/pnr/4_pdn.gds
-	signoff run signoff/qrd_top.toml -D stage=4_pdn --only drc --out build/signoff/qrd_top-grid -j $(or $(SIGNOFF_JOBS),4)
+grid-drc-top: build/qrd_top/pnr/4_grid.gds
+	signoff run signoff/qrd_top.toml -D stage=4_grid --only drc --out build/signoff/qrd_top-grid -j $(or $(SIGNOFF_JOBS),4)
 
 # $(call pnr_route,level,short name)
 define pnr_route
@@ -163,3 +167,12 @@ $(eval $(call pnr_stage,qrd_top,build/qrd_top/pnr/7_place.odb,7_ports,ports,$$(q
 $(eval $(call pnr_route,qrd_lane,lane))
 $(eval $(call pnr_route,qrd_staging,staging))
 $(eval $(call pnr_route,qrd_top,top))
+
+# pin order files, which the pin stage reads once they exist, written from
+# each level's pin stage
+.PHONY: pin-order
+pin-order: $(foreach level,qrd_lane qrd_staging qrd_top,build/$(level)/pnr/3_pins.odb)
+	@mkdir -p flow/pins
+	for level in qrd_lane qrd_staging qrd_top; do \
+	  PIN_DB=build/$$level/pnr/3_pins.odb PIN_FILE=flow/pins/$$level.pins $(PNR_OPENROAD) scripts/pin_order.tcl || exit 1; \
+	done

@@ -6,6 +6,25 @@ set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set height [expr {double([$die yMax]) / $micron}]
 
+# the committed pin order, once a level has one
+set order [file dirname [info script]]/../pins/$level.pins
+if {[file exists $order]} {
+  set file [open $order]
+  set count 0
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name side layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr count
+  }
+  close $file
+  puts "pins: $count placed from $order"
+  write_db $out/3_pins.odb
+  exit
+}
+
 set widths {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^(.*)\[([0-9]+)\]$} [$bterm getName] -> bus bit]} {
@@ -102,18 +121,19 @@ if {$level eq "qrd_top"} {
   set middle [expr {double([[[$block findInst u_staging] getBBox] xMin] + [[[$block findInst u_staging] getBBox] xMax]) / 2 / $micron}]
   foreach {name offset} {clk -1.92 ring_clk 1.92} {
     set x [expr {round(($middle + $offset) / 0.048) * 0.048 + 0.012}]
-    place_pin -pin_name $name -layer M5 -location [list $x $height] -pin_size {0.024 0.084}
+    place_pin -pin_name $name -layer M5 -location [list $x $height] -pin_size {0.024 0.084} -force_to_die_boundary
     puts [format "clock port %s at x %.3f um" $name $x]
   }
 
   set west_channel [expr {([[[$block findInst u_lane1] getBBox] xMax] + [[[$block findInst u_staging] getBBox] xMin]) / 2}]
   set east_channel [expr {([[[$block findInst u_staging] getBBox] xMax] + [[[$block findInst u_lane3] getBBox] xMin]) / 2}]
-  foreach {first channel} [list 0 $west_channel 4 $east_channel] {
+  # staging's chains (bits 8 and 9) start at the foot of the east channel too
+  foreach {first count channel} [list 0 4 $west_channel 4 6 $east_channel] {
     set x [expr {(double($channel) / $micron) - 1.92}]
     set x [expr {round($x / 0.048) * 0.048 + 0.012}]
     foreach direction {in out} {
-      for {set bit $first} {$bit < $first + 4} {incr bit} {
-        place_pin -pin_name scan_${direction}\[$bit\] -layer M5 -location [list $x 0] -pin_size {0.024 0.084}
+      for {set bit $first} {$bit < $first + $count} {incr bit} {
+        place_pin -pin_name scan_${direction}\[$bit\] -layer M5 -location [list $x 0] -pin_size {0.024 0.084} -force_to_die_boundary
         puts [format "scan port scan_%s\[%d\] at x %.3f um, the foot of its lanes' channel" $direction $bit $x]
         set x [expr {$x + 0.48}]
       }
@@ -121,6 +141,12 @@ if {$level eq "qrd_top"} {
   }
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.048
+# the lane's north pins stand two M5 tracks apart, because the top's V4 cuts
+# on neighbouring pins one track apart break the cut spacing rule
+set distance 0.048
+if {$level eq "qrd_lane"} {
+  set distance 0.096
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance $distance
 
 write_db $out/3_pins.odb

@@ -68,10 +68,11 @@ set held_nets {}
 set held_buffers {}
 
 # A port and the partition pin behind it are joined by a chain of BUFx12f
-# along the channel, which repair may not change. The net into a partition
-# input stays free, so that hold repair can delay it. A port whose net meets
-# anything but buffers on the way is left alone.
-proc chain_port {block bterm pin step} {
+# along the channel, whose nets repair may not change. The net into a
+# partition input stays free, so that hold repair can delay it. A port whose
+# net meets anything but buffers on the way is left alone. The stream chains'
+# buffers stay free, so that setup repair can size them or change their flavour.
+proc chain_port {block bterm pin step hold_cells} {
   global held_nets held_buffers micron
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   set port_net [$bterm getNet]
@@ -137,10 +138,12 @@ proc chain_port {block bterm pin step} {
     set held $chain_nets
   }
   lappend held_nets {*}$held
-  foreach net [lrange $chain_nets 1 end] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend held_buffers [$iterm getInst]
+  if {$hold_cells} {
+    foreach net [lrange $chain_nets 1 end] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend held_buffers [$iterm getInst]
+        }
       }
     }
   }
@@ -149,16 +152,20 @@ proc chain_port {block bterm pin step} {
   return 1
 }
 
-# lane scan ports, at the foot of their channel
+# partition scan ports, at the foot of their channel
 set chains 0
 foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction bit] || $bit >= 8} {
+  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction bit] || $bit >= 10} {
     continue
   }
-  set pin [[$block findInst u_lane[expr {$bit / 2}]] findITerm scan_${direction}\[[expr {$bit % 2}]\]]
-  incr chains [chain_port $block $bterm $pin 60]
+  if {$bit < 8} {
+    set pin [[$block findInst u_lane[expr {$bit / 2}]] findITerm scan_${direction}\[[expr {$bit % 2}]\]]
+  } else {
+    set pin [[$block findInst u_staging] findITerm scan_${direction}\[[expr {$bit - 8}]\]]
+  }
+  incr chains [chain_port $block $bterm $pin 60 1]
 }
-puts "ports: $chains lane scan ports chained"
+puts "ports: $chains partition scan ports chained"
 
 # estimator and demapper streams
 # These cross about 180 um of channel to staging's pins, and a repeater every
@@ -174,7 +181,7 @@ foreach bterm [$block getBTerms] {
     lappend skipped [$bterm getName]
     continue
   }
-  if {[chain_port $block $bterm $pin 50]} {
+  if {[chain_port $block $bterm $pin 50 0]} {
     incr chains
   } else {
     lappend skipped [$bterm getName]
