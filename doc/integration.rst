@@ -1,11 +1,29 @@
 Bitterroot-QRD integration
 ==========================
 
-``qrd_top`` is placed in the radio SoC as one hard block with two clocks, two
-resets, the estimator and demapper streams, the register ring and the scan
-ports. Every configuration and status register is reached over the ring,
-which the SoC's control processor drives as the ring host. The ports are
-listed in Bitterroot-QRD interface, Ports of the top.
+``qrd_top`` is placed in the radio SoC as one hard block of 492.48 x
+261.36 um. It takes the channel estimator's stream on its west edge and
+gives the detected layers to the soft demapper on its east edge. Its
+configuration and status registers are reached over the register ring,
+whose host sits outside the block. The block routes on M1 to M7 and has its
+supply pins on M7. Ports, stream protocol and registers are specified in
+Bitterroot-QRD interface.
+
+The block is not signed off. Its open items, each with its figure, are
+listed in ``signoff/pending``. The ones that reach the chip are a setup miss
+of 6.4 ps at SS on one estimator port (run w7) and the partitions that are
+not signed off.
+
+Instances on the chip
+---------------------
+
+The chip carries four instances of ``qrd_top``, one for each 100 MHz
+carrier. The instances share no logic. Each has its own streams, ring ports,
+resets and scan ports, and a reset of one instance has no effect on the
+others. The stop numbers of the ring are fixed inside the block (0 to 5), so
+two instances cannot be placed on one ring. Each instance needs a ring of its
+own, or a host port of its own. Each instance also needs its own seed-table
+load after power-up (see `Boot sequence`_).
 
 Clocks
 ------
@@ -18,11 +36,11 @@ Clocks
      - ``shift``
      - Used by
    * - ``clk``
-     - 1.25 ns
+     - 1.25 ns (800 MHz)
      - 10 ns
      - streams, datapath, registers
    * - ``ring_clk``
-     - 10 ns
+     - 10 ns (100 MHz)
      - 10 ns
      - register ring stops
 
@@ -31,6 +49,17 @@ them. The ring stops rely on ``ring_clk`` being no faster than ``clk``, which
 holds in both modes. Both clocks must run whenever a reset is asserted or
 released, because every reset is synchronized and then registered twice
 before it acts.
+
+The block was timed with every input, the clock inputs included, driven by
+``BUFx2_ASAP7_75t_R``. The chip's clock driver at ``clk`` and ``ring_clk``
+must give an edge no slower than that cell. Inside the block, the clock is
+carried from the ports at the middle of the north edge to the partitions'
+clock pins by buffer chains along the channels, and every register of the
+hierarchy is balanced to one arrival. In run r7 the registers are clocked
+about 705 ps after the ``clk`` port at SS, and the staging partition's
+registers 50 ps later. The top's own ``clk`` registers read a mean arrival of 685 ps at SS,
+501 ps at TT and 393 ps at FF, and its ``ring_clk`` registers 464 ps, 329 ps
+and 253 ps (run w7).
 
 Resets
 ------
@@ -41,8 +70,8 @@ and can be released in either order. A pulse shorter than a clock period
 still resets its domain fully. At power-up both must be low until both
 clocks run.
 
-Counted in edges of the domain's own clock, with the reset falling between
-edges n and n+1 and rising between edges m and m+1:
+The table counts edges of the domain's own clock, with the reset falling
+between edges n and n+1 and rising between edges m and m+1.
 
 .. list-table::
    :header-rows: 1
@@ -57,14 +86,162 @@ edges n and n+1 and rising between edges m and m+1:
      - first edge out of reset, a transfer can happen
 
 A ``clk`` reset returns the registers, lanes, regions and results to their
-reset state but keeps the seed tables. A ``ring_clk`` reset clears only the
-ring stops, so the datapath and the registers run on.
+reset state but keeps the seed tables. After it the lanes are disabled, and
+in the ECO revision the floor field is 0, so the host must write ``CTRL``
+again. A ``ring_clk`` reset clears only the ring stops, so the datapath and
+the registers run on.
+
+Pins
+----
+
+Ports stand on M4 on the west and east edges and on M5 on the north and
+south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Position
+   * - west
+     - ``est_*``
+     - in the channel between ``u_lane0`` (north) and ``u_lane1`` (south)
+   * - east
+     - ``dm_*``
+     - in the channel between ``u_lane2`` (north) and ``u_lane3`` (south)
+   * - north
+     - ``clk``, ``ring_clk``
+     - at the middle of the edge, above ``u_staging``, 3.84 um apart
+   * - north
+     - ``rst_n``, ``ring_rst_n``, ``ring_*``
+     - along the edge
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - the lanes' chains at the foot of the channel beside their column, the others on the same edge
+
+Port budgets
+------------
+
+The budgets are the locked limits of ``qrd_top``. They count from the mean
+clock arrival at the block's registers, so the chip's clock tree must clock
+the neighbours' registers in step with the block's registers, not with its
+``clk`` pin. Minimum delays are 0 at every port, so a neighbour's output must
+not change before that clock arrival. Every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output loads 10 fF. The last column gives
+what is left inside the block after the 35 ps setup uncertainty in ``func``,
+for an input to its first register and for an output from its last register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` in / out
+     - ``shift`` in / out
+     - Left in ``func``
+   * - ``est_*``
+     - ``clk``
+     - 810 / 810 ps
+     - 5,000 / 5,000 ps
+     - 405 ps
+   * - ``dm_*``
+     - ``clk``
+     - 560 / 560 ps
+     - 5,000 / 5,000 ps
+     - 655 ps
+   * - ``ring_*``
+     - ``ring_clk``
+     - 5,000 / 5,000 ps
+     - 5,000 / 5,000 ps
+     - 4,965 ps
+   * - ``scan_en``, even bits of ``scan_in`` and ``scan_out``
+     - ``clk``
+     - 625 / 625 ps
+     - 5,000 / 5,000 ps
+     - 590 ps
+   * - odd bits of ``scan_in`` and ``scan_out``
+     - ``ring_clk``
+     - 5,000 / 5,000 ps
+     - 5,000 / 5,000 ps
+     - 4,965 ps
+
+The estimator budget assumes that the estimator drives ``est_valid``,
+``est_data``, ``est_sop``, ``est_last`` and ``est_exp`` from its last
+interpolation adder, unregistered, across a neighbouring block, and that it
+takes ``est_ready`` into its registers within 810 ps. Of the 405 ps left, the
+channel from the west pins to the staging partition takes about 165 ps. The
+demapper must drive ``dm_ready`` and take ``dm_valid``, ``dm_data``,
+``dm_exp`` and ``dm_flags`` within 560 ps. The ring host and the scan source
+get half a period. ``rst_n`` and ``ring_rst_n`` have no budget, because they
+are asserted asynchronously. Their paths to the reset synchronizers are
+bounded by 1,250 ps inside the block.
+
+In run w7 the routed block meets every budget except one. ``est_data[20]``
+misses setup at SS in ``func`` by 6.4 ps, and flat timing of the hierarchy
+reads -0.3 ps on the same path (run r7). It meets setup at TT and FF.
+
+Power and IR drop
+-----------------
+
+The block has one supply, ``VDD`` with its return ``VSS``. Its supply pins
+are the M7 straps (0.544 um wide at a pitch of 2.176 um), 224 pin shapes on
+each net (run w7). The chip's grid connects to them from M8.
+
+Power is that of the testbench's workload run at the TT corner (0.70 V,
+25 C), with the activity of a run without cell delays, so glitch power is
+left out. The SRAMs' power comes only from their typical-only Liberty views
+and the figures per macro of the sign-off configurations (5 mW for each
+``fakeregfile_128x64``, 3 mW for each ``fakeram7_256x32`` and 6 mW for each
+``fakeram_256x64``), so every figure in this section is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - IR drop, ``VDD``
+     - IR drop, ``VSS``
+     - Limit
+     - Run
+   * - ``qrd_lane``, each of four
+     - 51.1 mW
+     - 0.83%
+     - 1.19% (8.32 mV)
+     - 1.5%
+     - w8
+   * - ``qrd_staging``
+     - 135.9 mW
+     - 0.49%
+     - 0.50%
+     - 1.5%
+     - w7
+   * - ``qrd_top``, partitions included
+     - 341.0 mW
+     - 0.88% (6.15 mV)
+     - 0.90% (6.33 mV)
+     - 1.5%
+     - w7
+   * - lane and top summed
+     -
+     - 1.71%
+     - 2.09%
+     - 3%
+     - w7, w8
+
+One instance draws 341.0 mW, about 490 mA on each rail at 0.70 V, and the
+four instances 1,364 mW. The drops are static, with ideal supplies at each
+level's own pins, and are given as a share of the 0.70 V supply of the
+analysis. The top's drop is analysed with every partition drawing its own
+power at its M6 pins. The drops of the levels add, so the limit of 3% on
+each rail is shared as 1.5% to the partitions and 1.5% to the top. The
+chip's grid must therefore deliver the supply at the block's M7 pins and
+leave the full 3% on each rail to the block. The drop of the chip's own grid
+up to those pins is outside the block's share.
 
 Register ring
 -------------
 
-Messages and the register map are given in Bitterroot-QRD interface, Register
-ring. The host must respect these rules:
+The host must keep these rules:
 
 - A message is sent only while ``ring_in_ready`` is high and no other message
   is outstanding. Its three flits go in three consecutive ``ring_clk`` cycles.
@@ -75,14 +252,15 @@ ring. The host must respect these rules:
   register back or writes it again once ``ring_in_ready`` is high.
 - A response with op 3 to an access that the map allows was refused because
   the ``clk`` domain was in reset. Such refusals end within 10 ring cycles
-  after ``rst_n`` rises. The access was either not applied or applied just
-  before the reset, which then returned the register to its reset value, so
-  it can be sent again. A seed-table word is the exception, because the
-  seed tables keep their contents. A seed load that meets a ``clk`` reset is
-  therefore started again at step 3 of `Boot sequence`_.
+  after ``rst_n`` rises. The access can be sent again. A seed-table word is
+  the exception, because the seed tables keep their contents, and a seed
+  load that meets a ``clk`` reset is started again at step 4 of
+  `Boot sequence`_.
 - A broadcast (stop 7) is applied by every lane, but its response carries the
-  status of lane 3 only. The host reads ``ERROR`` of stops 2 to 5 to check the
-  other lanes.
+  status of lane 3 only. A lane other than lane 3 drops a broadcast that
+  meets its ``clk`` reset without any error. After every ``clk`` reset the
+  host therefore reads ``STATUS`` at stops 2 to 5 until each answers with op
+  2 before it sends a broadcast.
 - A message for stop 6 returns unchanged, which serves as a loop test of the
   ring.
 
@@ -93,7 +271,7 @@ or invents a register access.
 
 With the clocks of ``func``, the ring answers within these times, counted
 from the ``ring_clk`` edge that takes flit 0 of the request to the edge at
-which the host can take flit 0 of the answer:
+which the host can take flit 0 of the answer.
 
 .. list-table::
    :header-rows: 1
@@ -117,79 +295,108 @@ After power-up the lanes are idle and disabled, and ``est_ready`` stays low
 until the lane of the first batch is enabled. The host:
 
 1. waits until ``ring_in_ready`` is high,
-2. reads ``ID`` at stop 0 and checks 0x51D0_0100,
-3. writes ``SEED_ADDR`` = 0 with stop 7,
-4. writes the 256 seed-table words to ``SEED_DATA`` with stop 7, in table
+2. reads ``ID`` at stop 0 until it answers with op 2, and checks 0x51D0_0100,
+3. reads ``STATUS`` at stops 2 to 5 until each answers with op 2,
+4. writes ``SEED_ADDR`` = 0 with stop 7,
+5. writes the 256 seed-table words to ``SEED_DATA`` with stop 7, in table
    order (the words are printed by ``model/seed_table.py``),
-5. reads ``ERROR`` at stops 2 to 5 and checks that ``SEED_REFUSED`` is clear,
-6. writes ``CTRL`` = 1 with stop 7 to enable all lanes.
+6. reads ``SEED_ADDR`` and ``ERROR`` at stops 2 to 5, and checks that
+   ``SEED_ADDR`` has returned to 0 and ``SEED_REFUSED`` is clear,
+7. writes ``CTRL`` with stop 7, with bit 0 set to enable all lanes and, in
+   the ECO revision, the floor in bits 13:8.
 
-The 258 writes take about 36 us. The estimator stream can start at any time,
-because it waits on ``est_ready``.
+The 271 accesses take about 38 us. The estimator stream can start at any
+time, because it waits on ``est_ready``.
 
 To reload the seed tables in operation, the host clears the enable of
-``CTRL``, waits until ``STATUS`` of every lane shows idle, repeats steps 3
-to 6, and then enables the lanes again. A seed write to a lane that is not
+``CTRL``, waits until ``STATUS`` of every lane shows idle, repeats steps 4
+to 7, and then enables the lanes again. A seed write to a lane that is not
 idle is refused with op 3 and sets ``SEED_REFUSED``.
-
-Port budgets
-------------
-
-The budgets of Bitterroot-QRD interface, Port budgets, count from the mean
-clock arrival at the block's registers, so the SoC must account for the
-block's clock insertion delay. After the 35 ps setup uncertainty they leave
-this much time inside the block, for each input to its first register and for
-each output from its last register:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Edge
-     - Period
-     - Outside
-     - Inside
-   * - ``est_*``
-     - west
-     - 1.25 ns
-     - 810 ps
-     - 405 ps
-   * - ``dm_*``
-     - east
-     - 1.25 ns
-     - 560 ps
-     - 655 ps
-   * - ``ring_*``
-     - north
-     - 10 ns
-     - 5 ns
-     - 4.965 ns
-   * - ``scan_*``
-     - south
-     - 10 ns
-     - 5 ns
-     - 4.965 ns
-
-``rst_n`` and ``ring_rst_n`` are asynchronous and reach only the reset
-synchronizers. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loads 10 fF.
 
 Scan
 ----
 
-``scan_en`` selects shift for all chains of both clocks. ``scan_in`` and
-``scan_out`` carry twelve chains:
+``scan_en`` selects shift for every chain of both clocks, and it must be held
+at 0 in functional operation. In ``shift`` both clocks run at 10 ns, and each
+chain stays in one clock domain. ``scan_in`` and ``scan_out`` carry twelve
+chains.
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
      - Chain
-   * - 2l, 2l+1
-     - lane l, ``clk`` and ``ring_clk``
-   * - 8, 9
-     - staging, ``clk`` and ``ring_clk``
-   * - 10, 11
-     - top, ``clk`` and ``ring_clk``
+     - Clock
+   * - 0, 2, 4, 6
+     - ``u_lane0`` to ``u_lane3``
+     - ``clk``
+   * - 1, 3, 5, 7
+     - ``u_lane0`` to ``u_lane3``
+     - ``ring_clk``
+   * - 8
+     - ``u_staging``
+     - ``clk``
+   * - 9
+     - ``u_staging``
+     - ``ring_clk``
+   * - 10
+     - the top's own logic
+     - ``clk``
+   * - 11
+     - the top's own logic
+     - ``ring_clk``
 
-Bits 10 and 11 of ``scan_out`` are tied low in the RTL and are connected when
-the top's chains are stitched. The synchronizer stages are not scanned.
+Every flop is a mux-scan ``SDFH`` except the synchronizer stages and the
+reset synchronizers, which are in no chain. Each flop's scan input takes the
+``QN`` of the one before, so every chain inverts at each stage. Clock gates
+take ``scan_en`` as their test enable. The chains are stitched by location
+after placement, so ``scan_out`` of the partitions and bits 10 and 11 of the
+top are tied low in the RTL and connected in the netlists and layouts. Each
+lane's chains reach its ports at the foot of the channel through buffer
+chains along the channel. ``make scan-sim`` shifted a pattern through every
+chain of every level, the top's lane chains through those port chains (run
+r7).
+
+Hand-off views
+--------------
+
+``make handoff`` builds the hand-off views from the routed databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the routed layout, streamed from the final DEF with the cells merged as instances. The SRAMs of the kit have no layout and stay empty cells.
+   * - LEF
+     - an abstract with the outline, the pins and the obstructions of every occupied layer
+   * - Liberty
+     - a timing model at slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C)
+   * - netlist
+     - the routed Verilog netlist, scan chains included
+   * - SPEF
+     - parasitics extracted from the routed layout with the kit's extraction rules
+   * - SDC
+     - the block's constraints in ``func`` and ``shift``
+
+Each Liberty view is written in a session with its one corner loaded,
+because with several corners loaded every view takes the slow
+clock-to-output. The SDC read in that session leaves out ``set_load`` and
+``set_driving_cell``, because the model would otherwise add the clock port's
+driver to every arc and the 10 fF output load to every output arc, on top of
+the load that indexes its tables. Every timing arc through an SRAM rests on
+the typical-only SRAM views at all three corners and is an estimate.
+
+What was run and what was not:
+
+- The partitions' LEF and Liberty views at each corner were written by
+  ``make abstract-lane`` and ``abstract-staging`` in the same way, and the
+  top of run r7 was built on them and run through sign-off (run w7).
+- No run of ``make handoff`` is recorded, so the views of ``qrd_top``
+  have not been compared with its routed database or with flat timing.
+- The block has not been timed, analysed for IR drop or checked for DRC and
+  LVS in a chip context. Its own DRC and LVS treat the SRAMs as black boxes.
+- The ECO revision exists as RTL and model patches whose directed cases pass
+  (``make eco-bench``). Its layout, sign-off and views are not started, so
+  every view above is of the base revision.

@@ -146,37 +146,8 @@ Ports of the top
 The estimator and demapper streams are valid/ready streams: a transfer
 happens at every edge at which valid and ready are both high. ``dm_valid``
 and ``dm_data`` hold until the transfer. ``est_ready`` may fall without a
-transfer.
-
-Port budgets
-~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Edge
-     - Input delay
-     - Output delay
-   * - ``est_*``
-     - west
-     - 810 ps
-     - 810 ps
-   * - ``dm_*``
-     - east
-     - 560 ps
-     - 560 ps
-   * - ``ring_*``
-     - north
-     - 5 ns
-     - 5 ns
-   * - ``scan_*``
-     - south
-     - 50% of the period
-     - 50% of the period
-
-Every port is driven by ``BUFx2_ASAP7_75t_R`` and loads 10 fF. Budgets count
-from the mean clock arrival at the registers.
+transfer. The pin sides and timing budgets of these ports are given in
+Bitterroot-QRD integration, sections Pins and Port budgets.
 
 Stream protocol
 ---------------
@@ -225,25 +196,63 @@ A message is exactly three flits, with ``sop`` on the first.
 
 A stop that sees a read or write header with its own stop number takes the
 message off the ring, performs the access, and sends a response with op 2 or
-3, the same stop and address, and the read data (for a write, the data
-written). A message with stop 7 is applied by every lane stop: lanes 0 to 2
-forward it unchanged, and lane 3 takes it off and responds with its own
-status. A message for stop 6 leaves the ring unchanged.
+3, the same stop and address, and the data given below. A message with stop 7
+is applied by every lane stop. Lanes 0 to 2 forward it unchanged, and lane 3
+takes it off and responds with its own status. A message for stop 6, and a
+message that already carries op 2 or 3, pass every stop unchanged.
 
 The host sends a message only when ``ring_in_ready`` is high and no earlier
 message is outstanding, that is, after the response (or the unchanged message)
 to the previous one has left on ``ring_out``. A stop therefore never has to
-merge its response with passing flits. After reset each stop discards flits
-until it sees a flit with ``sop``.
+merge its response with passing flits, and two ring accesses never meet on
+one register. After reset each stop discards flits until it sees a flit with
+``sop``.
 
-A response has op 3 when the address is not mapped, when the register is read
-only and the access is a write, when the ``clk`` domain of the stop is in
-reset, and for a refused seed write.
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Op
+     - Data flits
+   * - read, applied
+     - 2
+     - the register as at the ``clk`` edge that applies the access
+   * - write, applied
+     - 2
+     - the data written
+   * - read of an unmapped address or of ``SEED_DATA``
+     - 3
+     - zero
+   * - write to an unmapped address or a read-only register, or a refused seed write
+     - 3
+     - the data written
+   * - any access while the ``clk`` domain of the stop is in reset
+     - 3
+     - zero for a read, the data written for a write
+
+A refused access changes no register, except that a refused seed write sets
+``SEED_REFUSED``. Because a write response echoes the data sent,
+it never shows which bits were stored. Only a read back shows that.
+
+An access refused because the ``clk`` domain was in reset is not applied
+after the reset ends. It may have been applied just before the reset reached
+the stop, and the reset then returned the register to its reset value (a
+seed-table word stays written). Lanes
+0 to 2 give no response to a broadcast, so a broadcast that meets the reset
+of one of them is dropped there without an error status and without setting
+``SEED_REFUSED``, while lane 3 may still answer with op 2.
 
 Register map
 ~~~~~~~~~~~~
 
-All registers are 32 bits. Unlisted bits read as zero and ignore writes.
+Every register is 32 bits wide at an 11-bit address and lives in the ``clk``
+domain behind its stop. Bits that a register does not list read as zero, and
+a write to them is ignored. Reset values are those after a ``clk`` reset. A
+``ring_clk`` reset changes no register. The base and ECO revisions differ
+only in bits 13:8 of each lane's ``CTRL``.
 
 Top (stop 0)
 
@@ -252,24 +261,28 @@ Top (stop 0)
 
    * - Address
      - Name
+     - Bits
      - Access
      - Reset
-     - Function
+     - Effect
    * - 0x000
      - ``ID``
+     - 31:0
      - RO
      - 0x51D0_0100
-     - block identifier and revision
+     - block identifier, the same in both revisions
    * - 0x001
      - ``SCRATCH``
+     - 31:0
      - RW
      - 0
-     - free for the host
+     - holds the value written, with no effect on the design
    * - 0x002
      - ``STARTS``
+     - 31:0
      - RO
      - 0
-     - lane starts since reset, modulo 2^32
+     - lane starts of all lanes since the ``clk`` reset, modulo 2^32
 
 Staging (stop 1)
 
@@ -278,29 +291,51 @@ Staging (stop 1)
 
    * - Address
      - Name
+     - Bits
      - Access
      - Reset
-     - Function
+     - Effect
    * - 0x000
      - ``STATUS``
+     - 9:8, 2:0
      - RO
      - 0x204
-     - bits 2:0 free regions, bit 8 writer waiting for a region, bit 9 writer waiting for a lane enable
+     - writer state (below)
    * - 0x001
      - ``RECORDS_IN``
+     - 31:0
      - RO
      - 0
      - records accepted, modulo 2^32
    * - 0x002
      - ``RECORDS_OUT``
+     - 31:0
      - RO
      - 0
-     - results sent, modulo 2^32
+     - results sent on ``dm_*``, modulo 2^32
    * - 0x003
      - ``ERROR``
+     - 0
      - RW1C
      - 0
-     - bit 0 ``PROTOCOL``
+     - bit 0 ``PROTOCOL``, set by ``est_sop`` on a beat other than beat 0 or ``est_last`` on a beat other than beat 39
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bits
+     - Meaning
+   * - 2:0
+     - number of free regions
+   * - 8
+     - the writer holds no region and none is free
+   * - 9
+     - the writer holds a region without an accepted beat, and the lane of its batch is not enabled
+
+The reset value 0x204 is what a read returns after a ``clk`` reset while lane
+0 is disabled, because the writer has then taken region 0, four regions are
+free, and the writer waits for the enable of lane 0. With lane 0 enabled and
+no traffic the register reads 0x004.
 
 Lane (stops 2 to 5, or 7 for all lanes)
 
@@ -309,46 +344,144 @@ Lane (stops 2 to 5, or 7 for all lanes)
 
    * - Address
      - Name
+     - Bits
      - Access
      - Reset
-     - Function
+     - Effect
    * - 0x000
      - ``CTRL``
+     - 0 (base), 13:8 and 0 (ECO)
      - RW
      - 0
-     - bit 0 enable, bits 13:8 ``FLOOR`` (below)
-   * - 0x000
-     - ``CTRL.FLOOR``
-     - RW, ECO revision only
-     - 0
-     - bits 13:8, regularization floor of the back-substitution reciprocals, taken by each batch at its start. The base revision reads zero and ignores writes.
+     - bit 0 ``ENABLE``, bits 13:8 ``FLOOR`` (below)
    * - 0x001
      - ``STATUS``
+     - 31:16, 1:0
      - RO
      - 0
-     - bits 1:0 state (0 idle, 1 enabled, 2 draining), bits 31:16 batches finished
+     - bits 1:0 lane state (below), bits 31:16 batches finished since the ``clk`` reset, modulo 2^16
    * - 0x002
      - ``SEED_ADDR``
+     - 7:0
      - RW
      - 0
-     - bits 7:0 seed-table address
+     - seed-table address of the next ``SEED_DATA`` write
    * - 0x003
      - ``SEED_DATA``
+     - 31:0
      - WO
      - none
-     - writes the seed table at ``SEED_ADDR`` and increments ``SEED_ADDR``
+     - a write while the lane is idle writes the word to the seed table at ``SEED_ADDR`` and increments ``SEED_ADDR`` (255 wraps to 0). Otherwise the write is refused.
    * - 0x004
      - ``ERROR``
+     - 0
      - RW1C
      - 0
-     - bit 0 ``SEED_REFUSED``
+     - bit 0 ``SEED_REFUSED``, set by every refused ``SEED_DATA`` write
 
-A read of ``SEED_DATA`` returns an error response. A write to ``CTRL`` takes
-effect in the ``clk`` cycle after the access is applied, and a lane samples
-its enable at a batch boundary. ``FLOOR`` and the edge from which a batch uses
-a new value are specified under ECO revision in the specification. Two
-accesses to one register can never meet, since the host has one message
-outstanding.
+.. list-table::
+   :header-rows: 1
+
+   * - ``CTRL`` bits
+     - Base revision
+     - ECO revision
+   * - 0
+     - ``ENABLE``, set to let the lane start batches, cleared to let it drain and go idle
+     - as in the base revision
+   * - 13:8
+     - read as zero, and a write to them is ignored with op 2
+     - ``FLOOR``, the regularization floor F, read back as written
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bits 1:0
+     - State
+     - Condition
+   * - 0
+     - idle
+     - ``ENABLE`` clear, no batch running and no result waiting
+   * - 1
+     - enabled
+     - ``ENABLE`` set, whether or not a batch runs
+   * - 2
+     - draining
+     - ``ENABLE`` clear, and a batch running or a result not yet taken
+
+State 3 is never shown. The seed tables keep their contents through both
+resets. Their contents after power-up are undefined, so every table must be
+loaded before its lane is enabled. A ``clk`` reset returns ``SEED_ADDR`` to 0.
+
+Floor field
+~~~~~~~~~~~
+
+In the ECO revision ``FLOOR`` sets the regularization floor of the lane's
+back-substitution reciprocals. Rotations never see it. With F the batch's
+copy of the field and F nonzero, a reciprocal whose sum of squares
+S = R[j][j]^2 is below 2^F (S = 0 included) is formed as though S were 2^G,
+with G = min(F, 31). The reciprocal in use is then that of
+max(R[j][j], 2^(G/2)), and a zero diagonal no longer saturates.
+
+At F = 0 the floor never applies and the lane is bit-exact with the base
+revision, so a zero diagonal saturates and raises its flag. At the largest
+value, 63, every diagonal is floored with G = 31 (``out_rho`` 46,341,
+``out_rho_shift`` 19), as for every F from 31 up. F = 30 already floors every
+diagonal, because S stays below 2^30. The substitution, the flags and worked
+values are given in the specification, section ECO revision.
+
+A batch takes the field once, at its start. At the edge e0 that samples
+``start``, the lane copies ``FLOOR`` as it was before that edge and keeps the
+copy through the batch's back-substitution. A ``CTRL`` write applied at
+``clk`` edge k is therefore used by every batch of that lane whose e0 is k+1
+or later, and by no batch that started at edge k or earlier. ``FLOOR`` and
+its copy are cleared by a ``clk`` reset, and ``FLOOR`` keeps its value
+through a ``ring_clk`` reset.
+
+``ENABLE`` and ``FLOOR`` share ``CTRL``, so every write to ``CTRL`` sets both.
+A host that changes the floor writes the enable that it wants in the same
+word (0x1401 enables the lane with F = 20). A broadcast write sets the same
+field in every lane. Because ``ID`` is the same in both revisions, a host
+tells them apart by writing a nonzero field and reading ``CTRL`` back.
+
+Accesses in traffic
+~~~~~~~~~~~~~~~~~~~
+
+A register access is applied at one ``clk`` edge k, and its read data is
+taken at that edge. The table gives the outcome wherever an access meets the
+datapath on one register or resource. The edges follow from `Register side
+effects`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - ``CTRL`` write that clears ``ENABLE`` while the lane runs
+     - The running batch, its back-substitution and its read-out finish. ``STATUS`` shows draining until the last result of the lane has been taken, and then idle.
+   * - ``CTRL`` write that clears ``ENABLE`` just before a start
+     - ``lane_ready`` follows the enable one edge later, and the scheduler's start register adds one more, so a batch can still start at e0 = k+1 or k+2. That batch runs to its end, and the lane drains. No batch starts from k+3 on.
+   * - ``CTRL`` write that clears ``ENABLE``, seen by staging
+     - The writer does not start a batch for this lane (``est_ready`` stays low before its first beat), and a complete batch of this lane is not started. Batches go to the lanes in strict rotation, so the whole block stops there once the other lanes have finished. Setting ``ENABLE`` again resumes it with nothing lost.
+   * - ``CTRL`` write that sets ``ENABLE``
+     - ``lane_ready`` can rise in cycle k+1, so the first start of the lane is at e0 = k+3 or later.
+   * - ``CTRL`` write that changes ``FLOOR`` (ECO revision)
+     - A running batch keeps its copy. The new value is used from the next start with e0 of k+1 or later. A write applied at the start edge itself is not used by that batch.
+   * - ``SEED_DATA`` write while the lane is enabled, running or has a result waiting
+     - Refused with op 3. ``SEED_REFUSED`` is set, and neither the table nor ``SEED_ADDR`` changes, so the same word can be written again at the same address once the lane is idle.
+   * - ``SEED_DATA`` write while the lane is idle
+     - Accepted. The table word is written at edge k+1, and ``SEED_ADDR`` is incremented at edge k.
+   * - ``SEED_DATA`` write applied at the edge that samples a start
+     - Idle is judged before edge k, so a lane that was idle then accepts the write, and the batch uses the new word. A start can reach an idle lane only in the two edges after ``ENABLE`` was cleared, as above.
+   * - ``SEED_ADDR`` write while the lane runs
+     - Accepted at any time. It affects only the next ``SEED_DATA`` write.
+   * - Broadcast ``SEED_DATA`` write while some lanes are not idle
+     - Each lane that is not idle refuses the word and sets its own ``SEED_REFUSED``, while the others take it, so the lanes' ``SEED_ADDR`` values then differ. The response shows lane 3 only.
+   * - Staging ``ERROR`` write of 1 while beats arrive
+     - ``PROTOCOL`` is cleared, including the error of a beat accepted before edge k. The error of a beat accepted at edge k itself is kept.
+   * - Lane ``ERROR`` write of 1
+     - Clears ``SEED_REFUSED``. A refusal cannot meet the clear, because both are ring accesses.
+   * - Read of ``STATUS``, ``STARTS``, ``RECORDS_IN`` or ``RECORDS_OUT`` in traffic
+     - Returns the value after every event before edge k. The registers are read by separate messages, so two of them are never read at one edge.
 
 Partition ports
 ---------------
@@ -569,9 +702,10 @@ A register write applied at ``clk`` edge k is visible in cycle k.
 ``lane_enabled`` is the ``CTRL`` enable bit itself. ``lane_ready`` is
 registered and, in cycle k+1 and later, reflects the enable written at k.
 A lane is idle when its enable is clear, no batch is running and none of its
-results is waiting, and a seed write applied at an edge where the lane is not
-idle is refused. ``STATUS`` counts a finished batch at the edge that ends
-batch cycle L-1. ``RECORDS_IN`` counts at the edge that accepts beat 39,
-``RECORDS_OUT`` at each ``dm_*`` transfer, and ``STARTS`` at each edge that
-sets a start register. Read data is taken at the edge where the access is
+results is waiting, each as before the edge that applies an access.
+``STATUS`` counts a finished batch at the edge that ends batch cycle L-1.
+``RECORDS_IN`` counts at the edge that accepts beat 39, ``RECORDS_OUT`` at
+each ``dm_*`` transfer, and ``STARTS`` at each edge that sets a start
+register. ``PROTOCOL`` is set by the beat accepted at an edge as though it
+were set at that edge. Read data is taken at the edge where the access is
 applied.
