@@ -103,6 +103,9 @@ $(SYNTH_NETLISTS): %.v: flow/synth/synth.tcl $(KIT_LIBS)
 # own checks on the routed levels
 -include flow/checks.mk
 
+# hand-off views
+-include flow/handoff.mk
+
 # early sign-off of the constraints
 # CI places only the lane, so the other levels are judged on their netlists.
 LANE_CI_DB ?= build/qrd_lane/pnr/6_scan.odb
