@@ -111,6 +111,12 @@ PNR_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeregfile_128x64 fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 PNR_KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# DEF wires are read as joined paths, because KLayout splits a wire whose end
+# segment is shorter than half its width into shapes that differ from the
+# database (seven M2 wires of the lane in the LVS comparison, 3 nm end
+# segments left by the detailed router)
+PNR_LYT_JOINED := sed -i 's|<lefdef>|<lefdef><joined-paths>true</joined-paths>|'
+
 # the top's power grid over the partitions, streamed before placement so that
 # the grid is checked by DRC before anything is routed on it
 build/qrd_top/pnr/4_grid.gds: build/qrd_top/pnr/4_pdn.odb $(PNR_SCRIPTS)/grid.tcl $(addsuffix .gds,$(qrd_top_BLOCKS))
@@ -120,6 +126,7 @@ build/qrd_top/pnr/4_grid.gds: build/qrd_top/pnr/4_pdn.odb $(PNR_SCRIPTS)/grid.tc
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_LYT) \
 	  --output build/qrd_top/pnr/klayout.lyt --reference-dir build/qrd_top/pnr \
 	  --lef-files $(PNR_KIT_LEFS) $(addsuffix .lef,$(qrd_top_BLOCKS))
+	@$(PNR_LYT_JOINED) build/qrd_top/pnr/klayout.lyt
 	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=qrd_top -rd in_def=build/qrd_top/pnr/4_grid.def \
 	  -rd in_files="$(PNR_KIT_GDS) $(addsuffix .gds,$(qrd_top_BLOCKS))" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=build/qrd_top/pnr/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
@@ -143,6 +150,7 @@ build/$(1)/pnr/final.gds: build/$(1)/pnr/final.odb $(addsuffix .gds,$($(1)_BLOCK
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_LYT) \
 	  --output build/$(1)/pnr/klayout.lyt --reference-dir build/$(1)/pnr \
 	  --lef-files $(PNR_KIT_LEFS) $(addsuffix .lef,$($(1)_BLOCKS))
+	@$(PNR_LYT_JOINED) build/$(1)/pnr/klayout.lyt
 	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/pnr/final.def \
 	  -rd in_files="$(PNR_KIT_GDS) $(addsuffix .gds,$($(1)_BLOCKS))" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=build/$(1)/pnr/klayout.lyt -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py \
