@@ -218,3 +218,6 @@ eco-bench: $(ECO_BUILD)/rtl.stamp $(if $(filter $(ECO_BUILD)/cases,$(ECO_CASES))
 
 eco-lint: $(ECO_BUILD)/rtl.stamp
 	scripts/eco_lint.sh $(ECO_BUILD)
+
+# ECO revision's layout
+-include flow/eco.mk

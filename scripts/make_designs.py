@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import json
 from pathlib import Path
 
@@ -73,7 +74,28 @@ designs = {
         bench(lane + top, "dut.u_staging"), SRAMS["qrd_staging"], None),
 }
 
+parser = argparse.ArgumentParser()
+parser.add_argument("--eco", help="folder of the patched RTL and model; writes the ECO lane's design there")
+args = parser.parse_args()
+
+if args.eco:
+    eco = args.eco.rstrip("/")
+
+    def patched(files):
+        return [f"{eco}/{name}" if name.startswith("rtl/") and not name.startswith("rtl/models/") else name
+                for name in files]
+
+    lane_eco = designs["qrd_lane"]
+    lane_eco["files"] = patched(lane_eco["files"])
+    lane_eco["bench"]["files"] = patched(lane_eco["bench"]["files"])
+    lane_eco["model"] = f"{eco}/model/qrd_model.py"
+    designs = {"qrd_lane": lane_eco}
+    folder = ROOT / eco / "designs"
+    folder.mkdir(parents=True, exist_ok=True)
+else:
+    folder = ROOT / "designs"
+
 for name, table in designs.items():
-    path = ROOT / "designs" / f"{name}.json"
+    path = folder / f"{name}.json"
     path.write_text(json.dumps(table, indent=2) + "\n")
     print(f"wrote {path.relative_to(ROOT)}")
