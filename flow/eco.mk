@@ -39,8 +39,8 @@ $(ECO_LANE)/pnr/final.gds: $(ECO_LANE)/pnr/final.def
 	@echo "pnr qrd_lane eco gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_LYT) \
 	  --output $(@D)/klayout.lyt --reference-dir $(@D) --lef-files $(PNR_KIT_LEFS)
-	@$(PNR_LYT_JOINED) $(@D)/klayout.lyt
-	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=qrd_lane -rd in_def=$< \
+	@$(PNR_DEF_STREAM) $< $(@D)/final_stream.def
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=qrd_lane -rd in_def=$(@D)/final_stream.def \
 	  -rd in_files="$(PNR_KIT_GDS)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(@D)/logs/gds.log 2>&1 || { rm -f $@; tail -20 $(@D)/logs/gds.log; exit 1; }

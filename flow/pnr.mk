@@ -111,11 +111,12 @@ PNR_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeregfile_128x64 fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 PNR_KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# DEF wires are read as joined paths, because KLayout splits a wire whose end
-# segment is shorter than half its width into shapes that differ from the
-# database (seven M2 wires of the lane in the LVS comparison, 3 nm end
-# segments left by the detailed router)
-PNR_LYT_JOINED := sed -i 's|<lefdef>|<lefdef><joined-paths>true</joined-paths>|'
+# The detailed router ends some wires in a 3 nm segment with no extension,
+# inside the extension of the segment before it. KLayout joins such a wire
+# into one path that stops short of the database's shape (7 M2 wires of the
+# lane and 4 of staging in the LVS comparison, as split or as joined paths),
+# so the DEF is streamed with those segments dropped.
+PNR_DEF_STREAM := python3 scripts/def_short_ends.py
 
 # the top's power grid over the partitions, streamed before placement so that
 # the grid is checked by DRC before anything is routed on it
@@ -126,8 +127,8 @@ build/qrd_top/pnr/4_grid.gds: build/qrd_top/pnr/4_pdn.odb $(PNR_SCRIPTS)/grid.tc
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_LYT) \
 	  --output build/qrd_top/pnr/klayout.lyt --reference-dir build/qrd_top/pnr \
 	  --lef-files $(PNR_KIT_LEFS) $(addsuffix .lef,$(qrd_top_BLOCKS))
-	@$(PNR_LYT_JOINED) build/qrd_top/pnr/klayout.lyt
-	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=qrd_top -rd in_def=build/qrd_top/pnr/4_grid.def \
+	@$(PNR_DEF_STREAM) build/qrd_top/pnr/4_grid.def build/qrd_top/pnr/4_grid_stream.def
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=qrd_top -rd in_def=build/qrd_top/pnr/4_grid_stream.def \
 	  -rd in_files="$(PNR_KIT_GDS) $(addsuffix .gds,$(qrd_top_BLOCKS))" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=build/qrd_top/pnr/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
 	  > build/qrd_top/pnr/logs/grid_gds.log 2>&1 || { rm -f $@; tail -20 build/qrd_top/pnr/logs/grid_gds.log; exit 1; }
@@ -145,13 +146,13 @@ $(call pnr_stage,$(1),build/$(1)/pnr/10_route.odb,11_eco,eco,$(PNR_SCRIPTS)/corn
 $(call pnr_stage,$(1),build/$(1)/pnr/11_eco.odb,final,finish,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 
 # the fake SRAMs have no layout and stay empty cells in the GDS
-build/$(1)/pnr/final.gds: build/$(1)/pnr/final.odb $(addsuffix .gds,$($(1)_BLOCKS))
+build/$(1)/pnr/final.gds: build/$(1)/pnr/final.odb scripts/def_short_ends.py $(addsuffix .gds,$($(1)_BLOCKS))
 	@echo "pnr $(1) gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_LYT) \
 	  --output build/$(1)/pnr/klayout.lyt --reference-dir build/$(1)/pnr \
 	  --lef-files $(PNR_KIT_LEFS) $(addsuffix .lef,$($(1)_BLOCKS))
-	@$(PNR_LYT_JOINED) build/$(1)/pnr/klayout.lyt
-	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/pnr/final.def \
+	@$(PNR_DEF_STREAM) build/$(1)/pnr/final.def build/$(1)/pnr/final_stream.def
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/pnr/final_stream.def \
 	  -rd in_files="$(PNR_KIT_GDS) $(addsuffix .gds,$($(1)_BLOCKS))" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=build/$(1)/pnr/klayout.lyt -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py \
 	  > build/$(1)/pnr/logs/gds.log 2>&1 || { rm -f $$@; tail -20 build/$(1)/pnr/logs/gds.log; exit 1; }
