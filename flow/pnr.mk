@@ -142,8 +142,9 @@ define pnr_route
 $(call pnr_stage,$(1),$(or $($(1)_CTS_IN),build/$(1)/pnr/7_place.odb),8_cts,cts,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc $($(1)_CTS_EXTRA))
 $(call pnr_stage,$(1),build/$(1)/pnr/8_cts.odb,9_groute,route_global,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 $(call pnr_stage,$(1),build/$(1)/pnr/9_groute.odb,10_route,route_detail,$(PNR_SCRIPTS)/corners.tcl)
-$(call pnr_stage,$(1),build/$(1)/pnr/10_route.odb,11_eco,eco,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
-$(call pnr_stage,$(1),build/$(1)/pnr/11_eco.odb,final,finish,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),build/$(1)/pnr/10_route.odb,11_eco,eco,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $(PNR_SCRIPTS)/eco_nets.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),build/$(1)/pnr/11_eco.odb,12_eco,eco_round2,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/eco_nets.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),build/$(1)/pnr/12_eco.odb,final,finish,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 
 # the fake SRAMs have no layout and stay empty cells in the GDS
 build/$(1)/pnr/final.gds: build/$(1)/pnr/final.odb scripts/def_short_ends.py $(addsuffix .gds,$($(1)_BLOCKS))
@@ -161,7 +162,7 @@ build/$(1)/pnr/final.gds: build/$(1)/pnr/final.odb scripts/def_short_ends.py $(a
 cts-$(2): build/$(1)/pnr/8_cts.odb
 groute-$(2): build/$(1)/pnr/9_groute.odb
 route-$(2): build/$(1)/pnr/10_route.odb
-eco-$(2): build/$(1)/pnr/11_eco.odb
+eco-$(2): build/$(1)/pnr/12_eco.odb
 final-$(2): build/$(1)/pnr/final.gds
 endef
 

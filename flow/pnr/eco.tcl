@@ -24,76 +24,7 @@ tee -append -file $rpt {report_worst_slack -max -digits 1}
 tee -append -file $rpt {report_worst_slack -min -digits 1}
 tee -append -file $rpt {report_tns -digits 1}
 
-# each net's pins and places, so that only the nets a repair touched lose their wires
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc net_snapshot {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set pins [$net getName] [net_pins $net]
-    }
-  }
-  return $pins
-}
-
-proc touched_nets {block snapshot} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [net_pins $net]} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-# the unchanged cells keep their places; only new and resized cells move
-# A resized cell must stay free, or its wider master overlaps a neighbour that
-# legalization cannot move (DPL-0033 at fill on the staging partition).
-proc placed_cells {block} {
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed [list [$inst getName] [[$inst getMaster] getName]]
-    }
-  }
-  return $placed
-}
-
-proc place_new_cells {block placed} {
-  set locked {}
-  foreach entry $placed {
-    lassign $entry name master
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  check_placement -verbose
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  global_connect
-}
+source [file dirname [info script]]/eco_nets.tcl
 
 set snapshot [net_snapshot $block]
 set cells_before [llength [$block getInsts]]
@@ -172,78 +103,12 @@ detailed_route \
   -verbose 1
 check_antennas -report_file $out/reports/eco_antennas.rpt
 
-# round two on the extracted wires
-# The fresh route makes some nets longer than their estimate (slew up to 467 ps
-# on the staging partition), so the repairs run again on the routed block, and
-# only the nets that they touch are routed again.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/logs/eco_routed.spef
-read_spef -corner slow $out/logs/eco_routed.spef
-read_spef -corner fast $out/logs/eco_routed.spef
-proc report_round {rpt title} {
-  set report [open $rpt a]
-  puts $report "$title: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-  close $report
-  tee -append -file $rpt {report_worst_slack -max -digits 1}
-  tee -append -file $rpt {report_worst_slack -min -digits 1}
-  tee -append -file $rpt {report_tns -digits 1}
-}
-report_round $rpt "after routing"
-
-set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$violations > 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  set snapshot [net_snapshot $block]
-  set placed [placed_cells $block]
-  set cells_before [llength [$block getInsts]]
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
-    puts "hold repair stopped: $message"
-  }
-  repair_timing -setup -setup_margin 0 -max_passes 5
-  place_new_cells $block $placed
-  set nets [touched_nets $block $snapshot]
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $out/reports/congestion_eco2.rpt
-  set report [open $rpt a]
-  puts $report "round two: cells added [expr {[llength [$block getInsts]] - $cells_before}], nets routed again [llength $nets]"
-  close $report
-
-  # a pin without access on an untouched net (DRT-1231) stops the router, and
-  # the block is then routed again whole, as in round one
-  if {[catch {
-    detailed_route \
-      -output_drc $out/reports/eco2_drc.rpt \
-      -output_maze $out/logs/eco2_maze.log \
-      -droute_end_iter 64 \
-      -drc_report_iter_step 5 \
-      -verbose 1
-  } message]} {
-    puts "eco: round two routing stopped: $message"
-    global_route -congestion_report_file $out/reports/congestion_eco2.rpt -verbose
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route \
-      -output_drc $out/reports/eco2_drc.rpt \
-      -output_maze $out/logs/eco2_maze.log \
-      -droute_end_iter 64 \
-      -drc_report_iter_step 5 \
-      -verbose 1
-  }
-  check_antennas -report_file $out/reports/eco2_antennas.rpt
-
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/logs/eco_final.spef
-  read_spef -corner slow $out/logs/eco_final.spef
-  read_spef -corner fast $out/logs/eco_final.spef
-  report_round $rpt "after round two"
-}
-
+# the database goes first, since extraction drops the router's patches
 write_db $out/11_eco.odb
+
+# routed wires for the second round
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/11_eco.spef
+read_spef -corner slow $out/11_eco.spef
+read_spef -corner fast $out/11_eco.spef
+report_round $rpt "after routing"
