@@ -143,7 +143,7 @@ $(call pnr_stage,$(1),$(or $($(1)_CTS_IN),build/$(1)/pnr/7_place.odb),8_cts,cts,
 $(call pnr_stage,$(1),build/$(1)/pnr/8_cts.odb,9_groute,route_global,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 $(call pnr_stage,$(1),build/$(1)/pnr/9_groute.odb,10_route,route_detail,$(PNR_SCRIPTS)/corners.tcl)
 $(call pnr_stage,$(1),build/$(1)/pnr/10_route.odb,11_eco,eco,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $(PNR_SCRIPTS)/eco_nets.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
-$(call pnr_stage,$(1),build/$(1)/pnr/11_eco.odb,12_eco,eco_round2,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/eco_nets.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(call pnr_stage,$(1),build/$(1)/pnr/11_eco.odb,12_eco,eco_round2,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/eco_nets.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 $(call pnr_stage,$(1),build/$(1)/pnr/12_eco.odb,final,finish,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 
 # the fake SRAMs have no layout and stay empty cells in the GDS

@@ -4,7 +4,7 @@ proc net_pins {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient],[[$inst getMaster] getName]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/eco_nets.tcl
+source [file dirname [info script]]/clock_leaves.tcl
 
 # round two on the extracted wires of the first
 # The fresh route makes some nets longer than their estimate (slew up to 467 ps
@@ -30,6 +31,33 @@ if {$violations > 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd m
     puts "hold repair stopped: $message"
   }
   repair_timing -setup -setup_margin 0 -max_passes 5
+
+  # buffers that still drive a pin over the slew limit
+  # repair_design estimates a routed net's wire anew and can pass over one
+  # that the extraction puts over the limit (a BUFx2 driving 87 um at 344 ps on
+  # staging), so such a buffer takes the strongest size of its flavour.
+  set sized {}
+  foreach cell [get_cells -filter "ref_name =~ BUFx*"] {
+    set master [get_property $cell ref_name]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(\S+)$} $master -> flavour] || $master eq "BUFx12f_ASAP7_75t_$flavour"} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    # the libraries' max_transition
+    if {$worst > 320.0} {
+      replace_cell [get_full_name $cell] BUFx12f_ASAP7_75t_$flavour
+      lappend sized [get_full_name $cell]
+      puts [format "eco: %s from %s to BUFx12f_ASAP7_75t_%s, load slew %.1f ps" [get_full_name $cell] $master $flavour $worst]
+    }
+  }
+  set report [open $rpt a]
+  puts $report "round two: buffers sized up for slew on the extracted wires: [llength $sized]"
+  close $report
+
   place_new_cells $block $placed
   set nets [touched_nets $block $snapshot]
   foreach net $nets {
