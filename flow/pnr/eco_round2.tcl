@@ -20,8 +20,11 @@ set rpt $out/reports/eco2.rpt
 file delete $rpt
 report_round $rpt "before round two"
 
+# sign-off read staging's estimator inputs 0.1 ps worse than this session did
+# at zero margin (run w9a), so setup is repaired to a small margin here
+set setup_margin 5
 set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$violations > 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+if {$violations > 0 || [sta::worst_slack_cmd max] < $setup_margin * 1e-12 || [sta::worst_slack_cmd min] < 0} {
   set snapshot [net_snapshot $block]
   set placed [placed_cells $block]
   set cells_before [llength [$block getInsts]]
@@ -30,7 +33,7 @@ if {$violations > 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd m
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
     puts "hold repair stopped: $message"
   }
-  repair_timing -setup -setup_margin 0 -max_passes 5
+  repair_timing -setup -setup_margin $setup_margin -max_passes 5
 
   # buffers that still drive a pin over the slew limit
   # repair_design estimates a routed net's wire anew and can pass over one
