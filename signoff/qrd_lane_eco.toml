@@ -13,8 +13,8 @@ gds = "build/eco/qrd_lane/pnr/final.gds"
 [frozen]
 start = "build/qrd_lane/pnr/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.floor*", "u_ring_stop.read_data_held*", "FILLER*"]
-reason = "the 18 flops of the floor, its batch copy and the CTRL read-back join existing clock leaves, and fill under new cells is removed"
+except = ["u_regs.floor*", "u_ring_stop.read_data_held*"]
+reason = "the 18 flops of the floor, its batch copy and the CTRL read-back join existing clock leaves"
 
 [[goal]]
 figure = "eco_cells"

@@ -67,7 +67,10 @@ proc centre {insts} {
 # nodes NET:N, which reads as a pin of a cell of that name and drops the net's RC.
 set new_insts {}
 proc gate {cell name place args} {
-  set master [$::db findMaster ${cell}_ASAP7_75t_L]
+  if {![string match *_ASAP7_* $cell]} {
+    append cell _ASAP7_75t_L
+  }
+  set master [$::db findMaster $cell]
   set inst [odb::dbInst_create $::block $master eco_${name}_cell]
   set net [odb::dbNet_create $::block eco_$name]
   foreach {pin input} $args {
@@ -98,7 +101,7 @@ proc net_pins {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient]"
+    lappend pins "[$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -162,9 +165,23 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 snapshot
+
+# the base's extracted parasitics, for the hold repair ahead of the route
+# Extraction here would rewrite every wire and drop the router's patches
+# before the database is written, so the base's own SPEF is read instead.
+set base_spef [file rootname $::env(PNR_IN)].spef
+if {[file exists $base_spef]} {
+  read_spef -corner slow $base_spef
+  read_spef -corner fast $base_spef
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-$::env(PNR_TOP_LAYER) 0.25
-global_route -start_incremental
 
 # register leaves of the free-running clk tree, each taking at most two new flops
 set clock_root [tree_root [[[register core_rst_q] findITerm CLK] getNet]]
@@ -305,15 +322,15 @@ set selected [gate AND2x2 ctrl_selected $registers_place A $request B $ctrl]
 set selected_n [gate NAND2x1 ctrl_selected_n $registers_place A $request B $ctrl]
 set write [gate NOR2x1 ctrl_write $registers_place A $selected_n B [inverted reg_write u_ring_stop.held_write]]
 set write_n [gate OR2x2 ctrl_write_n $registers_place A $selected_n B [inverted reg_write u_ring_stop.held_write]]
-# start past the port's buffers, since a port may drive its buffer only
-set start [[$block findBTerm start] getNet]
-while {[llength [$start getITerms]] == 1} {
-  set load [[lindex [$start getITerms] 0] getInst]
-  if {![string match BUF* [[$load getMaster] getName]]} {
-    break
-  }
-  set start [[$load findITerm Y] getNet]
+# start from its port buffer's output on a branch of its own
+# The port net must feed its buffer only, so the tap is the buffer's output
+# net, and the branch keeps the copy's loads and hold buffers off the base's.
+set start_port [[$block findBTerm start] getNet]
+set port_buffer [[lindex [$start_port getITerms] 0] getInst]
+if {[llength [$start_port getITerms]] != 1 || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+  error "port start feeds [llength [$start_port getITerms]] pins and no lone buffer"
 }
+set start [gate BUFx2 start $rotgen_place A [[$port_buffer findITerm Y] getNet]]
 set start_n [gate INVx1 start_n $rotgen_place A $start]
 
 set floor {}
@@ -409,76 +426,120 @@ foreach bit {0 1 2 3 4 5 6} {
 if {[has_register u_loop.u_rotgen.s4_index\[7\]]} {
   in_front [stage4 s4_index\[7\]] AO22x1 s4_index_7_d A1 $floored A2 $capped_0 B1 $kept B2 old
 }
+
+# buffer trees on the new nets of high fanout
+# Loads are split in halves across the wider side of their box until a group
+# has six or fewer, and each group gets a buffer at its centre, so that the
+# slew of a net spread over the generator is met without repair.
+proc groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs [list $x $iterm]
+    lappend ys [list $y $iterm]
+  }
+  set xs [lsort -integer -index 0 $xs]
+  set ys [lsort -integer -index 0 $ys]
+  set width [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
+  set height [expr {[lindex $ys end 0] - [lindex $ys 0 0]}]
+  set sorted [lmap entry [expr {$width >= $height ? $xs : $ys}] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [groups [lrange $sorted 0 [expr {$half - 1}]] $size] [groups [lrange $sorted $half end] $size]]
+}
+
+set fanout_limit 6
+foreach net [lmap inst $new_insts {[$inst findITerm [expr {[[$inst getMaster] isSequential] ? "QN" : "Y"}]] getNet}] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} {
+    continue
+  }
+  set name [string range [$net getName] 4 end]
+  set index 0
+  foreach group [groups $loads $fanout_limit] {
+    foreach iterm $group {
+      $iterm disconnect
+    }
+    set branch [gate BUFx4f ${name}_$index [centre [lmap iterm $group {$iterm getInst}]] A $net]
+    foreach iterm $group {
+      $iterm connect $branch
+    }
+    incr index
+  }
+  note "nets: [$net getName] [llength $loads] loads behind $index buffers"
+}
 note "cells created [llength $new_insts], flops [llength $new_flops]"
 
-# place, route the changed nets
+# hold on the receiving side
+# Only pins of new cells and pins that a new cell drives are repaired, with
+# buffers in front of the pin, so the base's nets and endpoints stay as they
+# are. New nets carry no parasitics before the route, so the buffers' delay is
+# underestimated and the margin errs towards more of them.
+set hold_margin 10
+if {[info exists ::env(PNR_ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(PNR_ECO_HOLD_MARGIN)
+}
+array set is_new {}
+foreach inst $new_insts {
+  set is_new([$inst getName]) 1
+}
+set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  get_property $path endpoint
+}]
+set hold_buffers 0
+foreach endpoint $endpoints {
+  set iterm [sta::sta_to_db_pin $endpoint]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set driver [net_driver [$iterm getNet]]
+  if {![info exists is_new([$inst getName])] && ($driver eq "" || ![info exists is_new([$driver getName])])} {
+    continue
+  }
+  set slack [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
+  set count 0
+  while {$slack < $hold_margin && $count < 8} {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [gate BUFx2_ASAP7_75t_R hold_$hold_buffers [$inst getLocation] A $old]
+    incr hold_buffers
+    incr count
+    set slack [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
+  }
+  note [format "repair: hold %s/%s %d buffers, slack %.1f ps estimated" [$inst getName] [[$iterm getMTerm] getName] $count $slack]
+}
+note "repair: $hold_buffers hold buffers"
+
+# a new global route, then every signal wire goes
+# The base's wires lost the router's patches to the extraction ahead of its
+# last write_db, and the detailed router rips them up on untouched nets even
+# when only the touched nets keep a guide (1.5 million violations after the
+# first pass on the rebuilt lane), then exits on their broken connectivity
+# (6,755 nets), which no catch can take. So the whole block is routed again
+# from fresh guides, as in eco.tcl.
 legalize
-set touched [touched_nets]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
+note "nets touched by the change [llength [touched_nets]]"
+global_route -congestion_report_file $out/reports/congestion_eco_floor.rpt -verbose
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-note "nets touched by the change [llength $touched]"
-global_route -end_incremental
 detailed_route \
   -output_drc $out/reports/eco_floor_drc.rpt \
   -output_maze $out/logs/eco_floor_maze.log \
   -droute_end_iter 64 \
   -drc_report_iter_step 5 \
   -verbose 1
-
-# repair on extracted parasitics, as in the base's ECO stage
-define_process_corner -ext_model_index 0 X
-proc extracted {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::out/logs/$name.spef
-  read_spef -corner slow $::out/logs/$name.spef
-  read_spef -corner fast $::out/logs/$name.spef
-  set ::clock_tree_built 1
-  read_sdc $::env(PNR_SDC)
-  set_propagated_clock [all_clocks]
-}
-extracted eco_floor_routed
-
-# The base's worst hold slack after routing is 7.3 ps, so a margin of 5 ps
-# repairs the new paths and leaves the base's endpoints alone.
-set hold_margin 5
-if {[info exists ::env(PNR_ECO_HOLD_MARGIN)]} {
-  set hold_margin $::env(PNR_ECO_HOLD_MARGIN)
-}
-
-# normalize stage, against the 80 ps kept for the floor
-set_case_analysis 0 [get_ports scan_en]
-set normalize [get_pins {u_loop.u_rotgen.s4_*/D}]
-report_checks -path_delay max -to $normalize -format full_clock_expanded -digits 1
-set slack [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -to $normalize] 0] slack]
-note [format "normalize stage setup slack at SS: %.1f ps (reserve 80 ps)" $slack]
-tee -append -file $rpt {report_worst_slack -max -digits 1}
-tee -append -file $rpt {report_worst_slack -min -digits 1}
-unset_case_analysis [get_ports scan_en]
-snapshot
-set cells_routed [llength [$block getInsts]]
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-legalize
-set touched [touched_nets]
-note "repair: [expr {[llength [$block getInsts]] - $cells_routed}] cells added, [llength $touched] nets touched"
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-if {[llength $touched]} {
-  detailed_route \
-    -output_drc $out/reports/eco_floor_drc.rpt \
-    -output_maze $out/logs/eco_floor_repair_maze.log \
-    -droute_end_iter 64 \
-    -drc_report_iter_step 5 \
-    -verbose 1
-}
 check_antennas -report_file $out/reports/eco_floor_antennas.rpt
 
 # cells added and moved against the base
@@ -500,4 +561,28 @@ foreach name [array names base_place] {
 }
 note "cells: base [array size base_place], added $added, moved $moved, removed $removed"
 
+# the database goes first, since extraction drops the router's patches
 write_db $out/11_eco.odb
+
+# routed timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/logs/eco_floor_routed.spef
+read_spef -corner slow $out/logs/eco_floor_routed.spef
+read_spef -corner fast $out/logs/eco_floor_routed.spef
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+
+# normalize stage, against the 80 ps kept for the floor
+set_case_analysis 0 [get_ports scan_en]
+set normalize [get_pins {u_loop.u_rotgen.s4_*/D}]
+report_checks -path_delay max -to $normalize -format full_clock_expanded -digits 1
+set slack [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -to $normalize] 0] slack]
+note [format "normalize stage setup slack at SS: %.1f ps (reserve 80 ps)" $slack]
+tee -append -file $rpt {report_worst_slack -max -digits 1}
+tee -append -file $rpt {report_worst_slack -min -digits 1}
+unset_case_analysis [get_ports scan_en]
+tee -append -file $rpt {report_worst_slack -max -digits 1}
+tee -append -file $rpt {report_worst_slack -min -digits 1}
+note "slew: [sta::max_slew_violation_count] pins over the limit, capacitance: [sta::max_capacitance_violation_count]"
+tee -append -file $rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
