@@ -27,3 +27,11 @@ w7,9980204,qrd_lane,signoff FAIL (a pending row whose miss is gone),36.9,0,7.3,,
 w8,88b02a3,qrd_lane,signoff OPEN,36.9,0,7.3,,0,,,r5-top-rework.rst
 w7,88b02a3,qrd_staging,signoff OPEN,-13.7,-664,0.2,,0,,,r5-top-rework.rst
 w7,88b02a3,qrd_top,signoff OPEN,-6.4,-6,10.1,,0,2816,,r5-top-rework.rst
+r8,ab2ad4e,qrd_lane,GDS (ECO round one),38.9,0,8.4,0,0,73465,10541,r8-partition-rebuild.rst
+r8,ab2ad4e,qrd_staging,GDS (ECO round two),0.1,0,6.8,0,0,22779,14071,r8-partition-rebuild.rst
+r8,1386e0f,qrd_top,ECO stage stopped (script edited),3.8,0,9.6,0,0,,,r8-partition-rebuild.rst
+w9a,de3f8e2,qrd_staging,signoff stopped (lvs routing electrical slack),-0.1,0,,,0,,,r8-partition-rebuild.rst
+r9,3d46e13,qrd_lane,GDS,38.9,0,8.4,0,0,73465,10541,r8-partition-rebuild.rst
+r9,3d46e13,qrd_staging,GDS,4.7,0,6.3,0,0,22779,14071,r8-partition-rebuild.rst
+w9,3d46e13,qrd_lane,signoff FAIL (rtl),38.9,0,8.4,,0,73465,,r8-partition-rebuild.rst
+w9,3d46e13,qrd_staging,signoff FAIL (record),4.5,0,5.1,,0,22779,,r8-partition-rebuild.rst
