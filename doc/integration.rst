@@ -117,7 +117,16 @@ south edges.
      - along the edge
    * - south
      - ``scan_en``, ``scan_in``, ``scan_out``
-     - the lanes' chains at the foot of the channel beside their column, the others on the same edge
+     - the lanes' chains at the foot of the channel beside their column, staging's (bits 8 and 9) at the foot of the east channel, the others on the same edge
+
+The pin order of every level is committed in ``flow/pins/qrd_top.pins``,
+``flow/pins/qrd_lane.pins`` and ``flow/pins/qrd_staging.pins``, one pin a
+line with its side, layer, centre and size in um, ordered by side and
+position. The flow's pin stage places the pins from these files, so the
+top's pins face its neighbours as listed there, and the partitions' pins
+face the top's channels. The files were written by ``make pin-order`` from
+the pin stages of runs r8 (top) and r8 (partitions). A lane's pins on its
+north edge stand two M5 tracks (96 nm) apart.
 
 Port budgets
 ------------

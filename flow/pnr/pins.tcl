@@ -16,7 +16,7 @@ if {[file exists $order]} {
       continue
     }
     lassign $line name side layer x y width height
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
     incr count
   }
   close $file
