@@ -125,7 +125,7 @@ line with its side, layer, centre and size in um, ordered by side and
 position. The flow's pin stage places the pins from these files, so the
 top's pins face its neighbours as listed there, and the partitions' pins
 face the top's channels. The files were written by ``make pin-order`` from
-the pin stages of runs r8 (top) and r8 (partitions). A lane's pins on its
+the pin stages of run r8. A lane's pins on its
 north edge stand two M5 tracks (96 nm) apart.
 
 Port budgets

@@ -233,7 +233,12 @@ Staging passed 28 checks in w9 and failed only ``record``, because
            fail wire_length_um: 2.8531e+05, recorded as 3.0232e+05 (within 6.05e+03)
 
 The file now holds w9's figures for both partitions, and staging was run
-whole again (w10).
+whole again at ``-j 8`` (w10, commit ``89cf014``), which ended:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS qrd_staging: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The lane's RTL comparison now pairs every register by name but two, and
 fails differently:

@@ -19,8 +19,8 @@ were rebuilt in runs r8 and r9 (record `runs/r8-partition-rebuild.rst`); the
 top was last routed and signed off in runs r7 and w7, on the r3 partitions
 (record `runs/r5-top-rework.rst`), and has not been rebuilt on the r9
 partitions. The last whole `signoff run` of each level is recorded in
-`runs/signoff.csv` and in the table below: staging in run w10, the lane in
-run w10, the top in run w7. Each miss stands in `signoff/pending` with its
+`runs/signoff.csv` and in the table below: staging in run w10, which
+ends in **SIGNOFF PASS**, the lane in run w10, the top in run w7. Each miss stands in `signoff/pending` with its
 figure. The pictures of the lane and staging are `doc/images/qrd_lane.png`
 and `doc/images/qrd_staging.png` (layout r9).
 
@@ -79,9 +79,9 @@ routed-database ECO stage in two rounds, fill and GDS of every level, the
 partitions' views for the top (one corner a session, without the flow's port
 drivers and loads), and the project's own floorplan, scan shift, four-state,
 flat timing, clock tree, SLVT, cell-count, utilization and loop-slack
-checks. Coverage and mutants run in CI. The staging partition passes every
-check of its whole run w9 but the record of its figures, which w10 repeats
-with the figures recorded. Since run w7 the rebuild closed staging's setup
+checks. Coverage and mutants run in CI. The staging partition is signed
+off: its whole run w10 ends in SIGNOFF PASS (29 checks passed, the rest not
+applicable), after w9 had failed only the record of its figures. Since run w7 the rebuild closed staging's setup
 (`dm_ready` now selects last in the collector), its slew (a second ECO round
 on its own extracted wires) and its port-register skew (the SRAM clocks
 measured and hung again at the tree), and the GDS now matches the database
