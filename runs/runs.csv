@@ -36,3 +36,4 @@ r9,3d46e13,qrd_staging,GDS,4.7,0,6.3,0,0,22779,14071,r8-partition-rebuild.rst
 w9,3d46e13,qrd_lane,signoff FAIL (rtl),38.9,0,8.4,,0,73465,,r8-partition-rebuild.rst
 w9,3d46e13,qrd_staging,signoff FAIL (record),4.5,0,5.1,,0,22779,,r8-partition-rebuild.rst
 w10,89cf014,qrd_staging,SIGNOFF PASS,4.5,0,5.1,,0,22779,,r8-partition-rebuild.rst
+w10,89cf014,qrd_lane,signoff OPEN (rtl),38.9,0,8.4,,0,73465,,r8-partition-rebuild.rst

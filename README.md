@@ -20,7 +20,7 @@ top was last routed and signed off in runs r7 and w7, on the r3 partitions
 (record `runs/r5-top-rework.rst`), and has not been rebuilt on the r9
 partitions. The last whole `signoff run` of each level is recorded in
 `runs/signoff.csv` and in the table below: staging in run w10, which
-ends in **SIGNOFF PASS**, the lane in run w10, the top in run w7. Each miss stands in `signoff/pending` with its
+ends in **SIGNOFF PASS**, the lane in run w10, which ends OPEN on its RTL comparison alone (28 checks passed), and the top in run w7. Each miss stands in `signoff/pending` with its
 figure. The pictures of the lane and staging are `doc/images/qrd_lane.png`
 and `doc/images/qrd_staging.png` (layout r9).
 
