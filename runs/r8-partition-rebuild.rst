@@ -256,5 +256,7 @@ and never reach ``residual[55]``, and ``memory_map`` built the read address
 of ``exponent0`` as a four-flop copy of ``u_presenter.fetch_slot`` with
 private names. Both start free in the comparison. Keeping them through
 synthesis (the two bits kept, the copy named) changes the lane's netlist
-and is left to the next synthesis; the item is in ``signoff/pending``.
+and is left to the next synthesis; the item is in ``signoff/pending``, and
+the lane's whole run w10 (commit ``89cf014``) then ended
+``SIGNOFF OPEN qrd_lane (not signed off): 28 passed; open: rtl``.
 The top was not rebuilt on the r9 partitions in this run.
