@@ -1,47 +1,111 @@
 #!/usr/bin/env bash
 # every level from its sources to GDS, then signoff and the project's own checks;
-# a failing step is listed and the rest still run
+# a failing step is listed and the rest still run.
+#
+# The partitions are built side by side once the lane's floorplan, which the
+# staging pins read, is there; each level's sign-off starts as soon as its
+# layout is done, the top's once both partitions' reports are written. The
+# ECO revision of the lane is laid onto the base lane while the top is built.
 set -u
 cd "$(dirname "$0")/.."
 
 threads=${PNR_THREADS:-8}
-levels="qrd_lane qrd_staging qrd_top"
-failures=()
+part_threads=${PART_THREADS:-7}
+cores=${SIGNOFF_CORES:-4}
+# SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv in place of
+# comparing them, for the first run after a change that moves them
+record=${SIGNOFF_RECORD:+--record}
+logs=build/signoff-steps
+mkdir -p $logs
+rm -f $logs/*.status
 
+# a step in the foreground, its status kept in a file
 step() {
     local name=$1
     shift
+    local file=$logs/${name// /_}
     echo "== $(date +%T) $name"
-    if "$@"; then
+    if "$@" > $file.log 2>&1; then
         echo "-- $(date +%T) $name passed"
+        echo passed > $file.status
     else
-        echo "-- $(date +%T) $name FAILED"
-        failures+=("$name")
+        echo "-- $(date +%T) $name FAILED (log $file.log)"
+        tail -15 $file.log | sed 's/^/   /'
+        echo FAILED > $file.status
     fi
 }
 
-# layouts
+# a step in the background; wait_for waits for it
+declare -A pids
+background() {
+    local name=$1
+    step "$@" &
+    pids[$name]=$!
+}
+wait_for() {
+    local name
+    for name in "$@"; do
+        wait ${pids[$name]}
+    done
+}
+passed() {
+    [ "$(cat $logs/${1// /_}.status 2>/dev/null)" = passed ]
+}
+
+# layouts of the partitions, side by side
 step "synthesis" make synth
-step "lane to GDS" make final-lane abstract-lane PNR_THREADS=$threads
-step "staging to GDS" make final-staging abstract-staging PNR_THREADS=$threads
-step "top to GDS" make final-top PNR_THREADS=$threads
+step "lane floorplan" make floorplan-lane PNR_THREADS=$part_threads
+background "lane to GDS" make final-lane abstract-lane PNR_THREADS=$part_threads
+# two makes rewrite a stage's checksum file when they walk to it, so the second
+# starts once the first has passed the lane's floorplan
+sleep 60
+background "staging to GDS" make final-staging abstract-staging PNR_THREADS=$part_threads
+
+wait_for "lane to GDS"
+background "signoff qrd_lane" signoff run $record -j $cores signoff/qrd_lane.toml
+wait_for "staging to GDS"
+background "signoff qrd_staging" signoff run $record -j $cores signoff/qrd_staging.toml
+
+# the top, and beside it the ECO lane on the base lane, started once the top's
+# make has walked the lane's checksum files
+background "top to GDS" make final-top PNR_THREADS=$threads
+if passed "lane to GDS"; then
+    sleep 120
+    background "ECO lane to GDS" make eco-layout-lane eco-synth-lane eco-designs PNR_THREADS=4
+else
+    echo "ECO lane to GDS not run: the base lane has no layout" > $logs/ECO_lane_to_GDS.log
+    echo FAILED > $logs/ECO_lane_to_GDS.status
+fi
+wait_for "top to GDS"
 step "layout pictures" make pnr-images
-
-# sign-off, partitions first since the top reads their reports
-for level in $levels; do
-    step "signoff $level" signoff run signoff/$level.toml
-done
-
-# own checks
-step "four-state simulation" tests/fourstate/run.sh
-step "scan shift simulation" make scan-sim
-step "flat timing" make flat-timing
+background "four-state simulation" tests/fourstate/run.sh
+background "scan shift simulation" make scan-sim
+background "flat timing" make flat-timing
+wait_for "signoff qrd_lane" "signoff qrd_staging"
+step "signoff qrd_top" signoff run $record -j 8 signoff/qrd_top.toml
+wait_for "four-state simulation" "scan shift simulation" "flat timing"
 step "clock tree report" make clock-report
 step "routed cells and SLVT share" make report-routed
 
+# the ECO lane's sign-off
+if [ -n "${pids["ECO lane to GDS"]:-}" ]; then
+    wait_for "ECO lane to GDS"
+fi
+if passed "ECO lane to GDS"; then
+    step "signoff qrd_lane_eco" signoff run $record -j 8 signoff/qrd_lane_eco.toml
+else
+    echo FAILED > $logs/signoff_qrd_lane_eco.status
+    echo "-- signoff qrd_lane_eco not run: the ECO lane has no layout"
+fi
+
 echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+failures=0
+for file in $logs/*.status; do
+    if [ "$(cat $file)" != passed ]; then
+        name=$(basename $file .status)
+        echo "failed: ${name//_/ }"
+        failures=$((failures + 1))
+    fi
 done
-echo "make signoff: ${#failures[@]} steps failed"
-[ ${#failures[@]} -eq 0 ]
+echo "make signoff: $failures steps failed"
+[ $failures -eq 0 ]

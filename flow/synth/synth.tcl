@@ -68,6 +68,9 @@ foreach cell [tee -q -s result.string select -list t:\$*dff c:*_sync.stage* %i] 
     yosys cd
 }
 flatten
+# the two low bits of the residual's sum register are constant 0, but the RTL
+# comparison pairs registers by name, so their flops are kept
+setattr -set keep 1 {w:*.u_rotgen.s12_residual_sum} {%ci1:+$dff[Q]} {t:$dff} %i
 opt_expr
 opt_clean
 opt -nodffe -nosdff
@@ -85,7 +88,7 @@ set word_widths {}
 foreach {match width name} [regexp -all -inline {memory (?:width (\d+) )?(?:size \d+ )?(?:offset -?\d+ )?\\(\S+)} [tee -q -s result.string dump m:*]] {
     dict set word_widths $name [expr {$width eq "" ? 1 : $width}]
 }
-memory -nomap
+memory -nomap -nordff
 set word_factors {}
 foreach {match name width} [regexp -all -inline {MEMID "\\\\([^"]+)"\s+parameter \\WIDTH (\d+)} [tee -q -s result.string dump t:\$mem_v2]] {
     if {[dict exists $word_widths $name]} {
@@ -109,6 +112,23 @@ opt_clean -purge
 
 # register names follow the rtl
 splitnets
+# the kept low bits of the residual's sum share their net with the residual's
+# own low bits, whose name the flops would take; the sum's unread wire of that
+# name gives it up
+yosys cd $top
+set unread 0
+foreach wire [tee -q -s result.string select -list {a:keep} {t:$_*DFF*} %i {%co:+[Q]} {w:*.u_rotgen.residual?*} %i] {
+    set name [lindex [split $wire /] 1]
+    if {![regexp {\.u_rotgen\.residual\[[0-9]+\]$} $name]} {
+        continue
+    }
+    regsub {\.residual\[} $name {.s12_residual_sum[} new
+    if {"$top/$new" in [tee -q -s result.string select -list {w:*.u_rotgen.s12_residual_sum?*}]} {
+        yosys rename $new \$unread_[incr unread]
+    }
+    yosys rename $name $new
+}
+yosys cd
 yosys rename -wire t:\$_*DFF*
 
 # flops and logic
