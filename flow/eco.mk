@@ -3,11 +3,16 @@ ECO_LANE_IN ?= build/qrd_lane/pnr/final.odb
 ECO_LANE := $(ECO_BUILD)/qrd_lane
 ECO_LANE_RTL = $(addprefix $(ECO_BUILD)/,$(LANE_RTL))
 
-.PHONY: eco-layout-lane eco-synth-lane eco-designs
+ECO_TOP := $(ECO_BUILD)/qrd_top
+ECO_TOP_BLOCKS := $(ECO_LANE)/pnr/qrd_lane build/qrd_staging/pnr/qrd_staging
+
+.PHONY: eco-layout-lane eco-synth-lane eco-designs eco-abstract-lane eco-top
 
 eco-layout-lane: $(ECO_LANE)/pnr/final.gds $(ECO_LANE)/qrd_lane.v
 eco-synth-lane: $(ECO_LANE)/synth/qrd_lane.v
-eco-designs: $(ECO_BUILD)/designs/qrd_lane.json
+eco-designs: $(ECO_BUILD)/designs/qrd_lane.json $(ECO_BUILD)/designs/qrd_top.json
+eco-abstract-lane: $(foreach corner,slow typical fast,$(ECO_LANE)/pnr/qrd_lane_$(corner).lib) $(ECO_LANE)/pnr/qrd_lane.gds
+eco-top: $(ECO_TOP)/pnr/final.gds
 
 # The base database is read, never remade from here: a checksum of it and of
 # the scripts decides whether the stage runs again.
@@ -54,5 +59,75 @@ $(ECO_LANE)/synth/qrd_lane.v: $(ECO_BUILD)/rtl.stamp flow/synth/synth.tcl $(KIT_
 	SYNTH_ABC_PS=$(SYNTH_ABC_PS) SYNTH_VTS="$(SYNTH_VTS)" \
 	yosys -q -l $(@D)/qrd_lane.log -c flow/synth/synth.tcl
 
+$(ECO_BUILD)/designs/qrd_top.json: $(ECO_BUILD)/designs/qrd_lane.json
+
 $(ECO_BUILD)/designs/qrd_lane.json: scripts/make_designs.py $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/model.stamp
 	python3 scripts/make_designs.py --eco $(ECO_BUILD)
+
+# the ECO lane's views for the top, one corner a session as the base's; its
+# abstract must equal the base's, which the top's database holds
+$(ECO_LANE)/pnr/qrd_lane_%.lib: $(ECO_LANE)/pnr/final.odb $(PNR_SCRIPTS)/views.tcl $(qrd_lane_FLOW_SDC) flow/constraints/qrd_lane.sdc
+	@echo "pnr qrd_lane eco $* view"
+	@$(call pnr_env,qrd_lane,$<,$(qrd_lane_FLOW_SDC)) PNR_DIR=$(@D) PNR_CORNER=$* $(PNR_OPENROAD) \
+	  $(PNR_SCRIPTS)/views.tcl > $(@D)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/logs/views_$*.log; exit 1; }
+
+$(ECO_LANE)/pnr/qrd_lane.lef $(ECO_LANE)/pnr/qrd_lane_clock.txt: $(ECO_LANE)/pnr/qrd_lane_slow.lib
+
+$(ECO_LANE)/pnr/qrd_lane.gds: $(ECO_LANE)/pnr/final.gds
+	cp $< $@
+
+# The ECO top is the base top's routed database with the ECO lanes in it: its
+# own cells, wires, tree and pins stay as they are, and its GDS is the base's
+# DEF streamed again with the ECO lane's layout.
+$(ECO_TOP)/pnr/final.gds: build/qrd_top/pnr/final.gds $(ECO_LANE)/pnr/qrd_lane.lef $(addsuffix .gds,$(ECO_TOP_BLOCKS))
+	@echo "pnr qrd_top eco gds"
+	@mkdir -p $(@D)/logs
+	@cmp -s $(ECO_LANE)/pnr/qrd_lane.lef build/qrd_lane/pnr/qrd_lane.lef \
+	  || { echo "the ECO lane's abstract differs from the base's, which the top's database holds"; \
+	       diff $(ECO_LANE)/pnr/qrd_lane.lef build/qrd_lane/pnr/qrd_lane.lef | head -20; exit 1; }
+	@cp build/qrd_top/pnr/final_stream.def $(@D)/final_stream.def
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_LYT) \
+	  --output $(@D)/klayout.lyt --reference-dir $(@D) \
+	  --lef-files $(PNR_KIT_LEFS) $(addsuffix .lef,$(ECO_TOP_BLOCKS))
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=qrd_top -rd in_def=$(@D)/final_stream.def \
+	  -rd in_files="$(PNR_KIT_GDS) $(addsuffix .gds,$(ECO_TOP_BLOCKS))" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(@D)/logs/gds.log 2>&1 || { rm -f $@; tail -20 $(@D)/logs/gds.log; exit 1; }
+
+# the ECO top's own views, from the base top's database and wires with the ECO
+# lanes' views inside, one corner a session
+$(ECO_TOP)/pnr/final.odb $(ECO_TOP)/pnr/final.spef $(ECO_TOP)/pnr/final.v: $(ECO_TOP)/pnr/final.%: build/qrd_top/pnr/final.%
+	@mkdir -p $(@D)/logs
+	cp $< $@
+
+$(ECO_TOP)/pnr/qrd_top_%.lib: $(ECO_TOP)/pnr/final.odb $(ECO_TOP)/pnr/final.spef $(PNR_SCRIPTS)/views.tcl \
+    $(qrd_top_FLOW_SDC) flow/constraints/qrd_top.sdc $(foreach corner,slow typical fast,$(ECO_LANE)/pnr/qrd_lane_$(corner).lib)
+	@echo "pnr qrd_top eco $* view"
+	@$(call pnr_env,qrd_top,$<,$(qrd_top_FLOW_SDC)) PNR_DIR=$(@D) PNR_CORNER=$* \
+	  PNR_BLOCK_LIBS="$(addsuffix .lib,$(ECO_TOP_BLOCKS))" $(PNR_OPENROAD) \
+	  $(PNR_SCRIPTS)/views.tcl > $(@D)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/logs/views_$*.log; exit 1; }
+
+$(ECO_TOP)/pnr/qrd_top.lef: $(ECO_TOP)/pnr/qrd_top_slow.lib
+
+# hand-off views of the ECO revision, under build/handoff/eco; staging is the base's
+$(eval $(call handoff_level,eco,qrd_lane,$(ECO_LANE)/pnr))
+$(eval $(call handoff_level,eco,qrd_top,$(ECO_TOP)/pnr))
+
+.PHONY: handoff-eco
+handoff-eco: $(HANDOFF)/eco/qrd_lane.stamp $(HANDOFF)/eco/qrd_top.stamp
+handoff: handoff-eco
+
+# the project's own checks on the ECO revision
+.PHONY: scan-sim-eco flat-timing-eco fourstate-eco
+scan-sim-eco: $(ECO_LANE)/pnr/final.odb
+	python3 tests/scan/scan_sim.py qrd_lane qrd_top --database qrd_lane=$(ECO_LANE)/pnr/final.odb \
+	  --report qrd_lane=$(ECO_LANE)/pnr/reports/scan.rpt --work build/scan/eco
+
+flat-timing-eco: $(ECO_LANE)/pnr/final.v $(ECO_LANE)/pnr/final.odb
+	@$(MAKE) --no-print-directory flat-timing FLAT_LANE_V=$(ECO_LANE)/pnr/final.v \
+	  FLAT_LANE_SPEF=$(ECO_LANE)/pnr/final.spef FLAT_OUT=build/flat-eco
+
+fourstate-eco: $(ECO_BUILD)/rtl.stamp
+	FOURSTATE_RTL=$(ECO_BUILD)/rtl FOURSTATE_OUT=build/fourstate-eco tests/fourstate/run.sh

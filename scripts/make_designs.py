@@ -75,7 +75,7 @@ designs = {
 }
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--eco", help="folder of the patched RTL and model; writes the ECO lane's design there")
+parser.add_argument("--eco", help="folder of the patched RTL and model; writes the designs of the ECO lane and top there")
 args = parser.parse_args()
 
 if args.eco:
@@ -85,11 +85,16 @@ if args.eco:
         return [f"{eco}/{name}" if name.startswith("rtl/") and not name.startswith("rtl/models/") else name
                 for name in files]
 
-    lane_eco = designs["qrd_lane"]
-    lane_eco["files"] = patched(lane_eco["files"])
-    lane_eco["bench"]["files"] = patched(lane_eco["bench"]["files"])
-    lane_eco["model"] = f"{eco}/model/qrd_model.py"
-    designs = {"qrd_lane": lane_eco}
+    # the lanes change; staging is one database in both revisions, and the top's
+    # own RTL is the base's, judged with the ECO lanes inside
+    eco_designs = {}
+    for name in ("qrd_lane", "qrd_top"):
+        table = designs[name]
+        table["files"] = patched(table["files"])
+        table["bench"]["files"] = patched(table["bench"]["files"])
+        table["model"] = f"{eco}/model/qrd_model.py"
+        eco_designs[name] = table
+    designs = eco_designs
     folder = ROOT / eco / "designs"
     folder.mkdir(parents=True, exist_ok=True)
 else:

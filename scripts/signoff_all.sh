@@ -5,7 +5,8 @@
 # The partitions are built side by side once the lane's floorplan, which the
 # staging pins read, is there; each level's sign-off starts as soon as its
 # layout is done, the top's once both partitions' reports are written. The
-# ECO revision of the lane is laid onto the base lane while the top is built.
+# ECO revision of the lane is laid onto the base lane while the top is built;
+# the ECO top and the hand-off views of both revisions come last.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -93,10 +94,28 @@ if [ -n "${pids["ECO lane to GDS"]:-}" ]; then
 fi
 if passed "ECO lane to GDS"; then
     step "signoff qrd_lane_eco" signoff run $record -j 8 signoff/qrd_lane_eco.toml
+    step "ECO top views and GDS" make eco-abstract-lane eco-top
 else
     echo FAILED > $logs/signoff_qrd_lane_eco.status
     echo "-- signoff qrd_lane_eco not run: the ECO lane has no layout"
 fi
+
+# the ECO top, the base top's database with the ECO lanes, then the views of both revisions
+if passed "ECO top views and GDS"; then
+    step "signoff qrd_top_eco" signoff run $record -j 8 signoff/qrd_top_eco.toml
+else
+    echo FAILED > $logs/signoff_qrd_top_eco.status
+    echo "-- signoff qrd_top_eco not run: the ECO top has no GDS"
+fi
+step "four-state simulation, ECO" make fourstate-eco
+if passed "ECO lane to GDS"; then
+    step "scan shift simulation, ECO" make scan-sim-eco
+    step "flat timing, ECO" make flat-timing-eco
+else
+    echo FAILED > $logs/scan_shift_simulation,_ECO.status
+    echo FAILED > $logs/flat_timing,_ECO.status
+fi
+step "hand-off views" make handoff
 
 echo
 failures=0
