@@ -121,9 +121,15 @@ handoff: handoff-eco
 
 # the project's own checks on the ECO revision
 .PHONY: scan-sim-eco flat-timing-eco fourstate-eco
-scan-sim-eco: $(ECO_LANE)/pnr/final.odb
+# the ECO stitches its flops into the base's chains, so the chains' report of
+# the ECO lane is written from its routed database
+$(ECO_LANE)/pnr/reports/chains.rpt: $(ECO_LANE)/pnr/final.odb scripts/scan_chains.tcl
+	CHAINS_DB=$< CHAINS_OUT=$@ CHAINS="clk 0 ring_clk 1" $(PNR_OPENROAD) scripts/scan_chains.tcl > $(@D)/../logs/chains.log 2>&1 \
+	  || { rm -f $@; tail -5 $(@D)/../logs/chains.log; exit 1; }
+
+scan-sim-eco: $(ECO_LANE)/pnr/final.odb $(ECO_LANE)/pnr/reports/chains.rpt
 	python3 tests/scan/scan_sim.py qrd_lane qrd_top --database qrd_lane=$(ECO_LANE)/pnr/final.odb \
-	  --report qrd_lane=$(ECO_LANE)/pnr/reports/scan.rpt --work build/scan/eco
+	  --report qrd_lane=$(ECO_LANE)/pnr/reports/chains.rpt --work build/scan/eco
 
 flat-timing-eco: $(ECO_LANE)/pnr/final.v $(ECO_LANE)/pnr/final.odb
 	@$(MAKE) --no-print-directory flat-timing FLAT_LANE_V=$(ECO_LANE)/pnr/final.v \

@@ -221,10 +221,9 @@ proc nearest_leaf {place} {
   return $best
 }
 
-# the first scan input on from a net, past any buffers on the hop: a scan_out
-# port or a scan flop's SI, with the net that reaches it
-proc scan_next {start} {
-  set frontier [list $start]
+# the first scan flop after this one, past any buffers on the hop
+proc scan_successor {flop} {
+  set frontier [list [[$flop findITerm QN] getNet]]
   while {[llength $frontier]} {
     set net [lindex $frontier 0]
     set frontier [lrange $frontier 1 end]
@@ -244,12 +243,7 @@ proc scan_next {start} {
       }
     }
   }
-  error "no scan input on from [$start getName]"
-}
-
-# the first scan flop after this one
-proc scan_successor {flop} {
-  return [scan_next [[$flop findITerm QN] getNet]]
+  error "no scan successor of [$flop getName]"
 }
 
 # a new scan flop on the nearest free-running leaf, in the chain after the
@@ -566,30 +560,6 @@ foreach name [array names base_place] {
   }
 }
 note "cells: base [array size base_place], added $added, moved $moved, removed $removed"
-
-# each chain after the stitching, walked from its scan_in to its scan_out, in
-# the pin stage's report format for the scan shift check
-set report [open $out/reports/scan.rpt w]
-foreach {clock bit} $::env(PNR_SCAN_CHAINS) {
-  set order {}
-  lassign [scan_next [[$block findBTerm "scan_in\[$bit\]"] getNet]] next hop
-  while {![string match *dbBTerm* $next]} {
-    set flop [$next getInst]
-    lappend order $flop
-    if {[llength $order] > 100000} {
-      error "chain $bit does not reach scan_out"
-    }
-    lassign [scan_successor $flop] next hop
-  }
-  if {[$next getName] ne "scan_out\[$bit\]"} {
-    error "chain $bit ends at [$next getName]"
-  }
-  set line [format "chain %2d %-9s %6d flops  first %s  last %s" $bit $clock [llength $order] \
-    [[lindex $order 0] getName] [[lindex $order end] getName]]
-  note $line
-  puts $report $line
-}
-close $report
 
 # the database goes first, since extraction drops the router's patches
 write_db $out/11_eco.odb
