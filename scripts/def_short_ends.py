@@ -13,11 +13,13 @@ import sys
 HALF_WIDTH = 9
 
 point = r"\(\s*(\S+)\s+(\S+)\s*\)"
-short_end = re.compile(point + r"(\s*)\(\s*(\S+)\s+(\S+)\s+0\s*\)(?=\s*(?:;|NEW\b))")
+# only the end of a path of two segments or more: a lone short segment is metal
+# of its own, which the segment before ends on without an extension
+short_end = re.compile(r"(\)\s*)" + point + r"(\s*)\(\s*(\S+)\s+(\S+)\s+0\s*\)(?=\s*(?:;|NEW\b))")
 
 
 def shorten(match):
-    x1, y1, gap, x2, y2 = match.groups()
+    before, x1, y1, gap, x2, y2 = match.groups()
     if x2 != "*" and y2 == "*" and x1 != "*":
         moved = abs(int(x2) - int(x1))
     elif y2 != "*" and x2 == "*" and y1 != "*":
@@ -27,7 +29,7 @@ def shorten(match):
     if moved == 0 or moved >= HALF_WIDTH:
         return match.group(0)
     shorten.count += 1
-    return f"( {x1} {y1} )"
+    return f"{before}( {x1} {y1} )"
 
 
 shorten.count = 0

@@ -27,6 +27,9 @@ mkdir -p build
 # correctly rounded layers in the model
 step "model quotients" python3 tests/unit/model/check_quotients.py
 
+# the DEF filter ahead of the GDS stream
+step "short wire ends" python3 tests/unit/stream/check_short_ends.py
+
 # no unknown control output after reset, four-state
 step "four-state simulation" tests/fourstate/run.sh
 
