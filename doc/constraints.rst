@@ -164,6 +164,16 @@ plus the allowance. The routes below are those of the placement described in
      - 740
      - 475
 
+Minimum delays are 0 at every partition port but the estimator inputs of
+staging. Their top route runs through a chain of four repeaters, which takes
+91 to 96 ps at FF on the placed top (run r10, at its global route, with
+placement parasitics). Staging counts 40 ps of it as the minimum input delay
+in both modes, and the top's own sign-off checks hold at the staging pins
+against the partition's view, so the rest of the route is checked there. With
+a minimum of 0, staging padded every estimator input with four or five hold
+buffers, which left only 6 to 11 ps between the setup and hold limits of
+these paths after layout (run r10), and its setup missed by 17.9 ps.
+
 The 215 ps left at the estimator inputs holds only the input buffer and one
 level of logic, so the stream's input flops stand at the west pins, and
 ``est_valid`` and ``est_last`` reach the ``est_ready_q`` register only as its

@@ -16,12 +16,19 @@ sdc = ["flow/constraints/qrd_staging_shift.sdc"]
 
 # port budgets, derived from the top's in the constraints document
 
-# estimator stream, through the top from its west edge
+# estimator stream, through the top from its west edge; the inputs' minimum
+# is the part of the top's repeater chain that the partition counts on
 [[timing.port]]
 name = ["est_*"]
 modes = ["func"]
-input_ns = [0.0, 1.0]
+input_ns = [0.04, 1.0]
 output_ns = [0.0, 0.98]
+
+[[timing.port]]
+name = ["est_*"]
+modes = ["shift"]
+input_ns = [0.04, 5.0]
+output_ns = [0.0, 5.0]
 
 # demapper stream, through the top to its east edge
 [[timing.port]]

@@ -46,7 +46,12 @@ if {$mode eq "shift"} {
 }
 set estimator_inputs [get_ports {est_valid est_data* est_sop est_last est_exp*}]
 set_input_delay {*}$clk_edge -max $estimator_in $estimator_inputs
-set_input_delay {*}$clk_edge -min 0 $estimator_inputs
+# The top's route to these pins runs through a repeater chain of at least
+# 90 ps at FF, so 40 ps of it is counted here in both modes. Otherwise the
+# partition pads every estimator input for hold, which leaves 6 to 11 ps
+# between its setup and hold limits. The top checks the rest of the hold
+# against this partition's view.
+set_input_delay {*}$clk_edge -min 40 $estimator_inputs
 set_output_delay {*}$clk_edge -max $estimator_out [get_ports est_ready]
 set_output_delay {*}$clk_edge -min 0 [get_ports est_ready]
 
