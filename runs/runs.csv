@@ -37,3 +37,9 @@ w9,3d46e13,qrd_lane,signoff FAIL (rtl),38.9,0,8.4,,0,73465,,r8-partition-rebuild
 w9,3d46e13,qrd_staging,signoff FAIL (record),4.5,0,5.1,,0,22779,,r8-partition-rebuild.rst
 w10,89cf014,qrd_staging,SIGNOFF PASS,4.5,0,5.1,,0,22779,,r8-partition-rebuild.rst
 w10,89cf014,qrd_lane,signoff OPEN (rtl),38.9,0,8.4,,0,73465,,r8-partition-rebuild.rst
+r10,fc66853,qrd_lane,GDS,43.2,0,6.4,0,0,74697,10593,r10-clean-rebuild.rst
+r10,fc66853,qrd_staging,GDS,-18.3,-56.0,0.4,0,0,21344,13763,r10-clean-rebuild.rst
+r10,fc66853,qrd_top,GDS,5.4,0,10.0,0,0,,,r10-clean-rebuild.rst
+w11,fc66853,qrd_lane,signoff FAIL (lvs drc),43.2,0,6.4,,1,74697,,r10-clean-rebuild.rst
+w11,fc66853,qrd_staging,signoff FAIL (slack),-17.9,-52.5,0.7,,0,21344,,r10-clean-rebuild.rst
+r11,3572d59,qrd_staging,12_eco stopped (RSZ-0074),-0.3,,,,,,,r10-clean-rebuild.rst

@@ -3,36 +3,36 @@ qrd_lane,bench_batch_cycles,5584
 qrd_lane,bench_cycles_per_matrix,87.281
 qrd_lane,bench_cycles_per_matrix_whole,92.09
 qrd_lane,bench_slots_per_record,336
-qrd_lane,cell_area_um2,9563.04
+qrd_lane,cell_area_um2,9679.82
 qrd_lane,core_area_um2,17496
 qrd_lane,die_area_um2,18083.9
 qrd_lane,excepted_endpoints,364
 qrd_lane,exceptions,6
-qrd_lane,hold_slack_ns,0.008425
+qrd_lane,hold_slack_ns,0.006356
 qrd_lane,max_delays_ns,1.25
 qrd_lane,period_ns,1.25
-qrd_lane,power_mw,50.8385
-qrd_lane,setup_slack_ns,0.038913
-qrd_lane,synth_cells,64944
-qrd_lane,timed_endpoints,37888
-qrd_lane,wire_length_um,303209
+qrd_lane,power_mw,51.1366
+qrd_lane,setup_slack_ns,0.043202
+qrd_lane,synth_cells,65512
+qrd_lane,timed_endpoints,37864
+qrd_lane,wire_length_um,311442
 qrd_staging,bench_batch_cycles,5584
 qrd_staging,bench_cycles_per_matrix,87.281
 qrd_staging,bench_cycles_per_matrix_whole,92.09
 qrd_staging,bench_slots_per_record,336
-qrd_staging,cell_area_um2,2635.15
+qrd_staging,cell_area_um2,2527.27
 qrd_staging,core_area_um2,24970.8
 qrd_staging,die_area_um2,25672
 qrd_staging,excepted_endpoints,220
 qrd_staging,exceptions,6
-qrd_staging,hold_slack_ns,0.005059
+qrd_staging,hold_slack_ns,0.000686
 qrd_staging,max_delays_ns,1.25
 qrd_staging,period_ns,1.25
-qrd_staging,power_mw,136.013
-qrd_staging,setup_slack_ns,0.004499
+qrd_staging,power_mw,135.954
+qrd_staging,setup_slack_ns,-0.017856
 qrd_staging,synth_cells,11636
 qrd_staging,timed_endpoints,12614
-qrd_staging,wire_length_um,285314
+qrd_staging,wire_length_um,278158
 qrd_top,bench_batch_cycles,5584
 qrd_top,bench_cycles_per_matrix,87.281
 qrd_top,bench_cycles_per_matrix_whole,92.09
