@@ -33,7 +33,15 @@ if {$violations > 0 || [sta::worst_slack_cmd max] < $setup_margin * 1e-12 || [st
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
     puts "hold repair stopped: $message"
   }
-  repair_timing -setup -setup_margin $setup_margin -max_passes 5
+  # Buffer removal is left out on the routed block. OpenROAD 26Q2 builds the
+  # buffer tree of a routed net from its routes and gets none for a driver that
+  # the incremental router does not list among the net's pins (RSZ-0074); its
+  # buffer-removal move passes the missing tree on and stops the session, a
+  # defect fixed upstream after 26Q2. The staging partition's round two after
+  # 3572d59 stopped right after RSZ-0074 (its log was lost with the machine),
+  # which is taken to be that defect. Sizing, buffering, cloning and pin swaps
+  # still run, and a buffering move only warns (RSZ-0075) on such a net.
+  repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_buffer_removal
 
   # buffers that still drive a pin over the slew limit
   # repair_design estimates a routed net's wire anew and can pass over one
