@@ -43,3 +43,8 @@ r10,fc66853,qrd_top,GDS,5.4,0,10.0,0,0,,,r10-clean-rebuild.rst
 w11,fc66853,qrd_lane,signoff FAIL (lvs drc),43.2,0,6.4,,1,74697,,r10-clean-rebuild.rst
 w11,fc66853,qrd_staging,signoff FAIL (slack),-17.9,-52.5,0.7,,0,21344,,r10-clean-rebuild.rst
 r11,3572d59,qrd_staging,12_eco stopped (RSZ-0074),-0.3,,,,,,,r10-clean-rebuild.rst
+r12,645d951,qrd_lane,GDS,43.2,0,6.4,0,0,,,r12-closing-rebuild.rst
+r12,645d951,qrd_staging,GDS,6.5,0,6.2,0,0,,,r12-closing-rebuild.rst
+w12,ae614d5,qrd_lane,SIGNOFF PASS,43.2,0,6.4,,0,,,r12-closing-rebuild.rst
+w12,ae614d5,qrd_staging,SIGNOFF PASS,4.3,0,6.2,,0,,,r12-closing-rebuild.rst
+w12,ae614d5,qrd_top,SIGNOFF PASS,,,,,0,,,r12-closing-rebuild.rst

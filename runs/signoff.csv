@@ -20,33 +20,33 @@ qrd_staging,bench_batch_cycles,5584
 qrd_staging,bench_cycles_per_matrix,87.281
 qrd_staging,bench_cycles_per_matrix_whole,92.09
 qrd_staging,bench_slots_per_record,336
-qrd_staging,cell_area_um2,2527.27
+qrd_staging,cell_area_um2,2512.75
 qrd_staging,core_area_um2,24970.8
 qrd_staging,die_area_um2,25672
 qrd_staging,excepted_endpoints,220
 qrd_staging,exceptions,6
-qrd_staging,hold_slack_ns,0.000686
+qrd_staging,hold_slack_ns,0.006198
 qrd_staging,max_delays_ns,1.25
 qrd_staging,period_ns,1.25
-qrd_staging,power_mw,135.954
-qrd_staging,setup_slack_ns,-0.017856
+qrd_staging,power_mw,135.903
+qrd_staging,setup_slack_ns,0.00426
 qrd_staging,synth_cells,11636
 qrd_staging,timed_endpoints,12614
-qrd_staging,wire_length_um,278158
+qrd_staging,wire_length_um,270881
 qrd_top,bench_batch_cycles,5584
 qrd_top,bench_cycles_per_matrix,87.281
 qrd_top,bench_cycles_per_matrix_whole,92.09
 qrd_top,bench_slots_per_record,336
-qrd_top,cell_area_um2,534.561
+qrd_top,cell_area_um2,535.115
 qrd_top,core_area_um2,122276
 qrd_top,die_area_um2,128715
 qrd_top,excepted_endpoints,364
 qrd_top,exceptions,8
-qrd_top,hold_slack_ns,0.010057
+qrd_top,hold_slack_ns,0.009652
 qrd_top,max_delays_ns,1.25
 qrd_top,period_ns,1.25
-qrd_top,power_mw,341.016
-qrd_top,setup_slack_ns,-0.006384
+qrd_top,power_mw,341.141
+qrd_top,setup_slack_ns,0.0296
 qrd_top,synth_cells,831
 qrd_top,timed_endpoints,3302
-qrd_top,wire_length_um,143256
+qrd_top,wire_length_um,142976

@@ -5,8 +5,8 @@
 # The partitions are built side by side once the lane's floorplan, which the
 # staging pins read, is there; each level's sign-off starts as soon as its
 # layout is done, the top's once both partitions' reports are written. The
-# ECO revision of the lane is laid onto the base lane while the top is built;
-# the ECO top and the hand-off views of both revisions come last.
+# ECO revision of the lane is laid onto the base lane after the base's
+# sign-off; the ECO top and the hand-off views of both revisions come last.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -67,16 +67,10 @@ background "signoff qrd_lane" signoff run $record -j $cores signoff/qrd_lane.tom
 wait_for "staging to GDS"
 background "signoff qrd_staging" signoff run $record -j $cores signoff/qrd_staging.toml
 
-# the top, and beside it the ECO lane on the base lane, started once the top's
-# make has walked the lane's checksum files
+# the top; the ECO lane waits for the base's sign-off runs, since its
+# detailed route (12 GB) beside the top's sign-off ran the machine out of
+# memory in runs r10 and r12
 background "top to GDS" make final-top PNR_THREADS=$threads
-if passed "lane to GDS"; then
-    sleep 120
-    background "ECO lane to GDS" make eco-layout-lane eco-synth-lane eco-designs PNR_THREADS=4
-else
-    echo "ECO lane to GDS not run: the base lane has no layout" > $logs/ECO_lane_to_GDS.log
-    echo FAILED > $logs/ECO_lane_to_GDS.status
-fi
 wait_for "top to GDS"
 step "layout pictures" make pnr-images
 background "four-state simulation" tests/fourstate/run.sh
@@ -88,9 +82,12 @@ wait_for "four-state simulation" "scan shift simulation" "flat timing"
 step "clock tree report" make clock-report
 step "routed cells and SLVT share" make report-routed
 
-# the ECO lane's sign-off
-if [ -n "${pids["ECO lane to GDS"]:-}" ]; then
-    wait_for "ECO lane to GDS"
+# the ECO revision of the lane, on the base lane, once the base is judged
+if passed "lane to GDS"; then
+    step "ECO lane to GDS" make eco-layout-lane eco-synth-lane eco-designs PNR_THREADS=$threads
+else
+    echo "ECO lane to GDS not run: the base lane has no layout" > $logs/ECO_lane_to_GDS.log
+    echo FAILED > $logs/ECO_lane_to_GDS.status
 fi
 if passed "ECO lane to GDS"; then
     step "signoff qrd_lane_eco" signoff run $record -j 8 signoff/qrd_lane_eco.toml

@@ -9,52 +9,48 @@ stream into lane order and collects the results, and the top holds the lane
 schedule and the register ring. It is implemented in the ASAP7 kit at 800 MHz
 (SS, 0.63 V, 100 C).
 
-![qrd_top routed, run r10](doc/images/qrd_top.png)
+![qrd_top routed, run r12](doc/images/qrd_top.png)
 
-The design is **not signed off**. The RTL is frozen (see the specification,
-RTL freeze), with one change since: the collector's pop is restructured so
-that `dm_ready` selects last, proved equal to the previous collector. Every
-level was rebuilt from an empty build folder by `make signoff` at commit
-`fc66853` (layout r10, sign-off runs w11, record
-`runs/r10-clean-rebuild.rst`). The top passes every check of w11 that had
-ended when this was written, and flat timing across the hierarchy passes;
-the lane fails only one GDS wire in LVS and DRC, which the GDS step's DEF
-filter dropped (fixed since, not judged again); staging misses setup by
-17.9 ps on its estimator inputs, whose budget has been changed since and not
-yet rebuilt through. Each miss stands in `signoff/pending` with its figure.
-The pictures of the three levels are those of layout r10.
+Both partitions are **signed off**: the whole runs w12 of `qrd_lane` and
+`qrd_staging` end in SIGNOFF PASS (28 checks passed each). The top's whole run w12 ends in SIGNOFF PASS too (29 checks passed, `levels` among them), so the base revision is signed off at every level. The
+RTL is frozen (see the specification, RTL freeze), with one change since: the
+collector's pop is restructured so that `dm_ready` selects last, proved equal
+to the previous collector. Every level was built by `make` into an empty
+build folder (layout r12: the partitions at commit `645d951`, then
+`make signoff` at commit `ae614d5`, which built the top and ran the sign-off
+runs w12; record `runs/r12-closing-rebuild.rst`). Flat timing across the
+hierarchy, the scan shift and four-state simulations pass on r12. The ECO
+revision is not signed off: its lane layout was killed for memory beside the
+top's sign-off. The pictures of the three levels are those of layout r12.
 
 ## Targets
 
-The figures come from layout r10, built by `make signoff` from commit
-`fc66853`, and its sign-off runs w11 (lane and staging whole; the top's
-figures from the checks of w11 that had ended, and from `make flat-timing`,
-`make scan-sim` and `tests/fourstate/run.sh` of the same run). Figures marked
-as estimates rest on the typical-only SRAM views.
+The figures come from layout r12 and its sign-off runs w12 (commit
+`ae614d5`), with `make flat-timing`, `make scan-sim` and
+`tests/fourstate/run.sh` of the same `make signoff`. Figures marked as
+estimates rest on the typical-only SRAM views.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, steady state | at most 90 cycles a record | 87.281 | w11, bench `test=workload` |
-| Throughput, whole run from reset | | 92.090 | w11, bench `test=workload` |
-| Port traces | cycle-exact against the model | 12 of 12 bench items pass at every level | w11 bench |
-| Coverage | 90% lines and branches | lines / branches: lane 100% / 100%, staging 99.0% / 99.4%; the top passes | w11, also in CI |
-| Mutants | 85% of 30, 70% of 20 | all / control: lane 90% / 90%, staging 86.7% / 90%; the top passes | w11 |
-| Gate-level runs, seeds 1 to 3 and all-ones | cycle-exact | pass at every level (16 of 16 items) | w11 |
-| RTL comparison | every register | pass at every level, the lane with 9,201 registers paired | w11 |
-| Setup / hold at SS, TT, FF, func and shift | met | lane +43.2 / +6.4 ps; staging **-17.9** / +0.7 ps (estimator inputs); top passes (36 of 36 items) | w11 |
-| Flat timing across the hierarchy | met | func: setup +5.9 ps at SS, hold +6.4 ps at FF; shift: hold +8.8 ps at FF; met at every corner | r10, `make flat-timing` |
-| Clock-pin slew at TT | at most 60 ps | lane 20.7 ps, staging 51.8 ps; the top passes | w11 |
-| Port-register skew | 5% of the period (62.5 ps) | lane 32.7 ps, staging 28.3 ps at SS; the top passes | w11 |
-| Slew, capacitance, fanout | limits of the libraries, slew 320 ps | pass at every level | w11 |
-| Static IR drop | 1.5% each level, 3% summed | lane 1.19%, staging 0.48% (worst rail); the top passes (estimates: typical SRAM views) | w11 |
-| Power, workload | | lane 51.1 mW, staging 136.0 mW (estimates: typical SRAM views) | w11 |
-| SLVT share | at most 28% each level | 0% after synthesis at every level; routed share not measured on r10 | CI, `scripts/slvt_share.py` |
-| Utilization (cells and SRAMs over the core) | lane 55%, staging 52% at floorplan | lane 60.9%, staging 55.9% routed | w11 |
-| Outline | lane 18,100, staging 25,700, top 128,800 um2 | 18,084, 25,672, unchanged at the top | w11 |
-| Routing layers | M1 to M6 partitions, M1 to M7 top | no router violation at any level; the top's V4 marker of r7 is gone | w11 |
-| DRC and LVS | clean | staging and top LVS pass; the lane fails one M2 wire in LVS and DRC (GDS filter, fixed since, not judged again); top DRC had not ended | w11 |
+| Throughput, steady state | at most 90 cycles a record | 87.281 | w12, bench `test=workload` |
+| Throughput, whole run from reset | | 92.090 | w12, bench `test=workload` |
+| Port traces | cycle-exact against the model | 12 of 12 bench items pass at every level | w12 bench |
+| Coverage | 90% lines and branches | pass at every level | w12, also in CI |
+| Mutants | 85% of 30, 70% of 20 | pass at every level | w12 |
+| Gate-level runs, seeds 1 to 3 and all-ones | cycle-exact | pass at every level (16 of 16 items at the top) | w12 |
+| RTL comparison | every register | pass at every level, the lane with 9,201 registers paired | w12 |
+| Setup / hold at SS, TT, FF, func and shift | met | lane +43.2 / +6.4 ps; staging +4.3 / +6.2 ps; top passes (36 of 36 items) | w12 |
+| Flat timing across the hierarchy | met | func: setup +23.4 ps at SS, hold +6.2 ps at FF; shift: hold +8.8 ps at FF; met at every corner | r12, `make flat-timing` |
+| Clock-pin slew, port-register skew | 60 ps at TT; 62.5 ps | pass at every level (`clocks`) | w12 |
+| Slew, capacitance, fanout | limits of the libraries, slew 320 ps | pass at every level | w12 |
+| Static IR drop | 1.5% each level, 3% summed | pass at every level (estimates: typical SRAM views) | w12 |
+| Power, workload | | lane 51.1 mW, staging 135.9 mW (estimates: typical SRAM views) | w12 |
+| SLVT share | at most 28% each level | 0% after synthesis at every level; routed share not measured on r12 | CI, `scripts/slvt_share.py` |
+| Outline | lane 18,100, staging 25,700, top 128,800 um2 | 18,084, 25,672; the top's `size` passes | w12 |
+| Routing layers | M1 to M6 partitions, M1 to M7 top | `routing` passes at every level | w12 |
+| DRC and LVS | clean | lane and staging pass both; top passes both | w12 |
 | Normalize stage slack (ECO reserve) | at least 80 ps | +551 ps | p2, `scripts/loop_slack.tcl` |
-| Scan chains shifted | every chain | every chain of every level, the top's lane chains through its port chains | r10, `make scan-sim` |
+| Scan chains shifted | every chain | every chain of every level, the top's lane chains through its port chains (19 checks pass) | r12, `make scan-sim` |
 
 The requirements estimate the design at about 132,000 cells. With
 `ARRAY_WIDTH` at 2, the smallest width that meets 90 cycles a record, it
@@ -80,24 +76,16 @@ rounds, fill and GDS of every level, the partitions' views for the top (one
 corner a session, without the flow's port drivers and loads), and the
 project's own floorplan, scan shift, four-state, flat timing, clock tree,
 SLVT, cell-count, utilization and loop-slack checks. Coverage and mutants run
-in CI. On layout r10 the top's setup on the estimator ports, its routing and
-flat timing are met, and the top's V4 marker is gone. The interface and
+in CI. Both partitions are signed off on layout r12 (runs w12). The interface and
 integration notes cover the register map of both revisions and the chip's
 view of the block.
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-- staging's setup on its estimator inputs (-17.9 ps in w11). The inputs'
-  budget now counts 40 ps of the top's repeater chain as their minimum delay
-  (`3572d59`, derived in the constraints document); its staging rebuild
-  stopped in the second ECO round with RSZ-0074 and has not been judged;
-- the lane's one GDS wire in LVS and DRC, which the corrected DEF filter
-  (`fddff5e`) keeps; the lane was not streamed and signed off again;
-- the top's `levels` item, until both partitions pass, and the end of its
-  w11 run (DRC, goals, record), which had not ended when its build folder
-  was lost with the machine it ran on;
+- the hand-off views (`make handoff`), stopped unfinished to land this record;
 - `make grid-drc-top`, which failed on the top's unplaced cells and now
-  streams the grid without them (not run since).
+  streams the grid without them (not run since; in `signoff/pending`);
+- the ECO revision (below).
 
 The ECO revision (the regularization floor) has its specification, RTL and
 model patches in `eco/`, its directed cases pass on the patched RTL against
@@ -107,8 +95,10 @@ the patched model (`make eco-bench`), and its layout stage
 base top's database with the ECO lanes) exist, with `make eco-top`,
 `make handoff` for both revisions, and the own checks on the ECO revision
 (`make fourstate-eco`, which passes, `scan-sim-eco`, `flat-timing-eco`). In
-r10 the ECO layout was killed by the kernel for memory and was not run
-again, so no routed ECO lane, ECO top, hand-off views or release exist. The
+r10 and again in r12 the ECO layout was killed by the kernel for memory
+(12.2 GB in its detailed route, beside the top's sign-off), so no routed ECO
+lane, ECO top, hand-off views of the ECO revision or release exist. It needs
+a run of its own, after the base's sign-off rather than beside it. The
 pin stage reads the committed pin order files `flow/pins/LEVEL.pins`.
 
 ## Using it
