@@ -4,9 +4,12 @@
 #
 # The partitions are built side by side once the lane's floorplan, which the
 # staging pins read, is there; each level's sign-off starts as soon as its
-# layout is done, the top's once both partitions' reports are written. The
-# ECO revision of the lane is laid onto the base lane after the base's
-# sign-off; the ECO top and the hand-off views of both revisions come last.
+# layout is done. The ECO revision of the lane is laid onto the base lane as
+# soon as that is routed, beside staging and the top's build; the top's
+# sign-off starts once the partitions' sign-offs and the ECO lane's detailed
+# route have ended, since the ECO route (12 GB) beside the top's sign-off ran
+# the machine out of memory in runs r10 and r12. The ECO sign-offs run beside
+# the base top's; the hand-off views of both revisions come last.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -16,6 +19,13 @@ cores=${SIGNOFF_CORES:-4}
 # SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv in place of
 # comparing them, for the first run after a change that moves them
 record=${SIGNOFF_RECORD:+--record}
+# a configuration with no figures in runs/signoff.csv yet is recorded by its
+# first run, since there is nothing to compare it against
+record_for() {
+    if [ -n "$record" ] || ! grep -q "^$1," runs/signoff.csv; then
+        echo --record
+    fi
+}
 logs=build/signoff-steps
 mkdir -p $logs
 rm -f $logs/*.status
@@ -63,13 +73,18 @@ sleep 60
 background "staging to GDS" make final-staging abstract-staging PNR_THREADS=$part_threads
 
 wait_for "lane to GDS"
-background "signoff qrd_lane" signoff run $record -j $cores signoff/qrd_lane.toml
+background "signoff qrd_lane" signoff run $(record_for qrd_lane) -j $cores signoff/qrd_lane.toml
+# the ECO revision of the lane, on the routed base lane
+if passed "lane to GDS"; then
+    background "ECO lane to GDS" make eco-layout-lane eco-synth-lane eco-designs PNR_THREADS=$part_threads
+else
+    echo "ECO lane to GDS not run: the base lane has no layout" > $logs/ECO_lane_to_GDS.log
+    echo FAILED > $logs/ECO_lane_to_GDS.status
+fi
 wait_for "staging to GDS"
-background "signoff qrd_staging" signoff run $record -j $cores signoff/qrd_staging.toml
+background "signoff qrd_staging" signoff run $(record_for qrd_staging) -j $cores signoff/qrd_staging.toml
 
-# the top; the ECO lane waits for the base's sign-off runs, since its
-# detailed route (12 GB) beside the top's sign-off ran the machine out of
-# memory in runs r10 and r12
+# the top, beside the ECO lane's layout
 background "top to GDS" make final-top PNR_THREADS=$threads
 wait_for "top to GDS"
 step "layout pictures" make pnr-images
@@ -77,33 +92,26 @@ background "four-state simulation" tests/fourstate/run.sh
 background "scan shift simulation" make scan-sim
 background "flat timing" make flat-timing
 wait_for "signoff qrd_lane" "signoff qrd_staging"
-step "signoff qrd_top" signoff run $record -j 8 signoff/qrd_top.toml
-wait_for "four-state simulation" "scan shift simulation" "flat timing"
-step "clock tree report" make clock-report
-step "routed cells and SLVT share" make report-routed
+[ -n "${pids[ECO lane to GDS]:-}" ] && wait_for "ECO lane to GDS"
+background "signoff qrd_top" signoff run $(record_for qrd_top) -j 8 signoff/qrd_top.toml
 
-# the ECO revision of the lane, on the base lane, once the base is judged
-if passed "lane to GDS"; then
-    step "ECO lane to GDS" make eco-layout-lane eco-synth-lane eco-designs PNR_THREADS=$threads
-else
-    echo "ECO lane to GDS not run: the base lane has no layout" > $logs/ECO_lane_to_GDS.log
-    echo FAILED > $logs/ECO_lane_to_GDS.status
-fi
+# the ECO lane's sign-off and the ECO top, beside the base top's sign-off
 if passed "ECO lane to GDS"; then
-    step "signoff qrd_lane_eco" signoff run $record -j 8 signoff/qrd_lane_eco.toml
+    step "signoff qrd_lane_eco" signoff run $(record_for qrd_lane_eco) -j $cores signoff/qrd_lane_eco.toml
     step "ECO top views and GDS" make eco-abstract-lane eco-top
 else
     echo FAILED > $logs/signoff_qrd_lane_eco.status
     echo "-- signoff qrd_lane_eco not run: the ECO lane has no layout"
 fi
-
-# the ECO top, the base top's database with the ECO lanes, then the views of both revisions
+wait_for "four-state simulation" "scan shift simulation" "flat timing"
 if passed "ECO top views and GDS"; then
-    step "signoff qrd_top_eco" signoff run $record -j 8 signoff/qrd_top_eco.toml
+    background "signoff qrd_top_eco" signoff run $(record_for qrd_top_eco) -j $cores signoff/qrd_top_eco.toml
 else
     echo FAILED > $logs/signoff_qrd_top_eco.status
     echo "-- signoff qrd_top_eco not run: the ECO top has no GDS"
 fi
+step "clock tree report" make clock-report
+step "routed cells and SLVT share" make report-routed
 step "four-state simulation, ECO" make fourstate-eco
 if passed "ECO lane to GDS"; then
     step "scan shift simulation, ECO" make scan-sim-eco
@@ -112,6 +120,8 @@ else
     echo FAILED > $logs/scan_shift_simulation,_ECO.status
     echo FAILED > $logs/flat_timing,_ECO.status
 fi
+wait_for "signoff qrd_top"
+[ -n "${pids[signoff qrd_top_eco]:-}" ] && wait_for "signoff qrd_top_eco"
 step "hand-off views" make handoff
 
 echo
