@@ -106,6 +106,9 @@ $(SYNTH_NETLISTS): %.v: flow/synth/synth.tcl $(KIT_LIBS)
 # hand-off views
 -include flow/handoff.mk
 
+# hand-off views against the routed layout
+-include flow/views.mk
+
 # early sign-off of the constraints
 # CI places only the lane, so the other levels are judged on their netlists.
 LANE_CI_DB ?= build/qrd_lane/pnr/6_scan.odb
@@ -184,6 +187,13 @@ $(ECO_BUILD)/rtl.stamp: eco/rtl.patch $(wildcard rtl/*/*.v)
 	mkdir -p $(ECO_BUILD)
 	cp -r rtl $(ECO_BUILD)/rtl
 	patch -s -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < eco/rtl.patch
+	touch $@
+
+# the bench reads its traces from build/eco/cases, so ECO_BUILD keeps its default for it
+$(ECO_BUILD)/tb.stamp: eco/tb.patch tb/qrd_tb.sv
+	mkdir -p $(ECO_BUILD)/tb
+	cp tb/qrd_tb.sv $(ECO_BUILD)/tb/qrd_tb.sv
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < eco/tb.patch
 	touch $@
 
 $(ECO_BUILD)/model.stamp: eco/model.patch $(wildcard model/*.py)

@@ -61,7 +61,8 @@ $(ECO_LANE)/synth/qrd_lane.v: $(ECO_BUILD)/rtl.stamp flow/synth/synth.tcl $(KIT_
 
 $(ECO_BUILD)/designs/qrd_top.json: $(ECO_BUILD)/designs/qrd_lane.json
 
-$(ECO_BUILD)/designs/qrd_lane.json: scripts/make_designs.py $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/model.stamp
+$(ECO_BUILD)/designs/qrd_lane.json: scripts/make_designs.py $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/model.stamp \
+    $(ECO_BUILD)/tb.stamp $(ECO_BUILD)/cases.stamp $(wildcard tests/cases/eco_*.stim)
 	python3 scripts/make_designs.py --eco $(ECO_BUILD)
 
 # the ECO lane's views for the top, one corner a session as the base's; its
@@ -114,6 +115,7 @@ $(ECO_TOP)/pnr/qrd_top.lef: $(ECO_TOP)/pnr/qrd_top_slow.lib
 # hand-off views of the ECO revision, under build/handoff/eco; staging is the base's
 $(eval $(call handoff_level,eco,qrd_lane,$(ECO_LANE)/pnr))
 $(eval $(call handoff_level,eco,qrd_top,$(ECO_TOP)/pnr))
+$(HANDOFF)/eco/qrd_top.stamp: $(ECO_TOP)/pnr/final.v $(ECO_TOP)/pnr/final.spef
 
 .PHONY: handoff-eco
 handoff-eco: $(HANDOFF)/eco/qrd_lane.stamp $(HANDOFF)/eco/qrd_top.stamp

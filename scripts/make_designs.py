@@ -6,6 +6,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 RUNS = ["workload", "backpressure", "resets", "bursts", "numeric", "lanes", "banks", "ring"]
+# sign-off takes at most 12 runs, so four of the floor's seven cases join the
+# regression; make eco-bench runs all seven on the patched RTL
+ECO_RUNS = ["eco_boundary", "eco_floor_max", "eco_midwrite", "eco_rank"]
 SRAMS = {"qrd_lane": ["fakeregfile_128x64", "fakeram7_256x32"], "qrd_staging": ["fakeram_256x64"]}
 DOCUMENTS = ["Fast bit-accurate reciprocal square root", "Newton-Raphson divider with parallel power units"]
 
@@ -91,7 +94,11 @@ if args.eco:
     for name in ("qrd_lane", "qrd_top"):
         table = designs[name]
         table["files"] = patched(table["files"])
-        table["bench"]["files"] = patched(table["bench"]["files"])
+        table["bench"]["files"] = [f"{eco}/tb/qrd_tb.sv" if name == "tb/qrd_tb.sv" else name
+                                   for name in patched(table["bench"]["files"])]
+        # the patched bench reads the ECO model's traces, the floor's directed cases among them
+        table["bench"]["data"] = [f"{eco}/cases"]
+        table["bench"]["plusargs"] += [f"+test={run}" for run in ECO_RUNS]
         table["model"] = f"{eco}/model/qrd_model.py"
         eco_designs[name] = table
     designs = eco_designs

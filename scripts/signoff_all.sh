@@ -5,17 +5,16 @@
 # The partitions are built side by side once the lane's floorplan, which the
 # staging pins read, is there; each level's sign-off starts as soon as its
 # layout is done. The ECO revision of the lane is laid onto the base lane as
-# soon as that is routed, beside staging and the top's build; the top's
-# sign-off starts once the partitions' sign-offs and the ECO lane's detailed
-# route have ended, since the ECO route (12 GB) beside the top's sign-off ran
-# the machine out of memory in runs r10 and r12. The ECO sign-offs run beside
-# the base top's; the hand-off views of both revisions come last.
+# soon as that is routed, beside staging and the top's build. The own checks
+# of both revisions run before the two tops' sign-off runs, which run side by
+# side at the end, followed by the hand-off views of both revisions.
 set -u
 cd "$(dirname "$0")/.."
 
 threads=${PNR_THREADS:-8}
 part_threads=${PART_THREADS:-7}
 cores=${SIGNOFF_CORES:-4}
+top_cores=${SIGNOFF_TOP_CORES:-7}
 # SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv in place of
 # comparing them, for the first run after a change that moves them
 record=${SIGNOFF_RECORD:+--record}
@@ -91,25 +90,20 @@ step "layout pictures" make pnr-images
 background "four-state simulation" tests/fourstate/run.sh
 background "scan shift simulation" make scan-sim
 background "flat timing" make flat-timing
-wait_for "signoff qrd_lane" "signoff qrd_staging"
-[ -n "${pids[ECO lane to GDS]:-}" ] && wait_for "ECO lane to GDS"
-background "signoff qrd_top" signoff run $(record_for qrd_top) -j 8 signoff/qrd_top.toml
 
-# the ECO lane's sign-off and the ECO top, beside the base top's sign-off
+# the ECO lane's sign-off and the ECO top
+[ -n "${pids[ECO lane to GDS]:-}" ] && wait_for "ECO lane to GDS"
 if passed "ECO lane to GDS"; then
-    step "signoff qrd_lane_eco" signoff run $(record_for qrd_lane_eco) -j $cores signoff/qrd_lane_eco.toml
+    background "signoff qrd_lane_eco" signoff run $(record_for qrd_lane_eco) -j $cores signoff/qrd_lane_eco.toml
     step "ECO top views and GDS" make eco-abstract-lane eco-top
 else
     echo FAILED > $logs/signoff_qrd_lane_eco.status
     echo "-- signoff qrd_lane_eco not run: the ECO lane has no layout"
 fi
+
+# the own checks of both revisions ahead of the tops' sign-off runs, since
+# flat timing's sessions beside both of them ran the machine out of memory
 wait_for "four-state simulation" "scan shift simulation" "flat timing"
-if passed "ECO top views and GDS"; then
-    background "signoff qrd_top_eco" signoff run $(record_for qrd_top_eco) -j $cores signoff/qrd_top_eco.toml
-else
-    echo FAILED > $logs/signoff_qrd_top_eco.status
-    echo "-- signoff qrd_top_eco not run: the ECO top has no GDS"
-fi
 step "clock tree report" make clock-report
 step "routed cells and SLVT share" make report-routed
 step "four-state simulation, ECO" make fourstate-eco
@@ -119,6 +113,17 @@ if passed "ECO lane to GDS"; then
 else
     echo FAILED > $logs/scan_shift_simulation,_ECO.status
     echo FAILED > $logs/flat_timing,_ECO.status
+fi
+
+# both tops side by side, once the partitions' runs have ended
+wait_for "signoff qrd_lane" "signoff qrd_staging"
+[ -n "${pids[signoff qrd_lane_eco]:-}" ] && wait_for "signoff qrd_lane_eco"
+background "signoff qrd_top" signoff run $(record_for qrd_top) -j $top_cores signoff/qrd_top.toml
+if passed "ECO top views and GDS"; then
+    background "signoff qrd_top_eco" signoff run $(record_for qrd_top_eco) -j $top_cores signoff/qrd_top_eco.toml
+else
+    echo FAILED > $logs/signoff_qrd_top_eco.status
+    echo "-- signoff qrd_top_eco not run: the ECO top has no GDS"
 fi
 wait_for "signoff qrd_top"
 [ -n "${pids[signoff qrd_top_eco]:-}" ] && wait_for "signoff qrd_top_eco"
