@@ -139,3 +139,13 @@ flat-timing-eco: $(ECO_LANE)/pnr/final.v $(ECO_LANE)/pnr/final.odb
 
 fourstate-eco: $(ECO_BUILD)/rtl.stamp
 	FOURSTATE_RTL=$(ECO_BUILD)/rtl FOURSTATE_OUT=build/fourstate-eco tests/fourstate/run.sh
+
+# picture of the ECO lane
+.PHONY: eco-images
+eco-images: doc/images/qrd_lane_eco.png
+
+doc/images/qrd_lane_eco.png: $(ECO_LANE)/pnr/final.odb $(PNR_SCRIPTS)/image.tcl
+	@mkdir -p $(@D) $(ECO_LANE)/pnr/reports
+	@QT_QPA_PLATFORM=offscreen PNR_IN=$< PNR_IMAGE=$(ECO_LANE)/pnr/reports/layout.png $(PNR_OPENROAD) \
+	  $(PNR_SCRIPTS)/image.tcl > $(ECO_LANE)/pnr/logs/image.log 2>&1
+	@convert $(ECO_LANE)/pnr/reports/layout.png -resize 560x -colors 32 $@

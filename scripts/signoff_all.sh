@@ -128,6 +128,13 @@ fi
 wait_for "signoff qrd_top"
 [ -n "${pids[signoff qrd_top_eco]:-}" ] && wait_for "signoff qrd_top_eco"
 step "hand-off views" make handoff
+if passed "hand-off views"; then
+    step "hand-off views against the layout" make check-views
+    step "hand-off views against the layout, ECO" make check-views-eco
+else
+    echo FAILED > "$logs/hand-off_views_against_the_layout.status"
+    echo FAILED > "$logs/hand-off_views_against_the_layout,_ECO.status"
+fi
 
 echo
 failures=0

@@ -1,0 +1,2 @@
+/^    pin("start") {$/a\
+      direction input ;
