@@ -9,10 +9,11 @@ whose host sits outside the block. The block routes on M1 to M7 and has its
 supply pins on M7. Ports, stream protocol and registers are specified in
 Bitterroot-QRD interface.
 
-The block is not signed off. Its open items, each with its figure, are
-listed in ``signoff/pending``. The ones that reach the chip are a setup miss
-of 6.4 ps at SS on one estimator port (run w7) and the partitions that are
-not signed off.
+The base revision is signed off at every level, and so is the ECO
+revision's lane (runs w14). The ECO top passes every check that sign-off runs
+on it except ``frozen``, which the command stops on a database equal to its
+start, since the ECO top's database is the base top's. The open items, each
+with its figure, are listed in ``signoff/pending``.
 
 Instances on the chip
 ---------------------
@@ -55,11 +56,12 @@ The block was timed with every input, the clock inputs included, driven by
 must give an edge no slower than that cell. Inside the block, the clock is
 carried from the ports at the middle of the north edge to the partitions'
 clock pins by buffer chains along the channels, and every register of the
-hierarchy is balanced to one arrival. In run r7 the registers are clocked
-about 705 ps after the ``clk`` port at SS, and the staging partition's
-registers 50 ps later. The top's own ``clk`` registers read a mean arrival of 685 ps at SS,
-501 ps at TT and 393 ps at FF, and its ``ring_clk`` registers 464 ps, 329 ps
-and 253 ps (run w7).
+hierarchy is balanced to one arrival. In run r14 the top's own ``clk``
+registers are clocked 704 ps after the ``clk`` port at SS and 395 ps at FF,
+and its ``ring_clk`` registers 467 ps and 256 ps after ``ring_clk``. The
+partitions' clock pins are reached 352 ps after the ports at SS on average,
+and a lane's registers 354 ps after its pin, so the lanes' registers sit
+within a few ps of the top's (``make clock-report``).
 
 Resets
 ------
@@ -185,16 +187,18 @@ get half a period. ``rst_n`` and ``ring_rst_n`` have no budget, because they
 are asserted asynchronously. Their paths to the reset synchronizers are
 bounded by 1,250 ps inside the block.
 
-In run w7 the routed block meets every budget except one. ``est_data[20]``
-misses setup at SS in ``func`` by 6.4 ps, and flat timing of the hierarchy
-reads -0.3 ps on the same path (run r7). It meets setup at TT and FF.
+In run w14 the routed block meets every budget at every corner. The worst
+``func`` setup slack at SS is +29.6 ps, from ``est_data[48]`` into the
+staging partition, as the top's own run reads it with the partitions'
+views. Flat timing of the hierarchy reads +23.4 ps at SS (run r14), and that
+figure stands. Hold at FF is met with +6.2 ps in flat timing.
 
 Power and IR drop
 -----------------
 
 The block has one supply, ``VDD`` with its return ``VSS``. Its supply pins
-are the M7 straps (0.544 um wide at a pitch of 2.176 um), 224 pin shapes on
-each net (run w7). The chip's grid connects to them from M8.
+are the M7 straps (0.544 um wide at a pitch of 2.176 um), 224 pin shapes on each net (run w14). The
+chip's grid connects to them from M8.
 
 Power is that of the testbench's workload run at the TT corner (0.70 V,
 25 C), with the activity of a run without cell delays, so glitch power is
@@ -214,31 +218,37 @@ and the figures per macro of the sign-off configurations (5 mW for each
      - Run
    * - ``qrd_lane``, each of four
      - 51.1 mW
-     - 0.83%
+     - 0.83% (5.80 mV)
      - 1.19% (8.32 mV)
      - 1.5%
-     - w8
+     - w14
    * - ``qrd_staging``
      - 135.9 mW
-     - 0.49%
-     - 0.50%
+     - 0.48% (3.36 mV)
+     - 0.48% (3.38 mV)
      - 1.5%
-     - w7
+     - w14
    * - ``qrd_top``, partitions included
-     - 341.0 mW
-     - 0.88% (6.15 mV)
+     - 341.1 mW
+     - 0.88% (6.14 mV)
      - 0.90% (6.33 mV)
      - 1.5%
-     - w7
+     - w14
    * - lane and top summed
      -
      - 1.71%
      - 2.09%
      - 3%
-     - w7, w8
+     - w14
+   * - ECO lane, each of four
+     - 51.2 mW
+     - 0.83% (5.80 mV)
+     - 1.19% (8.32 mV)
+     - 1.5%
+     - w14
 
-One instance draws 341.0 mW, about 490 mA on each rail at 0.70 V, and the
-four instances 1,364 mW. The drops are static, with ideal supplies at each
+One instance draws 341.1 mW (341.3 mW in the ECO revision), about 490 mA
+on each rail at 0.70 V, and the four instances 1,365 mW. The drops are static, with ideal supplies at each
 level's own pins, and are given as a share of the 0.70 V supply of the
 analysis. The top's drop is analysed with every partition drawing its own
 power at its M6 pins. The drops of the levels add, so the limit of 3% on
@@ -364,7 +374,8 @@ top are tied low in the RTL and connected in the netlists and layouts. Each
 lane's chains reach its ports at the foot of the channel through buffer
 chains along the channel. ``make scan-sim`` shifted a pattern through every
 chain of every level, the top's lane chains through those port chains (run
-r7).
+r14, 19 checks), and ``make scan-sim-eco`` through the ECO lane's chains,
+with the floor's 18 flops in them, alone and in the top (16 checks).
 
 Hand-off views
 --------------
@@ -399,13 +410,35 @@ the typical-only SRAM views at all three corners and is an estimate.
 
 What was run and what was not:
 
-- The partitions' LEF and Liberty views at each corner were written by
-  ``make abstract-lane`` and ``abstract-staging`` in the same way, and the
-  top of run r7 was built on them and run through sign-off (run w7).
-- No run of ``make handoff`` is recorded, so the views of ``qrd_top``
-  have not been compared with its routed database or with flat timing.
+- ``make handoff`` ran at the end of run r14 (commit ``6a6658f``) and wrote
+  the views of both revisions: ``qrd_lane``, ``qrd_staging`` and ``qrd_top``
+  under ``build/handoff/base``, and the ECO lane and the ECO top under
+  ``build/handoff/eco``. Staging is one database in both revisions.
+- The ECO top is the base top's database with the ECO lanes in it. Its GDS
+  is the base top's DEF streamed with the ECO lane's layout, and its netlist
+  and parasitics are the base top's, because the top's own cells, wires,
+  tree and pins are unchanged. Its Liberty views are written from that
+  database with the ECO lane's views inside.
+- ``make check-views`` compared the views of run r13 (the same layouts as
+  r14, whose ``record`` checks pass against them) with the routed layouts in
+  the flow's constraints. The LEF of every level holds exactly the routed
+  pins, on the layers and at the places of its pin order file, and its size
+  is the die. The setup and hold arcs agree with timing of the routed layout
+  within 2.7 ps at every level and corner, the top's timed flat with its
+  partitions' netlists and parasitics. The clock-to-output arcs do not, in
+  two ways that a user of the views must allow for. Each output has one
+  table, built from the max arrival, so the earliest change of an output is
+  up to 230 ps (lane), 170 ps (staging) and 453 ps (top) before the time
+  that the view gives, largest on the ring outputs, and hold at a receiving
+  register must be checked with the min arrival of flat timing, not with the
+  view. The top's output max arcs read up to 15.1 ps early at the load index
+  of 46 fF (``dm_data[84]``), because the table leaves out the added delay of
+  the port wire under load, so setup at a receiver is to be taken from flat
+  timing too. Six inputs of the lane (bits of ``rd_data`` that no logic
+  reads) have no arc, and no path in the layout either. The ECO lane's
+  views of r14 compare as the base lane's do (setup and hold within 0.01 ps,
+  output max within 1.8 ps, output min up to 242 ps late). The ECO top's
+  views were not compared: the check was stopped to leave memory to the
+  release runs.
 - The block has not been timed, analysed for IR drop or checked for DRC and
   LVS in a chip context. Its own DRC and LVS treat the SRAMs as black boxes.
-- The ECO revision exists as RTL and model patches whose directed cases pass
-  (``make eco-bench``). Its layout, sign-off and views are not started, so
-  every view above is of the base revision.

@@ -1109,8 +1109,10 @@ ECO revision.
 Implementation
 ~~~~~~~~~~~~~~
 
-The lane's register block holds ``FLOOR`` and the batch copy, 12 flops
-that join the lane's ``clk`` scan chain. The exponent comparison and the
+The lane's register block holds ``FLOOR`` and the batch copy (12 flops),
+and the ring stop's read-back register grows by the 6 bits of the field.
+All 18 flops are scan flops on the lane's ``clk`` tree and join its ``clk``
+scan chain next to their neighbours. The exponent comparison and the
 substitution multiplexers sit in front of the stage 4 registers of the
 generator, where `ECO readiness`_ keeps slack for them. No stage, port of the
 lane or schedule changes.

@@ -670,6 +670,26 @@ Each check has been seen to fail:
    * - one layer of ``eco_boundary`` changed from 401 to 402 in its trace
      - ``scripts/eco_cases.py --check`` reports the trace as not the patched model's
 
+The ECO revision's sign-off configurations run the testbench through a
+patched copy (``eco/tb.patch``, applied by ``make`` to ``build/eco/tb``) that
+reads its stimulus and traces from ``build/eco/cases``. There
+``make eco-cases`` writes the patched model's traces for every stimulus of
+``tests/cases``, so the base cases run against the ECO revision's traces
+(``ring`` reads ``CTRL`` back with the field). Sign-off takes at most twelve
+runs, so the regression of both ECO configurations is the eight base runs
+with ``eco_boundary``, ``eco_floor_max``, ``eco_midwrite`` and ``eco_rank``.
+``eco_zero_column``, ``eco_floor_zero`` and ``eco_resets`` run on the patched
+RTL only, in ``make eco-bench``, and not on the ECO netlists.
+
+The ECO lane's mutant draw (``signoff run --only coverage,mutants`` on the
+patched RTL, at commit ``6a6658f``) passes with five survivors, the same
+five as the base lane's draw: the request synchronizer's clear, the read
+enable of factor buffer 1, bit 33 of ``total_up``, the enable of
+``seed_wdata`` and the reset of ``fetch1``. The reasons given above for the
+base apply unchanged, because the patch does not touch those lines. The
+floor's own logic has no survivor in this draw, which does not show that
+every mutant of it would be caught.
+
 Flat timing
 -----------
 

@@ -156,30 +156,26 @@ doc/images/qrd_lane_eco.png: $(ECO_LANE)/pnr/final.odb $(PNR_SCRIPTS)/image.tcl
 ECO_FROZEN_LEF ?= $(ECO_LANE)/pnr/qrd_lane.lef
 
 .PHONY: eco-top-frozen eco-top-frozen-bad
-eco-top-frozen: $(ECO_TOP)/pnr/final.odb $(ECO_TOP)/pnr/final.def
+# compares what is built and builds nothing, so a missing file fails
+eco-top-frozen:
 	@status=0; \
 	for pair in "$(ECO_FROZEN_LEF) build/qrd_lane/pnr/qrd_lane.lef" \
 	    "$(ECO_TOP)/pnr/final_stream.def build/qrd_top/pnr/final_stream.def" \
-	    "$(ECO_TOP)/pnr/final.odb build/qrd_top/pnr/final.odb" \
-	    "$(ECO_TOP)/pnr/final.def build/qrd_top/pnr/final.def"; do \
+	    "$(ECO_TOP)/pnr/final.odb build/qrd_top/pnr/final.odb"; do \
 	  set -- $$pair; \
-	  if cmp -s $$1 $$2; then echo "same: $$1 and $$2"; else echo "FAIL differ: $$1 and $$2"; status=1; fi; \
+	  if cmp -s $$1 $$2; then echo "same: $$1 and $$2"; else echo "FAIL differ or missing: $$1 and $$2"; status=1; fi; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL eco-top-frozen"; exit 1; fi; echo "PASS eco-top-frozen"
 
-$(ECO_TOP)/pnr/final.def: build/qrd_top/pnr/final.def
-	@mkdir -p $(@D)
-	cp $< $@
-
 # a lane abstract with one pin moved must fail it
-eco-top-frozen-bad: $(ECO_LANE)/pnr/qrd_lane.lef
+eco-top-frozen-bad:
 	@mkdir -p $(ECO_BUILD)/frozen-bad
-	@awk '/^  PIN /{pin++} pin==1 && /RECT/ && !done {$$2 = $$2 + 0.096; $$4 = $$4 + 0.096; done=1} {print}' \
-	  $< > $(ECO_BUILD)/frozen-bad/qrd_lane.lef
+	@awk '/^  PIN /{pin++} pin==1 && /^ *RECT / && !done {$$2 = $$2 + 0.096; $$4 = $$4 + 0.096; done=1} {print}' \
+	  $(ECO_LANE)/pnr/qrd_lane.lef > $(ECO_BUILD)/frozen-bad/qrd_lane.lef
 	@if $(MAKE) --no-print-directory eco-top-frozen ECO_FROZEN_LEF=$(ECO_BUILD)/frozen-bad/qrd_lane.lef \
 	    > $(ECO_BUILD)/frozen-bad/run.log 2>&1; then \
 	  echo "eco-top-frozen-bad: expected a FAIL"; exit 1; \
-	elif grep -q 'FAIL differ: $(ECO_BUILD)/frozen-bad/qrd_lane.lef' $(ECO_BUILD)/frozen-bad/run.log; then \
+	elif grep -q 'FAIL differ or missing: $(ECO_BUILD)/frozen-bad/qrd_lane.lef' $(ECO_BUILD)/frozen-bad/run.log; then \
 	  echo "eco-top-frozen-bad: failed as expected"; \
 	else \
 	  echo "eco-top-frozen-bad: failed for another reason"; cat $(ECO_BUILD)/frozen-bad/run.log; exit 1; \

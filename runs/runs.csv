@@ -48,3 +48,21 @@ r12,645d951,qrd_staging,GDS,6.5,0,6.2,0,0,,,r12-closing-rebuild.rst
 w12,ae614d5,qrd_lane,SIGNOFF PASS,43.2,0,6.4,,0,,,r12-closing-rebuild.rst
 w12,ae614d5,qrd_staging,SIGNOFF PASS,4.3,0,6.2,,0,,,r12-closing-rebuild.rst
 w12,ae614d5,qrd_top,SIGNOFF PASS,,,,,0,,,r12-closing-rebuild.rst
+r13,e03896a,qrd_lane,GDS,43.2,0,6.4,0,0,74697,9679.8,r13-clean-signoff.rst
+r13,e03896a,qrd_staging,GDS,4.3,0,6.2,0,0,21190,2512.7,r13-clean-signoff.rst
+r13,e03896a,qrd_lane_eco,GDS,40.6,0,7.2,0,0,,9701.7,r13-clean-signoff.rst
+w13,e03896a,qrd_lane,SIGNOFF PASS,43.2,0,6.4,,0,,,r13-clean-signoff.rst
+w13,e03896a,qrd_staging,SIGNOFF PASS,4.3,0,6.2,,0,,,r13-clean-signoff.rst
+w13,e03896a,qrd_lane_eco,SIGNOFF FAIL (bench: base traces),40.6,0,7.2,,0,,,r13-clean-signoff.rst
+w13,e03896a,qrd_top,killed (out of memory),,,,,,,,r13-clean-signoff.rst
+w13,e03896a,qrd_top_eco,killed (out of memory),,,,,,,,r13-clean-signoff.rst
+g1,e03896a,qrd_top,grid DRC pass,,,,,0,,,r13-clean-signoff.rst
+r14,6a6658f,qrd_lane,GDS,43.2,0,6.4,0,0,74697,9679.8,r13-clean-signoff.rst
+r14,6a6658f,qrd_staging,GDS,4.3,0,6.2,0,0,21190,2512.7,r13-clean-signoff.rst
+r14,6a6658f,qrd_lane_eco,GDS,40.6,0,7.2,0,0,,9701.7,r13-clean-signoff.rst
+w14,6a6658f,qrd_lane,SIGNOFF PASS,43.2,0,6.4,,0,,,r13-clean-signoff.rst
+w14,6a6658f,qrd_staging,SIGNOFF PASS,4.3,0,6.2,,0,,,r13-clean-signoff.rst
+w14,6a6658f,qrd_lane_eco,SIGNOFF PASS,40.6,0,7.2,,0,,,r13-clean-signoff.rst
+r14,6a6658f,qrd_top,GDS,29.6,0,9.7,0,0,2812,535.1,r13-clean-signoff.rst
+w14,6a6658f,qrd_top,SIGNOFF PASS,29.6,0,9.7,,0,,,r13-clean-signoff.rst
+w14,6a6658f,qrd_top_eco,SIGNOFF FAIL (frozen and goals: tool),29.6,0,9.7,,0,,,r13-clean-signoff.rst

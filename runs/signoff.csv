@@ -16,6 +16,24 @@ qrd_lane,setup_slack_ns,0.043202
 qrd_lane,synth_cells,65512
 qrd_lane,timed_endpoints,37864
 qrd_lane,wire_length_um,311442
+qrd_lane_eco,bench_batch_cycles,5584
+qrd_lane_eco,bench_cycles_per_matrix,87.281
+qrd_lane_eco,bench_cycles_per_matrix_whole,92.09
+qrd_lane_eco,bench_slots_per_record,336
+qrd_lane_eco,cell_area_um2,9701.69
+qrd_lane_eco,core_area_um2,17496
+qrd_lane_eco,die_area_um2,18083.9
+qrd_lane_eco,eco_cells,179
+qrd_lane_eco,excepted_endpoints,412
+qrd_lane_eco,exceptions,6
+qrd_lane_eco,hold_slack_ns,0.007178
+qrd_lane_eco,max_delays_ns,1.25
+qrd_lane_eco,period_ns,1.25
+qrd_lane_eco,power_mw,51.1842
+qrd_lane_eco,setup_slack_ns,0.040638
+qrd_lane_eco,synth_cells,65294
+qrd_lane_eco,timed_endpoints,37936
+qrd_lane_eco,wire_length_um,314038
 qrd_staging,bench_batch_cycles,5584
 qrd_staging,bench_cycles_per_matrix,87.281
 qrd_staging,bench_cycles_per_matrix_whole,92.09
@@ -50,3 +68,20 @@ qrd_top,setup_slack_ns,0.0296
 qrd_top,synth_cells,831
 qrd_top,timed_endpoints,3302
 qrd_top,wire_length_um,142976
+qrd_top_eco,bench_batch_cycles,5584
+qrd_top_eco,bench_cycles_per_matrix,87.281
+qrd_top_eco,bench_cycles_per_matrix_whole,92.09
+qrd_top_eco,bench_slots_per_record,336
+qrd_top_eco,cell_area_um2,535.115
+qrd_top_eco,core_area_um2,122276
+qrd_top_eco,die_area_um2,128715
+qrd_top_eco,excepted_endpoints,364
+qrd_top_eco,exceptions,8
+qrd_top_eco,hold_slack_ns,0.009652
+qrd_top_eco,max_delays_ns,1.25
+qrd_top_eco,period_ns,1.25
+qrd_top_eco,power_mw,341.331
+qrd_top_eco,setup_slack_ns,0.0296
+qrd_top_eco,synth_cells,831
+qrd_top_eco,timed_endpoints,3302
+qrd_top_eco,wire_length_um,142976

@@ -7,126 +7,174 @@ detected layers, correctly rounded in 16-bit fixed point. Four hardened lane
 partitions do the arithmetic, a staging partition reorders the estimator's
 stream into lane order and collects the results, and the top holds the lane
 schedule and the register ring. It is implemented in the ASAP7 kit at 800 MHz
-(SS, 0.63 V, 100 C).
+(SS, 0.63 V, 100 C), in two revisions: the base, and the ECO revision, which
+adds a regularization floor to each lane's back-substitution reciprocals.
 
-![qrd_top routed, run r12](doc/images/qrd_top.png)
+![qrd_top routed, run r14](doc/images/qrd_top.png)
 
-Both partitions are **signed off**: the whole runs w12 of `qrd_lane` and
-`qrd_staging` end in SIGNOFF PASS (28 checks passed each). The top's whole run w12 ends in SIGNOFF PASS too (29 checks passed, `levels` among them), so the base revision is signed off at every level. The
-RTL is frozen (see the specification, RTL freeze), with one change since: the
-collector's pop is restructured so that `dm_ready` selects last, proved equal
-to the previous collector. Every level was built by `make` into an empty
-build folder (layout r12: the partitions at commit `645d951`, then
-`make signoff` at commit `ae614d5`, which built the top and ran the sign-off
-runs w12; record `runs/r12-closing-rebuild.rst`). Flat timing across the
-hierarchy, the scan shift and four-state simulations pass on r12. The ECO
-revision is not signed off: its lane layout was killed for memory beside the
-top's sign-off. The pictures of the three levels are those of layout r12.
+The base revision is **signed off at every level** from one `make signoff`
+in a fresh clone with an empty build folder (run r14 and its sign-off runs
+w14, commit `6a6658f`): `qrd_lane`, `qrd_staging` and `qrd_top` end in
+SIGNOFF PASS, and flat timing, the scan shift and four-state simulations,
+the clock tree report and the routed-cell and SLVT checks pass. In the same
+run the ECO lane ends in SIGNOFF PASS. The ECO top passes 28 checks but is
+**not signed off**: signoff stops its `frozen` check because the top's
+database is the base's unchanged, and the goal on cells added and moved
+reads that check (two `tool:` rows in `signoff/pending`). The RTL is frozen
+(see the specification, RTL freeze). The hand-off views are built for both
+revisions, but their clock-to-output arcs disagree with timing of the
+layout, and release 1.0 has not been made (Closed and open).
 
 ## Targets
 
-The figures come from layout r12 and its sign-off runs w12 (commit
-`ae614d5`), with `make flat-timing`, `make scan-sim` and
-`tests/fourstate/run.sh` of the same `make signoff`. Figures marked as
-estimates rest on the typical-only SRAM views.
+The figures come from the clean run r14 and its sign-off runs w14 (commit
+`6a6658f`): `make signoff` in a fresh clone with an empty build folder,
+which built both revisions to GDS, ran `signoff run` on each configuration
+and ran the own checks. Figures marked as estimates rest on the
+typical-only SRAM views.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, steady state | at most 90 cycles a record | 87.281 | w12, bench `test=workload` |
-| Throughput, whole run from reset | | 92.090 | w12, bench `test=workload` |
-| Port traces | cycle-exact against the model | 12 of 12 bench items pass at every level | w12 bench |
-| Coverage | 90% lines and branches | pass at every level | w12, also in CI |
-| Mutants | 85% of 30, 70% of 20 | pass at every level | w12 |
-| Gate-level runs, seeds 1 to 3 and all-ones | cycle-exact | pass at every level (16 of 16 items at the top) | w12 |
-| RTL comparison | every register | pass at every level, the lane with 9,201 registers paired | w12 |
-| Setup / hold at SS, TT, FF, func and shift | met | lane +43.2 / +6.4 ps; staging +4.3 / +6.2 ps; top passes (36 of 36 items) | w12 |
-| Flat timing across the hierarchy | met | func: setup +23.4 ps at SS, hold +6.2 ps at FF; shift: hold +8.8 ps at FF; met at every corner | r12, `make flat-timing` |
-| Clock-pin slew, port-register skew | 60 ps at TT; 62.5 ps | pass at every level (`clocks`) | w12 |
-| Slew, capacitance, fanout | limits of the libraries, slew 320 ps | pass at every level | w12 |
-| Static IR drop | 1.5% each level, 3% summed | pass at every level (estimates: typical SRAM views) | w12 |
-| Power, workload | | lane 51.1 mW, staging 135.9 mW (estimates: typical SRAM views) | w12 |
-| SLVT share | at most 28% each level | 0% after synthesis at every level; routed share not measured on r12 | CI, `scripts/slvt_share.py` |
-| Outline | lane 18,100, staging 25,700, top 128,800 um2 | 18,084, 25,672; the top's `size` passes | w12 |
-| Routing layers | M1 to M6 partitions, M1 to M7 top | `routing` passes at every level | w12 |
-| DRC and LVS | clean | lane and staging pass both; top passes both | w12 |
-| Normalize stage slack (ECO reserve) | at least 80 ps | +551 ps | p2, `scripts/loop_slack.tcl` |
-| Scan chains shifted | every chain | every chain of every level, the top's lane chains through its port chains (19 checks pass) | r12, `make scan-sim` |
+| Throughput, steady state | at most 90 cycles a record | 87.281 in both revisions | w14, bench `test=workload` |
+| Throughput, whole run from reset | | 92.090 in both revisions | w14, bench `test=workload` |
+| Rotation loop | 16 cycles | 16 in both revisions (the ECO adds no stage; the port traces are cycle-exact) | w14 bench |
+| Port traces | cycle-exact against the model | every bench run passes at every level: 8 runs in the base, the same 8 against the ECO model's traces and 4 of the floor's directed cases in the ECO revision | w14 bench |
+| Coverage | 90% lines and branches | pass at every level of both revisions | w14, also in CI |
+| Mutants | 85% of 30, 70% of 20 | pass at every level of both revisions | w14 |
+| Gate-level runs, seeds 1 to 3 and all-ones | cycle-exact | pass at every level of both revisions | w14 |
+| RTL comparison and equivalence | every register | pass at every level, the ECO levels against the patched RTL | w14 |
+| Setup / hold at SS, TT, FF, `func` and `shift` | met | lane +43.2 / +6.4 ps; staging +4.3 / +6.2 ps; top +29.6 / +9.7 ps; ECO lane +40.6 / +7.2 ps; ECO top +29.6 / +9.7 ps | w14 |
+| Flat timing across the hierarchy | met | base: `func` setup +23.4 ps at SS, hold +6.2 ps at FF, `shift` hold +8.8 ps at FF; ECO: +27.0, +6.2 and +7.3 ps; met at every corner | r14, `make flat-timing`, `flat-timing-eco` |
+| Clock-pin slew, port-register skew | 60 ps at TT; 62.5 ps | pass at every level (`clocks`), port skew 32.7 ps in the lane and 22.3 ps in staging at SS | w14 |
+| Slew, capacitance, fanout | limits of the libraries, slew 320 ps | pass at every level | w14 |
+| Static IR drop, VDD / VSS | 1.5% each level, 3% summed | lane 0.83 / 1.19%, staging 0.48 / 0.48%, top 0.88 / 0.90%; lane and top summed 1.71 / 2.09% (estimates) | w14 |
+| Power, workload at TT | | lane 51.1 mW (ECO 51.2 mW), staging 135.9 mW, top 341.1 mW with its partitions (ECO 341.3 mW) (estimates) | w14 |
+| SLVT share, routed | at most 28% each level | lane 1.0%, staging 0.4%, top 0.4% | r14, `make report-routed` |
+| Outline | lane 18,100, staging 25,700, top 128,800 um2 | 18,084, 25,672, 128,715 | w14 |
+| Routing layers | M1 to M6 partitions, M1 to M7 top | `routing` passes at every level | w14 |
+| DRC and LVS | clean | pass at every level of both revisions; the top's grid before routing passes DRC too | w14, g1 |
+| ECO cells | at most 300 added or moved a lane | 179 added, 0 moved | w14 `goals`, r14 `eco_floor.rpt` |
+| ECO frozen layout | floorplan, macros, grid, tree and pins unchanged | `frozen` passes: 0 changes of ports, pins, pin order, outline, placement and clock tree in the lane; in the top, signoff does not run `frozen` on a database equal to its start (`tool:` row), and `make eco-top-frozen` finds the lane abstracts, the top's DEF and its database equal in both revisions | w14 |
+| Normalize stage slack after the ECO | at least the 80 ps reserved | +447.7 ps at SS | r14, `eco_floor.rpt` |
+| Scan chains shifted | every chain | every chain of every level, the top's lane chains through its port chains (19 checks); ECO lane and top (16 checks) | r14, `make scan-sim`, `scan-sim-eco` |
+| Hand-off views | built for both revisions, checked against the layout | built; pins and setup and hold arcs agree, clock-to-output arcs do not (Closed and open) | r14 `make handoff`, r13 `make check-views` |
 
 The requirements estimate the design at about 132,000 cells. With
 `ARRAY_WIDTH` at 2, the smallest width that meets 90 cycles a record, it
 measures more, and the plan is corrected to the measured size rather than
 padded or cut (specification, Size).
 
-| Level | Estimate | Corrected plan, synthesized | Routed (r3, top r7) |
-|---|---|---|---|
-| `qrd_lane`, each | 26,000 | 64,944 | 74,810 |
-| `qrd_lane`, four instances | 104,000 | 259,776 | 299,240 |
-| `qrd_staging` | 19,000 | 11,662 | 24,555 |
-| `qrd_top`, own logic | 9,000 | 831 | 2,816 |
-| Total | 132,000 | 272,269 | 326,611 |
+| Level | Estimate | Corrected plan, synthesized | Synthesized, w14 | Routed, r14 |
+|---|---|---|---|---|
+| `qrd_lane`, each | 26,000 | 64,944 | 65,512 | 74,697 |
+| `qrd_lane`, four instances | 104,000 | 259,776 | 262,048 | 298,788 |
+| `qrd_staging` | 19,000 | 11,662 | 11,636 | 21,190 |
+| `qrd_top`, own logic | 9,000 | 831 | 831 | 2,812 |
+| Total | 132,000 | 272,269 | 274,515 | 322,790 |
+
+The routed counts are those of `make report-routed` in r14, with the 28
+SRAMs counted apart.
+
+## The two revisions
+
+The ECO revision adds a 6-bit regularization floor field (bits 13:8 of each
+lane's `CTRL`) and, in the normalize stage, substitutes the floor for the
+sum of squares of a back-substitution diagonal whose exponent lies below it
+(specification, ECO revision). The frozen RTL, model and scripts build the
+base; `eco/` holds the patches of the RTL, the model and the testbench, which
+`make` applies to copies. The ECO lane is a scripted stage on the base's
+routed lane database: new scan flops on existing clock leaves, stitched into
+the lane's chain next to their neighbours, incremental placement and
+routing, and hold, slew and capacitance repair. The ECO top is the base
+top's database with the ECO lanes in it, and staging is one database in both.
+
+| Lane, run r14 / w14 | Base | ECO |
+|---|---|---|
+| Cells synthesized | 65,512 | 65,294 (the patched RTL) |
+| Cells routed | 74,697 | the base's with 179 added, 0 moved, 0 removed |
+| Cell area | 9,679.8 um2 | 9,701.7 um2 |
+| Wire length | 311,440 um | 314,040 um |
+| Setup / hold, worst | +43.2 / +6.4 ps | +40.6 / +7.2 ps |
+| Normalize stage setup slack at SS | +551 ps (placement p2; not measured on r14) | +447.7 ps |
+| Power, workload at TT (estimate) | 51.14 mW | 51.18 mW |
+| Flat timing of the top, `func` setup at SS / hold at FF | +23.4 / +6.2 ps | +27.0 / +6.2 ps |
+
+The run record `runs/r13-clean-signoff.rst` gives the ECO stage's report and
+the comparison.
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the bit- and cycle-exact reference model,
-the full RTL (frozen), the self-checking testbench, synthesis with every
-register named after the RTL (the lane's RTL comparison now passes),
-constraints by mode, the fixed outlines, floorplan, power grid, placement,
-scan chains, clock trees, routing, the routed-database ECO stage in two
-rounds, fill and GDS of every level, the partitions' views for the top (one
-corner a session, without the flow's port drivers and loads), and the
-project's own floorplan, scan shift, four-state, flat timing, clock tree,
-SLVT, cell-count, utilization and loop-slack checks. Coverage and mutants run
-in CI. Both partitions are signed off on layout r12 (runs w12). The interface and
-integration notes cover the register map of both revisions and the chip's
-view of the block.
+Closed: the specification (`doc/`), the bit- and cycle-exact reference
+model, the full RTL (frozen) and the ECO revision's patches, the
+self-checking testbench with the floor's directed cases, synthesis with every
+register named after the RTL, constraints by mode, the fixed outlines,
+floorplan, power grid (its DRC before routing passes, run g1), placement,
+scan chains, clock trees, routing, the routed-database ECO stage, fill and
+GDS of every level, and the ECO stage on the routed lane. Every level of the
+base and the ECO lane are signed off (w14). The own floorplan, scan shift, four-state,
+flat timing, clock tree, SLVT, cell-count and utilization checks pass; the
+loop-slack script last ran at placement p2. The pin order files (`flow/pins/`), the ring register map of both
+revisions (`doc/interface.rst`) and the integration notes
+(`doc/integration.rst`) are written. `make handoff` builds GDS, LEF,
+Liberty at three corners, netlist, SPEF and the SDC of each mode for every
+level of both revisions.
 
 Open:
 
-- the hand-off views (`make handoff`), stopped unfinished to land this record;
-- `make grid-drc-top`, which failed on the top's unplaced cells and now
-  streams the grid without them (not run since; in `signoff/pending`);
-- the ECO revision (below).
-
-The ECO revision (the regularization floor) has its specification, RTL and
-model patches in `eco/`, its directed cases pass on the patched RTL against
-the patched model (`make eco-bench`), and its layout stage
-(`make eco-layout-lane`) and sign-off configurations
-(`signoff/qrd_lane_eco.toml`, `signoff/qrd_top_eco.toml`, the top being the
-base top's database with the ECO lanes) exist, with `make eco-top`,
-`make handoff` for both revisions, and the own checks on the ECO revision
-(`make fourstate-eco`, which passes, `scan-sim-eco`, `flat-timing-eco`). In
-r10 and again in r12 the ECO layout was killed by the kernel for memory
-(12.2 GB in its detailed route, beside the top's sign-off), so no routed ECO
-lane, ECO top, hand-off views of the ECO revision or release exist. It needs
-a run of its own, after the base's sign-off rather than beside it. The
-pin stage reads the committed pin order files `flow/pins/LEVEL.pins`.
+- `qrd_top_eco:frozen` and `qrd_top_eco:goals` in `signoff/pending`, both
+  `tool:`: signoff ends the ECO top's `frozen` check with "frozen.start is
+  the final layout itself", because the ECO top's database equals the base
+  top's (the ECO lanes keep the base lane's abstract), and the goal
+  `eco_cells` reads that check's figures. Every other check of the ECO top
+  passes (w14). `make eco-top-frozen` stands in: it compares the ECO lane's
+  abstract, the top's DEF and its database with the base's, and
+  `make eco-top-frozen-bad` shows it failing on an abstract with one pin
+  moved.
+- `views` in `signoff/pending`: `make check-views` finds the LEF pins and
+  the setup and hold arcs of every level's views in agreement with the routed
+  layout, but not the clock-to-output arcs. OpenSTA's `write_timing_model`
+  gives each output one table, from max arrivals, so the earliest change of
+  an output is up to 453 ps (the top's ring outputs) before the view's time,
+  and the top's output max arcs read up to 15.1 ps early at a 46 fF load.
+  The integration notes say how to allow for it. The ECO lane's views
+  compare as the base lane's; the ECO top's were not compared.
+- Release 1.0: `signoff run --release` passed on `qrd_lane` and
+  `qrd_staging` (layout r13, commit `e03896a`, the same layouts as r14), and
+  has not been run on the ECO lane or on either top, so no release commit is
+  named yet.
+- Three of the floor's seven directed cases (`eco_zero_column`,
+  `eco_floor_zero`, `eco_resets`) run only on the patched RTL
+  (`make eco-bench`), because sign-off takes at most twelve bench runs.
+- CI aims at 20 minutes; its last dry run (commit `1db756b`, on a clean clone with an empty HOME, at low priority beside two sign-off runs) passed 16 of 16 in 27 minutes.
 
 ## Using it
 
 The tools come with the machine: `signoff` (the project's sign-off command,
 which the project needs and never wraps), Yosys, OpenROAD, OpenSTA,
-Verilator, Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`.
+Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | Does |
 |---|---|
 | `make test` | the test command: quotient and four-state checks, function sign-off of every level with coverage and mutants, lane to placement, floorplan and scan check, early sign-off of every level, SLVT share |
-| `make signoff` | every level from the committed files to GDS, then `signoff run` on each level and the own checks, with a log in `build/signoff.log`; the partitions are built side by side at `PART_THREADS` threads each (7 by default) and `SIGNOFF_RECORD=1` records the figures of a run after a change (`signoff run --record`); several hours, so `make signoff-background` starts it with `nohup` |
+| `make signoff` | both revisions from the committed files to GDS, `signoff run` on every configuration, the own checks and the hand-off views, with a log in `build/signoff.log`; the partitions are built side by side at `PART_THREADS` threads each (7 by default), the top at `PNR_THREADS` (8), and `SIGNOFF_RECORD=1` records the figures of a run after a change (`signoff run --record`); about four hours, so `make signoff-background` starts it with `nohup` |
 | `make bench` | the testbench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth` | synthesis of every level |
 | `make place-lane`, `cts-lane`, `groute-lane`, `route-lane`, `eco-lane`, `final-lane` | the lane to each stage, `final-lane` ending in GDS (likewise `-staging` and `-top`) |
 | `make abstract-lane`, `abstract-staging` | a routed partition's LEF and its Liberty view at each corner |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC of every level under `build/handoff/base`, and of the ECO lane and top under `build/handoff/eco` |
+| `make check-views`, `check-views-eco`, `check-views-bad` | each level's LEF against its routed pins and the pin order file, and its Liberty views at each corner against timing of the routed layout (the top flat, with its partitions' netlists and parasitics); the bad cases show the check failing |
 | `make pin-order` | writes the pin order files that the pin stage reads from each level's pin stage |
 | `make report-routed` | routed cell counts, utilization and SLVT share |
 | `make flat-timing`, `make clock-report` | flat timing of the routed top with the partitions' netlists and parasitics; insertion delay and skew of every level |
 | `make scan-sim` | shifts a pattern through every chain of the routed levels, the top with its partitions |
-| `make grid-drc-top` | the top's power grid with the partitions, streamed before placement without the top's own cells and run through the DRC of `signoff` (about 3.5 hours) |
+| `make grid-drc-top` | the top's power grid with the partitions, streamed before placement without the top's own cells and run through the DRC of `signoff` (about 75 minutes at `-j 4`) |
 | `make eco-bench`, `eco-lint` | the ECO revision's RTL and model patched onto copies, its regression with the directed cases, and its lint |
-| `make eco-layout-lane`, `eco-synth-lane`, `eco-designs` | the ECO revision laid onto the base's routed lane, the patched RTL synthesized, and the design files of the ECO lane and top |
-| `make eco-abstract-lane`, `eco-top` | the ECO lane's views, and the ECO top's GDS (the base top's DEF with the ECO lane's layout) |
+| `make eco-layout-lane`, `eco-synth-lane`, `eco-designs` | the ECO revision laid onto the base's routed lane, the patched RTL synthesized, and the design files of the ECO lane and top with the patched testbench and the ECO model's traces |
+| `make eco-abstract-lane`, `eco-top`, `eco-images` | the ECO lane's views, the ECO top's GDS (the base top's DEF with the ECO lane's layout), and the ECO lane's picture |
 | `make fourstate-eco`, `scan-sim-eco`, `flat-timing-eco` | the own checks on the ECO revision |
+| `make eco-top-frozen`, `eco-top-frozen-bad` | the ECO top's lane abstract, DEF and database against the base's, standing in for `frozen`, and its failing case |
 
 `build/` holds every result and can be a link to a cache folder. `make`
 rebuilds every result from the committed files; a stage reruns when the
@@ -140,6 +188,7 @@ content of its inputs changes.
 | `model/` | reference model and case generator |
 | `rtl/` | RTL by level, common wrappers, SRAM models |
 | `tb/`, `tests/` | testbench, cases, unit benches, scan and four-state checks |
-| `flow/` | synthesis, constraints, place and route, own checks |
+| `eco/` | the ECO revision's patches of the RTL, the model and the testbench |
+| `flow/` | synthesis, constraints, pin orders, place and route, own checks |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `runs/` | run table, run records and the sign-off figures |
