@@ -13,7 +13,8 @@ The base revision is signed off at every level, and so is the ECO
 revision's lane (runs w14). The ECO top passes every check that sign-off runs
 on it except ``frozen``, which the command stops on a database equal to its
 start, since the ECO top's database is the base top's. The open items, each
-with its figure, are listed in ``signoff/pending``.
+with its figure, are listed in ``signoff/pending``. Release 1.0 is commit
+``6a6658f``.
 
 Instances on the chip
 ---------------------

@@ -231,7 +231,10 @@ Release runs
 ``signoff run --release`` on the r13 layouts: ``qrd_lane`` and
 ``qrd_staging`` end in SIGNOFF PASS. On r14, started at 23:19 on
 ``qrd_top``, ``qrd_lane``, ``qrd_staging`` and ``qrd_lane_eco`` side by side:
-the results follow below once the runs end.
+``qrd_staging`` SIGNOFF PASS (29 passed), ``qrd_lane`` SIGNOFF PASS (29
+passed) and ``qrd_lane_eco`` SIGNOFF PASS (30 passed, ``record`` compared
+with its w14 figures). ``qrd_top`` SIGNOFF PASS (30 passed, ``levels`` and ``record`` among them) at 00:15. The ECO top's release was not run,
+since its ``frozen`` and ``goals`` checks cannot pass.
 
 Comparison of the revisions
 ---------------------------
@@ -257,9 +260,15 @@ Comparison of the revisions
    * - setup / hold, worst of every mode and corner
      - +43.2 / +6.4 ps
      - +40.6 / +7.2 ps
-   * - normalize stage setup slack at SS
-     - +551 ps (placement p2, ``scripts/loop_slack.tcl``; not measured on r14)
-     - +447.7 ps (``eco_floor.rpt``), against the 80 ps reserved
+   * - normalize stage setup slack at SS, ``scripts/loop_slack.tcl``
+     - +532.9 ps
+     - +478.7 ps, against the 80 ps reserved
+   * - normalize stage setup slack at SS, ECO stage's report
+     -
+     - +447.7 ps (``eco_floor.rpt``, after the stage's repair)
+   * - worst stage of the rotation loop, ``scripts/loop_slack.tcl``
+     - +42.3 ps (array, stages 14 and 15)
+     - +42.3 ps (the same)
    * - rotation loop
      - 16 cycles
      - 16 cycles (87.281 cycles a record in both)
@@ -273,10 +282,11 @@ Comparison of the revisions
      - +8.8 ps
      - +7.3 ps
 
-The normalize stage keeps 447.7 ps of setup slack with the floor in it,
-against the 80 ps reserved. The base figure comes from placement, so the
-difference is not the floor's delay alone. Every stage of the loop meets
-setup, as the lane's worst slack (+40.6 ps) shows, so the loop stays at 16
-cycles. The 18 new flops sit on
+``scripts/loop_slack.tcl`` was run by hand on both routed lane databases of
+r14 after ``make signoff`` ended (wires estimated from placement, as the
+script does). The floor's comparison and multiplexers take 54 ps of the
+normalize stage's slack, which keeps 478.7 ps against the 80 ps reserved;
+every other stage of the loop is unchanged, the worst being the array's at
++42.3 ps, so the loop stays at 16 cycles. The 18 new flops sit on
 six existing leaf buffers of the lane's ``clk`` tree (``frozen``:
 ``clock_tree`` 0 changes, with the flops listed under ``except``).

@@ -66,3 +66,7 @@ w14,6a6658f,qrd_lane_eco,SIGNOFF PASS,40.6,0,7.2,,0,,,r13-clean-signoff.rst
 r14,6a6658f,qrd_top,GDS,29.6,0,9.7,0,0,2812,535.1,r13-clean-signoff.rst
 w14,6a6658f,qrd_top,SIGNOFF PASS,29.6,0,9.7,,0,,,r13-clean-signoff.rst
 w14,6a6658f,qrd_top_eco,SIGNOFF FAIL (frozen and goals: tool),29.6,0,9.7,,0,,,r13-clean-signoff.rst
+v1,6a6658f,qrd_lane,SIGNOFF PASS (--release),43.2,0,6.4,,0,,,r13-clean-signoff.rst
+v1,6a6658f,qrd_staging,SIGNOFF PASS (--release),4.3,0,6.2,,0,,,r13-clean-signoff.rst
+v1,6a6658f,qrd_top,SIGNOFF PASS (--release),29.6,0,9.7,,0,,,r13-clean-signoff.rst
+v1,6a6658f,qrd_lane_eco,SIGNOFF PASS (--release),40.6,0,7.2,,0,,,r13-clean-signoff.rst

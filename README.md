@@ -23,7 +23,8 @@ database is the base's unchanged, and the goal on cells added and moved
 reads that check (two `tool:` rows in `signoff/pending`). The RTL is frozen
 (see the specification, RTL freeze). The hand-off views are built for both
 revisions, but their clock-to-output arcs disagree with timing of the
-layout, and release 1.0 has not been made (Closed and open).
+layout. Release 1.0 is commit `6a6658f`: the release runs pass at every
+configuration but the ECO top (Closed and open).
 
 ## Targets
 
@@ -55,7 +56,7 @@ typical-only SRAM views.
 | DRC and LVS | clean | pass at every level of both revisions; the top's grid before routing passes DRC too | w14, g1 |
 | ECO cells | at most 300 added or moved a lane | 179 added, 0 moved | w14 `goals`, r14 `eco_floor.rpt` |
 | ECO frozen layout | floorplan, macros, grid, tree and pins unchanged | `frozen` passes: 0 changes of ports, pins, pin order, outline, placement and clock tree in the lane; in the top, signoff does not run `frozen` on a database equal to its start (`tool:` row), and `make eco-top-frozen` finds the lane abstracts, the top's DEF and its database equal in both revisions | w14 |
-| Normalize stage slack after the ECO | at least the 80 ps reserved | +447.7 ps at SS | r14, `eco_floor.rpt` |
+| Normalize stage slack after the ECO | at least the 80 ps reserved | +478.7 ps at SS (+447.7 ps in the ECO stage's report) | r14, `scripts/loop_slack.tcl` by hand, `eco_floor.rpt` |
 | Scan chains shifted | every chain | every chain of every level, the top's lane chains through its port chains (19 checks); ECO lane and top (16 checks) | r14, `make scan-sim`, `scan-sim-eco` |
 | Hand-off views | built for both revisions, checked against the layout | built; pins and setup and hold arcs agree, clock-to-output arcs do not (Closed and open) | r14 `make handoff`, r13 `make check-views` |
 
@@ -95,7 +96,8 @@ top's database with the ECO lanes in it, and staging is one database in both.
 | Cell area | 9,679.8 um2 | 9,701.7 um2 |
 | Wire length | 311,440 um | 314,040 um |
 | Setup / hold, worst | +43.2 / +6.4 ps | +40.6 / +7.2 ps |
-| Normalize stage setup slack at SS | +551 ps (placement p2; not measured on r14) | +447.7 ps |
+| Normalize stage setup slack at SS, `scripts/loop_slack.tcl` | +532.9 ps | +478.7 ps (+447.7 ps in the ECO stage's report) |
+| Worst rotation-loop stage | +42.3 ps (array) | +42.3 ps |
 | Power, workload at TT (estimate) | 51.14 mW | 51.18 mW |
 | Flat timing of the top, `func` setup at SS / hold at FF | +23.4 / +6.2 ps | +27.0 / +6.2 ps |
 
@@ -112,8 +114,9 @@ floorplan, power grid (its DRC before routing passes, run g1), placement,
 scan chains, clock trees, routing, the routed-database ECO stage, fill and
 GDS of every level, and the ECO stage on the routed lane. Every level of the
 base and the ECO lane are signed off (w14). The own floorplan, scan shift, four-state,
-flat timing, clock tree, SLVT, cell-count and utilization checks pass; the
-loop-slack script last ran at placement p2. The pin order files (`flow/pins/`), the ring register map of both
+flat timing, clock tree, SLVT, cell-count and utilization checks pass in
+r14; the loop-slack script, run by hand on r14's lanes afterwards, reads
+positive slack at every stage of the loop (worst +42.3 ps). The pin order files (`flow/pins/`), the ring register map of both
 revisions (`doc/interface.rst`) and the integration notes
 (`doc/integration.rst`) are written. `make handoff` builds GDS, LEF,
 Liberty at three corners, netlist, SPEF and the SDC of each mode for every
@@ -138,10 +141,10 @@ Open:
   and the top's output max arcs read up to 15.1 ps early at a 46 fF load.
   The integration notes say how to allow for it. The ECO lane's views
   compare as the base lane's; the ECO top's were not compared.
-- Release 1.0: `signoff run --release` passed on `qrd_lane` and
-  `qrd_staging` (layout r13, commit `e03896a`, the same layouts as r14), and
-  has not been run on the ECO lane or on either top, so no release commit is
-  named yet.
+- Release 1.0 is commit `6a6658f`, the commit of run r14, with the ECO top
+  not signed off. `signoff run --release` on the layouts of r14 ends in
+  SIGNOFF PASS at `qrd_lane`, `qrd_staging`, `qrd_top` and the ECO lane. It
+  was not run on the ECO top, whose `frozen` and `goals` rows keep it open.
 - Three of the floor's seven directed cases (`eco_zero_column`,
   `eco_floor_zero`, `eco_resets`) run only on the patched RTL
   (`make eco-bench`), because sign-off takes at most twelve bench runs.
