@@ -150,6 +150,24 @@ signoff-background:
 	nohup scripts/signoff_all.sh > build/signoff.log 2>&1 &
 	@echo "make signoff runs in the background, log in build/signoff.log"
 
+# signoff run --release on every configuration, side by side, on what make
+# signoff built; it builds nothing, so a missing file fails the run
+RELEASE_CONFIGS ?= qrd_lane qrd_staging qrd_lane_eco qrd_top qrd_top_eco
+RELEASE_CORES ?= 2
+RELEASE_TOP_CORES ?= 5
+.PHONY: release
+release:
+	@mkdir -p build/signoff-release
+	@status=0; pids=; \
+	for config in $(RELEASE_CONFIGS); do \
+	  case $$config in qrd_top*) cores=$(RELEASE_TOP_CORES);; *) cores=$(RELEASE_CORES);; esac; \
+	  signoff run --release -j $$cores --out build/signoff-release/$$config signoff/$$config.toml \
+	    > build/signoff-release/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(RELEASE_CONFIGS); do tail -n 1 build/signoff-release/$$config.log; done; \
+	exit $$status
+
 # continuous integration
 FLOORPLAN_CHECK ?= check-floorplan-lane
 

@@ -11,8 +11,9 @@ ECO_TOP_BLOCKS := $(ECO_LANE)/pnr/qrd_lane build/qrd_staging/pnr/qrd_staging
 eco-layout-lane: $(ECO_LANE)/pnr/final.gds $(ECO_LANE)/qrd_lane.v
 eco-synth-lane: $(ECO_LANE)/synth/qrd_lane.v
 eco-designs: $(ECO_BUILD)/designs/qrd_lane.json $(ECO_BUILD)/designs/qrd_top.json
-eco-abstract-lane: $(foreach corner,slow typical fast,$(ECO_LANE)/pnr/qrd_lane_$(corner).lib) $(ECO_LANE)/pnr/qrd_lane.gds
-eco-top: $(ECO_TOP)/pnr/final.gds
+eco-abstract-lane: $(foreach corner,slow typical fast,$(ECO_LANE)/pnr/qrd_lane_$(corner).lib $(ECO_LANE)/pnr/qrd_lane_$(corner)_min.lib) \
+  $(ECO_LANE)/pnr/qrd_lane.gds
+eco-top: $(ECO_TOP)/pnr/final.gds $(ECO_TOP)/pnr/final.odb
 
 # The base database is read, never remade from here: a checksum of it and of
 # the scripts decides whether the stage runs again.
@@ -75,6 +76,12 @@ $(ECO_LANE)/pnr/qrd_lane_%.lib: $(ECO_LANE)/pnr/final.odb $(PNR_SCRIPTS)/views.t
 
 $(ECO_LANE)/pnr/qrd_lane.lef $(ECO_LANE)/pnr/qrd_lane_clock.txt: $(ECO_LANE)/pnr/qrd_lane_slow.lib
 
+# the min views, written beside each corner's view in the same session
+$(foreach corner,slow typical fast,$(ECO_LANE)/pnr/qrd_lane_$(corner)_min.lib): $(ECO_LANE)/pnr/qrd_lane_%_min.lib: $(ECO_LANE)/pnr/qrd_lane_%.lib
+	@test -f $@
+$(foreach corner,slow typical fast,$(ECO_TOP)/pnr/qrd_top_$(corner)_min.lib): $(ECO_TOP)/pnr/qrd_top_%_min.lib: $(ECO_TOP)/pnr/qrd_top_%.lib
+	@test -f $@
+
 $(ECO_LANE)/pnr/qrd_lane.gds: $(ECO_LANE)/pnr/final.gds
 	cp $< $@
 
@@ -103,7 +110,8 @@ $(ECO_TOP)/pnr/final.odb $(ECO_TOP)/pnr/final.spef $(ECO_TOP)/pnr/final.v: $(ECO
 	cp $< $@
 
 $(ECO_TOP)/pnr/qrd_top_%.lib: $(ECO_TOP)/pnr/final.odb $(ECO_TOP)/pnr/final.spef $(PNR_SCRIPTS)/views.tcl \
-    $(qrd_top_FLOW_SDC) flow/constraints/qrd_top.sdc $(foreach corner,slow typical fast,$(ECO_LANE)/pnr/qrd_lane_$(corner).lib)
+    $(qrd_top_FLOW_SDC) flow/constraints/qrd_top.sdc \
+    $(foreach corner,slow typical fast,$(ECO_LANE)/pnr/qrd_lane_$(corner).lib $(ECO_LANE)/pnr/qrd_lane_$(corner)_min.lib)
 	@echo "pnr qrd_top eco $* view"
 	@$(call pnr_env,qrd_top,$<,$(qrd_top_FLOW_SDC)) PNR_DIR=$(@D) PNR_CORNER=$* \
 	  PNR_BLOCK_LIBS="$(addsuffix .lib,$(ECO_TOP_BLOCKS))" $(PNR_OPENROAD) \

@@ -86,11 +86,15 @@ build/$(1)/pnr/$(1)_%.lib: build/$(1)/pnr/final.odb $(PNR_SCRIPTS)/views.tcl $$(
 
 build/$(1)/pnr/$(1).lef build/$(1)/pnr/$(1).lib build/$(1)/pnr/$(1)_clock.txt: build/$(1)/pnr/$(1)_slow.lib
 
+# the min view is written beside each corner's view, in the same session
+$(foreach corner,slow typical fast,build/$(1)/pnr/$(1)_$(corner)_min.lib): build/$(1)/pnr/$(1)_%_min.lib: build/$(1)/pnr/$(1)_%.lib
+	@test -f $$@
+
 build/$(1)/pnr/$(1).gds: build/$(1)/pnr/final.gds
 	cp $$< $$@
 
 .PHONY: abstract-$(2)
-abstract-$(2): $(foreach corner,slow typical fast,build/$(1)/pnr/$(1)_$(corner).lib)
+abstract-$(2): $(foreach corner,slow typical fast,build/$(1)/pnr/$(1)_$(corner).lib build/$(1)/pnr/$(1)_$(corner)_min.lib)
 endef
 
 $(eval $(call pnr_level,qrd_lane,lane))
@@ -171,7 +175,7 @@ endef
 # channels with their own mean register latency
 qrd_top_CTS_IN := build/qrd_top/pnr/7_ports.odb
 qrd_top_CTS_EXTRA := $(PNR_SCRIPTS)/block_clocks.tcl $(PNR_SCRIPTS)/channels.tcl \
-  $(foreach block,$(qrd_top_BLOCKS),$(block)_clock.txt)
+  $(foreach block,$(qrd_top_BLOCKS),$(block)_clock.txt $(foreach corner,slow fast,$(block)_$(corner).lib $(block)_$(corner)_min.lib))
 $(eval $(call pnr_stage,qrd_top,build/qrd_top/pnr/7_place.odb,7_ports,ports,$$(qrd_top_FLOW_SDC) $(PNR_SCRIPTS)/channels.tcl))
 
 $(eval $(call pnr_route,qrd_lane,lane))

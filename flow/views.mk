@@ -61,11 +61,12 @@ check-views-eco:
 # Each bad input is the lane's real view with one edit, and must make the
 # check fail for that edit's reason.
 # $(call views_bad,case,view file to edit,edit command or omit,expected text in the summary,make settings)
+# The check runs at the slow corner unless the settings name another.
 define views_bad
 .PHONY: views-bad-$(1)
 views-bad-$(1):
 	@rm -rf $(VIEWS_OUT)/bad/$(1) && mkdir -p $(VIEWS_OUT)/bad/$(1)/views
-	@for file in qrd_lane.lef qrd_lane_slow.lib; do \
+	@for file in qrd_lane.lef qrd_lane_slow.lib qrd_lane_fast.lib qrd_lane_fast_min.lib; do \
 	  if [ $$$$file != $(2) ]; then cp $(VIEWS_FILES_qrd_lane)/$$$$file $(VIEWS_OUT)/bad/$(1)/views/ || exit 1; \
 	  elif [ '$(3)' != omit ]; then $(3) < $(VIEWS_FILES_qrd_lane)/$$$$file > $(VIEWS_OUT)/bad/$(1)/views/$$$$file || exit 1; fi; \
 	done
@@ -85,3 +86,5 @@ $(eval $(call views_bad,late_arc,qrd_lane_slow.lib,awk -f tests/cases/views_late
 $(eval $(call views_bad,no_setup_arc,qrd_lane_slow.lib,awk -f tests/cases/views_no_setup_arc.awk,without an arc in the view. first setup start,VIEWS_CHECKS=arcs))
 $(eval $(call views_bad,unparsed,qrd_lane_slow.lib,sed -f tests/cases/views_unparsed.sed,qrd_lane_slow.lib line [0-9]*: cannot parse,VIEWS_CHECKS=arcs))
 $(eval $(call views_bad,missing,qrd_lane_slow.lib,omit,missing file .*qrd_lane_slow.lib,VIEWS_CHECKS=arcs))
+$(eval $(call views_bad,late_min_arc,qrd_lane_fast_min.lib,awk -f tests/cases/views_late_min_arc.awk,worst output min ring_out_data.2. rise,VIEWS_CHECKS=arcs VIEWS_CORNERS=fast))
+$(eval $(call views_bad,no_min_view,qrd_lane_fast_min.lib,omit,missing file .*qrd_lane_fast_min.lib,VIEWS_CHECKS=arcs VIEWS_CORNERS=fast))

@@ -605,6 +605,37 @@ def read_result(path):
     return result
 
 
+def min_tables(view, path, level):
+    """Clock-to-output tables of the min view, which must match the view's arcs and indexes."""
+    min_view = liberty_view(path, level)
+    tables = {}
+    for name, pin in min_view['pins'].items():
+        for arc in pin['arcs']:
+            if arc['role'] != 'output':
+                continue
+            for rf, table in arc['tables'].items():
+                key = (name, arc['related'], arc['edge'], rf)
+                if key in tables:
+                    raise ViewError(f'{path} line {table["line"]}: two {rf} arcs of {name} from {arc["related"]} {arc["edge"]}')
+                tables[key] = table
+    expected = set()
+    for name, pin in view['pins'].items():
+        for arc in pin['arcs']:
+            if arc['role'] != 'output':
+                continue
+            for rf, table in arc['tables'].items():
+                key = (name, arc['related'], arc['edge'], rf)
+                expected.add(key)
+                if key not in tables:
+                    raise ViewError(f'{path}: no {rf} arc of {name} from {arc["related"]} {arc["edge"]}, which {view["path"]} has')
+                if tables[key]['indexes'] != table['indexes']:
+                    raise ViewError(f'{path} line {tables[key]["line"]}: the {rf} table of {name} has other indexes than in {view["path"]}')
+    extra = sorted(set(tables) - expected)
+    if extra:
+        raise ViewError(f'{path}: {len(extra)} clock-to-output arcs that {view["path"]} lacks, first {" ".join(extra[0])}')
+    return tables
+
+
 def run_corner(args, out, supplies, mode, corner):
     name = f'{mode}_{corner}'
     label = f'{args.level} {mode} {corner}'
@@ -612,6 +643,9 @@ def run_corner(args, out, supplies, mode, corner):
     start = time.time()
     try:
         view = liberty_view(os.path.join(args.views, f'{args.level}_{corner}.lib'), args.level)
+        # the min side of the clock-to-output arcs comes from the corner's min view
+        view['min_tables'] = min_tables(view, os.path.join(args.views, f'{args.level}_{corner}_min.lib'), args.level) \
+            if 'output min' in classes else {}
         lines, points = request_for(view, args, supplies)
     except ViewError as error:
         return f'{label}: FAIL {error}', False
@@ -726,6 +760,8 @@ def compare(args, out, name, label, classes, view, points, result, seconds, supp
                         kind = f'output {side}'
                         if kind not in classes:
                             continue
+                        if side == 'min':
+                            expected = table_value(view['min_tables'][(port, arc['related'], arc['edge'], rf)], point)
                         key = (port, clock, arc['edge'], rf, side)
                         compared.add(('output', key))
                         if key not in result['output']:

@@ -62,14 +62,19 @@ passed() {
     [ "$(cat $logs/${1// /_}.status 2>/dev/null)" = passed ]
 }
 
+# a partition to GDS, then its views, one corner a session, side by side
+layout() {
+    make final-$1 PNR_THREADS=$part_threads && make -j 3 abstract-$1
+}
+
 # layouts of the partitions, side by side
 step "synthesis" make synth
 step "lane floorplan" make floorplan-lane PNR_THREADS=$part_threads
-background "lane to GDS" make final-lane abstract-lane PNR_THREADS=$part_threads
+background "lane to GDS" layout lane
 # two makes rewrite a stage's checksum file when they walk to it, so the second
 # starts once the first has passed the lane's floorplan
 sleep 60
-background "staging to GDS" make final-staging abstract-staging PNR_THREADS=$part_threads
+background "staging to GDS" layout staging
 
 wait_for "lane to GDS"
 background "signoff qrd_lane" signoff run $(record_for qrd_lane) -j $cores signoff/qrd_lane.toml
@@ -95,7 +100,7 @@ background "flat timing" make flat-timing
 [ -n "${pids[ECO lane to GDS]:-}" ] && wait_for "ECO lane to GDS"
 if passed "ECO lane to GDS"; then
     background "signoff qrd_lane_eco" signoff run $(record_for qrd_lane_eco) -j $cores signoff/qrd_lane_eco.toml
-    step "ECO top views and GDS" make eco-abstract-lane eco-top
+    step "ECO top views and GDS" make -j 3 eco-abstract-lane eco-top
 else
     echo FAILED > $logs/signoff_qrd_lane_eco.status
     echo "-- signoff qrd_lane_eco not run: the ECO lane has no layout"
@@ -127,7 +132,7 @@ else
 fi
 wait_for "signoff qrd_top"
 [ -n "${pids[signoff qrd_top_eco]:-}" ] && wait_for "signoff qrd_top_eco"
-step "hand-off views" make handoff
+step "hand-off views" make -j 3 handoff
 if passed "hand-off views"; then
     step "hand-off views against the layout" make check-views
     step "hand-off views against the layout, ECO" make check-views-eco

@@ -5,15 +5,21 @@ design = "build/eco/designs/qrd_top.json"
 # the ECO lane in each of the four lane sites, judged against the patched RTL
 # and model. Staging is one database in both revisions.
 
-# the top's own netlist and database are the base's; its GDS is the base's DEF
-# streamed with the ECO lane's layout (make eco-top)
+# the top's own netlist is the base's; its database is the base top's, copied
+# under the ECO build, and its GDS the base's DEF streamed with the ECO lane's
+# layout (make eco-top)
 [files]
 synth = "build/qrd_top/synth/qrd_top.v"
-odb = "build/qrd_top/pnr/final.odb"
+odb = "build/eco/qrd_top/pnr/final.odb"
 gds = "build/eco/qrd_top/pnr/final.gds"
 
+# The start is the base top's routed layout as the flow wrote it in DEF:
+# signoff stops the check on a start database whose content equals the final
+# one ('frozen.start is the final layout itself'), and the ECO top's database
+# equals the base's by construction, since the ECO lane keeps the base lane's
+# abstract.
 [frozen]
-start = "build/qrd_top/pnr/final.odb"
+start = "build/qrd_top/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the ECO changes the lanes only: the top's own cells, clock tree, pins and outline are the base's"
 

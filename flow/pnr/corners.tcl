@@ -25,14 +25,12 @@ foreach {corner process} {slow SS fast FF} {
   }
 }
 
-# a partition's corner views sit beside its slow view as NAME_slow.lib and NAME_fast.lib
+# a partition's corner views sit beside its slow view as NAME_slow.lib and
+# NAME_fast.lib, each with a min view NAME_CORNER_min.lib for min analysis
 foreach lib $::env(PNR_BLOCK_LIBS) {
   foreach corner {slow fast} {
-    set view [file rootname $lib]_$corner.lib
-    if {![file exists $view]} {
-      set view $lib
-    }
-    read_liberty -corner $corner $view
+    read_liberty -corner $corner -max [file rootname $lib]_$corner.lib
+    read_liberty -corner $corner -min [file rootname $lib]_${corner}_min.lib
   }
 }
 
