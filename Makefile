@@ -139,6 +139,21 @@ report-routed: $(foreach level,$(LEVELS),build/$(level)/pnr/final.odb)
 	UTILIZATION_DBS="$^" openroad -no_splash -no_init -exit scripts/utilization.tcl
 	for level in $(LEVELS); do python3 scripts/slvt_share.py build/$$level/pnr/final.odb --max 28 || exit 1; done
 
+# worst setup slack of each rotation-loop stage of the routed lane at SS, from
+# placement parasitics, base and ECO revision
+.PHONY: loop-slack loop-slack-eco
+loop-slack: build/qrd_lane/pnr/final.odb
+	@mkdir -p build/loop
+	LOOP_DB=$< openroad -no_splash -no_init -exit scripts/loop_slack.tcl > build/loop/base.log 2>&1 \
+	  || { grep -v STA-1212 build/loop/base.log | tail -5; exit 1; }
+	@grep -E ' ps$$' build/loop/base.log | tee build/loop/base.rpt
+
+loop-slack-eco: build/eco/qrd_lane/pnr/final.odb
+	@mkdir -p build/loop
+	LOOP_DB=$< openroad -no_splash -no_init -exit scripts/loop_slack.tcl > build/loop/eco.log 2>&1 \
+	  || { grep -v STA-1212 build/loop/eco.log | tail -5; exit 1; }
+	@grep -E ' ps$$' build/loop/eco.log | tee build/loop/eco.rpt
+
 # every level to GDS, signoff and the own checks; hours, so start it in the background
 .PHONY: signoff signoff-background
 signoff:

@@ -159,8 +159,9 @@ doc/images/qrd_lane_eco.png: $(ECO_LANE)/pnr/final.odb $(PNR_SCRIPTS)/image.tcl
 	@convert $(ECO_LANE)/pnr/reports/layout.png -resize 560x -colors 32 $@
 
 # The ECO top's own database stays the base top's, since the ECO lanes keep
-# the base lane's abstract. signoff's frozen check cannot judge a database
-# equal to its start, so this comparison stands in for it.
+# the base lane's abstract. signoff's frozen check reads the base top's DEF as
+# its start; this byte comparison of the lane abstracts, the top's DEF and its
+# database adds that the ECO top's files are the base's unchanged.
 ECO_FROZEN_LEF ?= $(ECO_LANE)/pnr/qrd_lane.lef
 
 .PHONY: eco-top-frozen eco-top-frozen-bad
