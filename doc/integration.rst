@@ -9,12 +9,11 @@ whose host sits outside the block. The block routes on M1 to M7 and has its
 supply pins on M7. Ports, stream protocol and registers are specified in
 Bitterroot-QRD interface.
 
-The base revision is signed off at every level, and so is the ECO
-revision's lane (runs w14). The ECO top passes every check that sign-off runs
-on it except ``frozen``, which the command stops on a database equal to its
-start, since the ECO top's database is the base top's. The open items, each
-with its figure, are listed in ``signoff/pending``. Release 1.0 is commit
-``6a6658f``.
+Both revisions are signed off at every level (runs w15, commit
+``ccaf67d``): ``qrd_lane``, ``qrd_staging`` and ``qrd_top`` in the base, and
+the lane and the top in the ECO revision. The open items, each with its
+figure, are listed in ``signoff/pending``. Release 1.0 is commit
+``ccaf67d``.
 
 Instances on the chip
 ---------------------
@@ -57,10 +56,10 @@ The block was timed with every input, the clock inputs included, driven by
 must give an edge no slower than that cell. Inside the block, the clock is
 carried from the ports at the middle of the north edge to the partitions'
 clock pins by buffer chains along the channels, and every register of the
-hierarchy is balanced to one arrival. In run r14 the top's own ``clk``
+hierarchy is balanced to one arrival. In run r15 the top's own ``clk``
 registers are clocked 704 ps after the ``clk`` port at SS and 395 ps at FF,
 and its ``ring_clk`` registers 467 ps and 256 ps after ``ring_clk``. The
-partitions' clock pins are reached 352 ps after the ports at SS on average,
+partitions' clock pins are reached 350 ps after the ports at SS on average,
 and a lane's registers 354 ps after its pin, so the lanes' registers sit
 within a few ps of the top's (``make clock-report``).
 
@@ -188,17 +187,17 @@ get half a period. ``rst_n`` and ``ring_rst_n`` have no budget, because they
 are asserted asynchronously. Their paths to the reset synchronizers are
 bounded by 1,250 ps inside the block.
 
-In run w14 the routed block meets every budget at every corner. The worst
-``func`` setup slack at SS is +29.6 ps, from ``est_data[48]`` into the
+In run w15 the routed block meets every budget at every corner. The worst
+``func`` setup slack at SS is +25.4 ps, from ``est_data[42]`` into the
 staging partition, as the top's own run reads it with the partitions'
-views. Flat timing of the hierarchy reads +23.4 ps at SS (run r14), and that
+views. Flat timing of the hierarchy reads +26.1 ps at SS (run r15), and that
 figure stands. Hold at FF is met with +6.2 ps in flat timing.
 
 Power and IR drop
 -----------------
 
 The block has one supply, ``VDD`` with its return ``VSS``. Its supply pins
-are the M7 straps (0.544 um wide at a pitch of 2.176 um), 224 pin shapes on each net (run w14). The
+are the M7 straps (0.544 um wide at a pitch of 2.176 um), 224 pin shapes on each net (run w15). The
 chip's grid connects to them from M8.
 
 Power is that of the testbench's workload run at the TT corner (0.70 V,
@@ -222,31 +221,31 @@ and the figures per macro of the sign-off configurations (5 mW for each
      - 0.83% (5.80 mV)
      - 1.19% (8.32 mV)
      - 1.5%
-     - w14
+     - w15
    * - ``qrd_staging``
      - 135.9 mW
      - 0.48% (3.36 mV)
      - 0.48% (3.38 mV)
      - 1.5%
-     - w14
+     - w15
    * - ``qrd_top``, partitions included
      - 341.1 mW
      - 0.88% (6.14 mV)
      - 0.90% (6.33 mV)
      - 1.5%
-     - w14
+     - w15
    * - lane and top summed
      -
      - 1.71%
      - 2.09%
      - 3%
-     - w14
+     - w15
    * - ECO lane, each of four
      - 51.2 mW
      - 0.83% (5.80 mV)
      - 1.19% (8.32 mV)
      - 1.5%
-     - w14
+     - w15
 
 One instance draws 341.1 mW (341.3 mW in the ECO revision), about 490 mA
 on each rail at 0.70 V, and the four instances 1,365 mW. The drops are static, with ideal supplies at each
@@ -375,7 +374,7 @@ top are tied low in the RTL and connected in the netlists and layouts. Each
 lane's chains reach its ports at the foot of the channel through buffer
 chains along the channel. ``make scan-sim`` shifted a pattern through every
 chain of every level, the top's lane chains through those port chains (run
-r14, 19 checks), and ``make scan-sim-eco`` through the ECO lane's chains,
+r15, 19 checks), and ``make scan-sim-eco`` through the ECO lane's chains,
 with the floor's 18 flops in them, alone and in the top (16 checks).
 
 Hand-off views
@@ -393,7 +392,7 @@ Hand-off views
    * - LEF
      - an abstract with the outline, the pins and the obstructions of every occupied layer
    * - Liberty
-     - a timing model at slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C)
+     - a timing model at slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C), each with a min view for the earliest clock-to-output
    * - netlist
      - the routed Verilog netlist, scan chains included
    * - SPEF
@@ -406,12 +405,34 @@ because with several corners loaded every view takes the slow
 clock-to-output. The SDC read in that session leaves out ``set_load`` and
 ``set_driving_cell``, because the model would otherwise add the clock port's
 driver to every arc and the 10 fF output load to every output arc, on top of
-the load that indexes its tables. Every timing arc through an SRAM rests on
-the typical-only SRAM views at all three corners and is an estimate.
+the load that indexes its tables, and the derates, which the reading level
+applies itself. Every timing arc through an SRAM rests on the typical-only
+SRAM views at all three corners and is an estimate.
+
+OpenSTA's ``write_timing_model`` gives each output one clock-to-output table,
+from the max arrival at the port, and it leaves out the delay that the port's
+own wire adds under load. So each output's table is timed again in the same
+session at every load point of its index, with the port's load set to that
+point less the pin's own capacitance (``flow/pnr/view_outputs.tcl``), and
+written twice (``flow/pnr/view_outputs.py``): the max arrivals into
+``NAME_CORNER.lib``, and the min arrivals into ``NAME_CORNER_min.lib``, the
+same view with its library named ``NAME_CORNER_min``. OpenSTA takes one arc
+from a clock pin to an output, so the two sides are two libraries. Read them
+as the max and the min library of the corner, as the top's own flow does::
+
+    read_liberty -corner fast -max qrd_lane_fast.lib
+    read_liberty -corner fast -min qrd_lane_fast_min.lib
+
+Read with only ``NAME_CORNER.lib``, hold at a register that an output feeds
+is judged with the output's latest change as its earliest: in the views of
+run r14, written before the min views, that was up to 183 ps late on the
+lane's ring outputs at FF and 373 ps on the top's. The setup and hold
+arcs of the inputs are the worst margins over every path from the input, for
+both sides, as ``write_timing_model`` writes them.
 
 What was run and what was not:
 
-- ``make handoff`` ran at the end of run r14 (commit ``6a6658f``) and wrote
+- ``make handoff`` ran at the end of run r15 (commit ``ccaf67d``) and wrote
   the views of both revisions: ``qrd_lane``, ``qrd_staging`` and ``qrd_top``
   under ``build/handoff/base``, and the ECO lane and the ECO top under
   ``build/handoff/eco``. Staging is one database in both revisions.
@@ -420,26 +441,23 @@ What was run and what was not:
   and parasitics are the base top's, because the top's own cells, wires,
   tree and pins are unchanged. Its Liberty views are written from that
   database with the ECO lane's views inside.
-- ``make check-views`` compared the views of run r13 (the same layouts as
-  r14, whose ``record`` checks pass against them) with the routed layouts in
-  the flow's constraints. The LEF of every level holds exactly the routed
-  pins, on the layers and at the places of its pin order file, and its size
-  is the die. The setup and hold arcs agree with timing of the routed layout
-  within 2.7 ps at every level and corner, the top's timed flat with its
-  partitions' netlists and parasitics. The clock-to-output arcs do not, in
-  two ways that a user of the views must allow for. Each output has one
-  table, built from the max arrival, so the earliest change of an output is
-  up to 230 ps (lane), 170 ps (staging) and 453 ps (top) before the time
-  that the view gives, largest on the ring outputs, and hold at a receiving
-  register must be checked with the min arrival of flat timing, not with the
-  view. The top's output max arcs read up to 15.1 ps early at the load index
-  of 46 fF (``dm_data[84]``), because the table leaves out the added delay of
-  the port wire under load, so setup at a receiver is to be taken from flat
-  timing too. Six inputs of the lane (bits of ``rd_data`` that no logic
-  reads) have no arc, and no path in the layout either. The ECO lane's
-  views of r14 compare as the base lane's do (setup and hold within 0.01 ps,
-  output max within 1.8 ps, output min up to 242 ps late). The ECO top's
-  views were not compared: the check was stopped to leave memory to the
-  release runs.
+- ``make check-views`` and ``check-views-eco`` compared the views of r15
+  with the routed layouts in the flow's constraints, each level at each
+  corner, the top timed flat with its partitions' netlists and parasitics.
+  The LEF of every level holds exactly the routed pins, on the layers and
+  at the places of its pin order file, and its size is the die. At the
+  lanes and staging every setup, hold and clock-to-output arc agrees within
+  0.01 ps, since the tables were timed on the same layout. At the top the
+  setup and hold arcs agree within 2.7 ps, and the clock-to-output arcs
+  within 3.7 ps at typical and 2.5 ps at fast, but 36 max arcs of the ring
+  outputs at slow read up to 6.2 ps early (``ring_out_valid``), against the
+  check's 5 ps. Those tables come from a session that reads the partitions
+  by their views, whose clock-to-output tables are indexed by load alone,
+  while in the top the partitions' ring clock pins see a transition of 24
+  to 29 ps. Allow 7 ps on the top's ring outputs at SS, or take them from
+  flat timing. Six inputs of the lane (bits of ``rd_data`` that no logic
+  reads) have no arc, and no path in the layout either.
+  The ECO lane's views agree as the base lane's do, and the ECO top's as
+  the base top's (36 ring-output max arcs at slow, up to 6.2 ps early).
 - The block has not been timed, analysed for IR drop or checked for DRC and
   LVS in a chip context. Its own DRC and LVS treat the SRAMs as black boxes.

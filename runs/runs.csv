@@ -70,3 +70,12 @@ v1,6a6658f,qrd_lane,SIGNOFF PASS (--release),43.2,0,6.4,,0,,,r13-clean-signoff.r
 v1,6a6658f,qrd_staging,SIGNOFF PASS (--release),4.3,0,6.2,,0,,,r13-clean-signoff.rst
 v1,6a6658f,qrd_top,SIGNOFF PASS (--release),29.6,0,9.7,,0,,,r13-clean-signoff.rst
 v1,6a6658f,qrd_lane_eco,SIGNOFF PASS (--release),40.6,0,7.2,,0,,,r13-clean-signoff.rst
+r15,ccaf67d,qrd_lane,GDS,43.2,0,6.4,0,0,74697,9679.8,r15-release.rst
+r15,ccaf67d,qrd_staging,GDS,4.3,0,6.2,0,0,21190,2512.7,r15-release.rst
+r15,ccaf67d,qrd_top,GDS,25.4,0,9.6,0,0,2810,534.97,r15-release.rst
+r15,ccaf67d,qrd_lane_eco,GDS,40.6,0,7.2,0,0,,9701.7,r15-release.rst
+w15,ccaf67d,qrd_lane,SIGNOFF PASS,43.2,0,6.4,,0,,,r15-release.rst
+w15,ccaf67d,qrd_staging,SIGNOFF PASS,4.3,0,6.2,,0,,,r15-release.rst
+w15,ccaf67d,qrd_top,SIGNOFF PASS,25.4,0,9.6,,0,,,r15-release.rst
+w15,ccaf67d,qrd_lane_eco,SIGNOFF PASS,40.6,0,7.2,,0,,,r15-release.rst
+w15,ccaf67d,qrd_top_eco,SIGNOFF PASS,25.4,0,9.6,,0,,,r15-release.rst

@@ -55,33 +55,34 @@ qrd_top,bench_batch_cycles,5584
 qrd_top,bench_cycles_per_matrix,87.281
 qrd_top,bench_cycles_per_matrix_whole,92.09
 qrd_top,bench_slots_per_record,336
-qrd_top,cell_area_um2,535.115
+qrd_top,cell_area_um2,534.969
 qrd_top,core_area_um2,122276
 qrd_top,die_area_um2,128715
 qrd_top,excepted_endpoints,364
 qrd_top,exceptions,8
-qrd_top,hold_slack_ns,0.009652
+qrd_top,hold_slack_ns,0.009602
 qrd_top,max_delays_ns,1.25
 qrd_top,period_ns,1.25
-qrd_top,power_mw,341.141
-qrd_top,setup_slack_ns,0.0296
+qrd_top,power_mw,341.139
+qrd_top,setup_slack_ns,0.025405
 qrd_top,synth_cells,831
 qrd_top,timed_endpoints,3302
-qrd_top,wire_length_um,142976
+qrd_top,wire_length_um,142973
 qrd_top_eco,bench_batch_cycles,5584
 qrd_top_eco,bench_cycles_per_matrix,87.281
 qrd_top_eco,bench_cycles_per_matrix_whole,92.09
 qrd_top_eco,bench_slots_per_record,336
-qrd_top_eco,cell_area_um2,535.115
+qrd_top_eco,cell_area_um2,534.969
 qrd_top_eco,core_area_um2,122276
 qrd_top_eco,die_area_um2,128715
+qrd_top_eco,eco_cells,0
 qrd_top_eco,excepted_endpoints,364
 qrd_top_eco,exceptions,8
-qrd_top_eco,hold_slack_ns,0.009652
+qrd_top_eco,hold_slack_ns,0.009602
 qrd_top_eco,max_delays_ns,1.25
 qrd_top_eco,period_ns,1.25
-qrd_top_eco,power_mw,341.331
-qrd_top_eco,setup_slack_ns,0.0296
+qrd_top_eco,power_mw,341.33
+qrd_top_eco,setup_slack_ns,0.025405
 qrd_top_eco,synth_cells,831
 qrd_top_eco,timed_endpoints,3302
-qrd_top_eco,wire_length_um,142976
+qrd_top_eco,wire_length_um,142973
