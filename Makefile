@@ -165,22 +165,27 @@ signoff-background:
 	nohup scripts/signoff_all.sh > build/signoff.log 2>&1 &
 	@echo "make signoff runs in the background, log in build/signoff.log"
 
-# signoff run --release on every configuration, side by side, on what make
-# signoff built; it builds nothing, so a missing file fails the run
-RELEASE_CONFIGS ?= qrd_lane qrd_staging qrd_lane_eco qrd_top qrd_top_eco
-RELEASE_CORES ?= 2
-RELEASE_TOP_CORES ?= 5
+# signoff run --release on every configuration, on what make signoff built;
+# it builds nothing, so a missing file fails the run. The partitions run side
+# by side, then the two tops side by side: all five at once ran the machine
+# out of memory (run r15).
+RELEASE_PARTITIONS ?= qrd_lane qrd_staging qrd_lane_eco
+RELEASE_TOPS ?= qrd_top qrd_top_eco
+RELEASE_CORES ?= 4
+RELEASE_TOP_CORES ?= 7
 .PHONY: release
 release:
 	@mkdir -p build/signoff-release
-	@status=0; pids=; \
-	for config in $(RELEASE_CONFIGS); do \
-	  case $$config in qrd_top*) cores=$(RELEASE_TOP_CORES);; *) cores=$(RELEASE_CORES);; esac; \
-	  signoff run --release -j $$cores --out build/signoff-release/$$config signoff/$$config.toml \
-	    > build/signoff-release/$$config.log 2>&1 & pids="$$pids $$!"; \
+	@status=0; \
+	for group in "$(RELEASE_PARTITIONS):$(RELEASE_CORES)" "$(RELEASE_TOPS):$(RELEASE_TOP_CORES)"; do \
+	  pids=; cores=$${group##*:}; \
+	  for config in $${group%:*}; do \
+	    signoff run --release -j $$cores --out build/signoff-release/$$config signoff/$$config.toml \
+	      > build/signoff-release/$$config.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(RELEASE_CONFIGS); do tail -n 1 build/signoff-release/$$config.log; done; \
+	for config in $(RELEASE_PARTITIONS) $(RELEASE_TOPS); do tail -n 1 build/signoff-release/$$config.log; done; \
 	exit $$status
 
 # continuous integration

@@ -160,7 +160,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `make test` | the test command: quotient and four-state checks, function sign-off of every level with coverage and mutants, lane to placement, floorplan and scan check, early sign-off of every level, SLVT share |
 | `make signoff` | both revisions from the committed files to GDS, `signoff run` on every configuration, the own checks and the hand-off views, with a log in `build/signoff.log`; the partitions are built side by side at `PART_THREADS` threads each (7 by default), the top at `PNR_THREADS` (8), and `SIGNOFF_RECORD=1` records the figures of a run after a change (`signoff run --record`); about two and a half hours (r15), so `make signoff-background` starts it with `nohup` |
-| `make release` | `signoff run --release` on every configuration of both revisions, side by side, on what `make signoff` built (`RELEASE_CORES`, `RELEASE_TOP_CORES`) |
+| `make release` | `signoff run --release` on every configuration of both revisions on what `make signoff` built: the partitions side by side, then the two tops (`RELEASE_CORES`, `RELEASE_TOP_CORES`) |
 | `make bench` | the testbench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth` | synthesis of every level |
