@@ -163,4 +163,46 @@ Release runs v2
 ---------------
 
 ``make release`` started at 04:17 on the build of r15, after ``make
-signoff``; its results are added below when it ends.
+signoff``, with all five configurations side by side (partitions at
+``-j 2``, tops at ``-j 5``). About 25 minutes in, the kernel's out-of-memory
+killer stopped the base top's run::
+
+    Out of memory: Killed process 3932 (python3) ... anon-rss:13149932kB
+
+The other four ran on. ``qrd_top``'s release run was started again by hand
+at 05:08 with its own ``--out`` (``build/signoff-release/qrd_top_rerun``),
+at ``-j 8`` beside the ECO top's, once the partitions' runs had ended.
+``make release`` now runs the partitions side by side and then the two tops
+side by side (``b3f6738``), as ``make signoff`` does; that order was not run
+in full.
+
+.. list-table:: release runs v2 on the build of r15
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - ``record`` against w15
+     - Ended
+   * - ``qrd_lane``
+     - SIGNOFF PASS, 29 passed
+     - 19 of 19
+     - 05:06
+   * - ``qrd_staging``
+     - SIGNOFF PASS, 29 passed
+     - 19 of 19
+     - 04:41
+   * - ``qrd_lane_eco``
+     - SIGNOFF PASS, 30 passed
+     - 20 of 20
+     - 05:08
+   * - ``qrd_top_eco``
+     - SIGNOFF PASS, 31 passed
+     - 20 of 20
+     - 05:28
+   * - ``qrd_top``
+     - SIGNOFF PASS, 30 passed (rerun)
+     - 19 of 19
+     - 05:59
+
+``signoff/pending`` held the ``views`` row during these runs; it names no
+check of ``signoff``.

@@ -79,3 +79,8 @@ w15,ccaf67d,qrd_staging,SIGNOFF PASS,4.3,0,6.2,,0,,,r15-release.rst
 w15,ccaf67d,qrd_top,SIGNOFF PASS,25.4,0,9.6,,0,,,r15-release.rst
 w15,ccaf67d,qrd_lane_eco,SIGNOFF PASS,40.6,0,7.2,,0,,,r15-release.rst
 w15,ccaf67d,qrd_top_eco,SIGNOFF PASS,25.4,0,9.6,,0,,,r15-release.rst
+v2,ccaf67d,qrd_lane,SIGNOFF PASS (--release),43.2,0,6.4,,0,,,r15-release.rst
+v2,ccaf67d,qrd_staging,SIGNOFF PASS (--release),4.3,0,6.2,,0,,,r15-release.rst
+v2,ccaf67d,qrd_lane_eco,SIGNOFF PASS (--release),40.6,0,7.2,,0,,,r15-release.rst
+v2,ccaf67d,qrd_top_eco,SIGNOFF PASS (--release),25.4,0,9.6,,0,,,r15-release.rst
+v2,ccaf67d,qrd_top,SIGNOFF PASS (--release),25.4,0,9.6,,0,,,r15-release.rst

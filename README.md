@@ -22,7 +22,8 @@ is frozen (see the specification, RTL freeze). `make handoff` builds the
 hand-off views of both revisions; their pins and timing arcs agree with the
 routed layouts within 5 ps but for 36 ring-output arcs of the top at the
 slow corner, up to 6.2 ps early (`views` in `signoff/pending`). Release 1.0
-is commit `ccaf67d`; its release runs (`make release`) were started on the build of r15 and are recorded in `runs/r15-release.rst`.
+is commit `ccaf67d`: `signoff run --release` ends in SIGNOFF PASS at all
+five configurations on the build of r15 (runs v2, `runs/r15-release.rst`).
 
 ## Targets
 
