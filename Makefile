@@ -139,20 +139,33 @@ report-routed: $(foreach level,$(LEVELS),build/$(level)/pnr/final.odb)
 	UTILIZATION_DBS="$^" openroad -no_splash -no_init -exit scripts/utilization.tcl
 	for level in $(LEVELS); do python3 scripts/slvt_share.py build/$$level/pnr/final.odb --max 28 || exit 1; done
 
-# worst setup slack of each rotation-loop stage of the routed lane at SS, from
-# placement parasitics, base and ECO revision
-.PHONY: loop-slack loop-slack-eco
+# worst setup slack of each rotation-loop stage of the routed lane at SS,
+# base and ECO revision; fails on a stage not found or negative
+LOOP_SDC ?= flow/constraints/qrd_lane_func.sdc
+LOOP_OUT ?= build/loop
+.PHONY: loop-slack loop-slack-eco loop-slack-bad
+loop_slack = @mkdir -p $(dir $(3)) && LOOP_DB=$(1)/final.odb LOOP_SPEF=$(1)/final.spef LOOP_SDC=$(2) \
+  openroad -no_splash -no_init -exit scripts/loop_slack.tcl > $(3).log 2>&1; \
+  status=$$?; grep -E ' ps$$|^(PASS|FAIL) loop' $(3).log | tee $(3).rpt; \
+  if [ $$status -ne 0 ]; then grep -v STA-1212 $(3).log | tail -3; exit 1; fi
+
 loop-slack: build/qrd_lane/pnr/final.odb
-	@mkdir -p build/loop
-	LOOP_DB=$< openroad -no_splash -no_init -exit scripts/loop_slack.tcl > build/loop/base.log 2>&1 \
-	  || { grep -v STA-1212 build/loop/base.log | tail -5; exit 1; }
-	@grep -E ' ps$$' build/loop/base.log | tee build/loop/base.rpt
+	$(call loop_slack,build/qrd_lane/pnr,$(LOOP_SDC),$(LOOP_OUT)/base)
 
 loop-slack-eco: build/eco/qrd_lane/pnr/final.odb
-	@mkdir -p build/loop
-	LOOP_DB=$< openroad -no_splash -no_init -exit scripts/loop_slack.tcl > build/loop/eco.log 2>&1 \
-	  || { grep -v STA-1212 build/loop/eco.log | tail -5; exit 1; }
-	@grep -E ' ps$$' build/loop/eco.log | tee build/loop/eco.rpt
+	$(call loop_slack,build/eco/qrd_lane/pnr,$(LOOP_SDC),$(LOOP_OUT)/eco)
+
+# a clock 200 ps faster must make a stage negative, and a stage cut from
+# timing must be reported as missing
+loop-slack-bad: build/qrd_lane/pnr/final.odb
+	@for case in fast_clock no_stage_7; do \
+	  mkdir -p build/loop/bad; \
+	  LOOP_DB=build/qrd_lane/pnr/final.odb LOOP_SPEF=build/qrd_lane/pnr/final.spef LOOP_SDC=tests/cases/loop_$$case.sdc \
+	    openroad -no_splash -no_init -exit scripts/loop_slack.tcl > build/loop/bad/$$case.log 2>&1; status=$$?; \
+	  line=$$(grep -m1 '^FAIL loop' build/loop/bad/$$case.log); echo "$$case: $$line"; \
+	  case $$case in fast_clock) expected='is negative';; *) expected='no path ends in generator stage 7';; esac; \
+	  if [ $$status -eq 0 ] || ! echo "$$line" | grep -q "$$expected"; then echo "loop-slack-bad $$case: expected a FAIL with '$$expected'"; exit 1; fi; \
+	done; echo "loop-slack-bad: both cases failed as expected"
 
 # every level to GDS, signoff and the own checks; hours, so start it in the background
 .PHONY: signoff signoff-background
@@ -214,7 +227,7 @@ scan-sim:
 ECO_BUILD ?= build/eco
 ECO_CASES ?= $(ECO_BUILD)/cases
 
-.PHONY: eco-rtl eco-model eco-cases eco-bench eco-lint eco-directed eco-unit
+.PHONY: eco-rtl eco-model eco-cases eco-bench eco-bench-bad eco-lint eco-directed eco-unit
 
 eco-rtl: $(ECO_BUILD)/rtl.stamp
 eco-model: $(ECO_BUILD)/model.stamp
@@ -263,6 +276,55 @@ eco-unit: $(ECO_BUILD)/model.stamp
 # the base traces but for the eco_* cases
 eco-bench: $(ECO_BUILD)/rtl.stamp $(if $(filter $(ECO_BUILD)/cases,$(ECO_CASES)),$(ECO_BUILD)/cases.stamp)
 	scripts/eco_bench.sh -c $(ECO_CASES) $(ECO_BUILD)
+
+# Each bad input is a joined case of the patched model's traces with one edit,
+# and must make the bench fail for that edit's reason.
+# $(call eco_bad,case,file to edit,edit script in tests/cases,expected text in the bench's output)
+define eco_bad
+.PHONY: eco-bench-bad-$(1)
+eco-bench-bad-$(1): $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/cases.stamp
+	@rm -rf $(ECO_BUILD)/bad/$(1) && mkdir -p $(ECO_BUILD)/bad && cp -r $(ECO_BUILD)/cases $(ECO_BUILD)/bad/$(1)
+	@sed -f tests/cases/$(3) $(ECO_BUILD)/cases/$(2) > $(ECO_BUILD)/bad/$(1)/$(2)
+	@if cmp -s $(ECO_BUILD)/cases/$(2) $(ECO_BUILD)/bad/$(1)/$(2); then \
+	  echo "eco-bench-bad-$(1): tests/cases/$(3) changed nothing"; exit 1; fi
+	@scripts/eco_bench.sh -c $(ECO_BUILD)/bad/$(1) $(ECO_BUILD) $(basename $(2)) > $(ECO_BUILD)/bad/$(1).log 2>&1; \
+	  status=$$$$?; grep -m1 'BENCH FAIL' $(ECO_BUILD)/bad/$(1).log; \
+	  if [ $$$$status -ne 0 ] && grep -q '$(4)' $(ECO_BUILD)/bad/$(1).log; then \
+	    echo "eco-bench-bad-$(1): failed as expected"; \
+	  else \
+	    echo "eco-bench-bad-$(1): expected a FAIL with '$(4)'"; cat $(ECO_BUILD)/bad/$(1).log; exit 1; \
+	  fi
+eco-bench-bad: eco-bench-bad-$(1)
+endef
+
+# The joined cases' own check in scripts/eco_cases.py, on a copy of the
+# committed cases with one edit.
+# $(call eco_cases_bad,case,file to edit,edit script in tests/cases,expected text)
+define eco_cases_bad
+.PHONY: eco-cases-bad-$(1)
+eco-cases-bad-$(1): $(ECO_BUILD)/model.stamp
+	@rm -rf $(ECO_BUILD)/bad/cases_$(1) && mkdir -p $(ECO_BUILD)/bad/cases_$(1)
+	@cp tests/cases/eco_*.stim tests/cases/eco_*.exp $(ECO_BUILD)/bad/cases_$(1)/
+	@sed -f tests/cases/$(3) tests/cases/$(2) > $(ECO_BUILD)/bad/cases_$(1)/$(2)
+	@if cmp -s tests/cases/$(2) $(ECO_BUILD)/bad/cases_$(1)/$(2); then \
+	  echo "eco-cases-bad-$(1): tests/cases/$(3) changed nothing"; exit 1; fi
+	@python3 scripts/eco_cases.py --model $(ECO_BUILD)/model --out $(ECO_BUILD)/bad/cases_$(1) \
+	  --check $(ECO_BUILD)/bad/cases_$(1) $(4) > $(ECO_BUILD)/bad/cases_$(1).log 2>&1; \
+	  status=$$$$?; grep -m1 '^FAIL' $(ECO_BUILD)/bad/cases_$(1).log; \
+	  if [ $$$$status -ne 0 ] && grep -q '$(5)' $(ECO_BUILD)/bad/cases_$(1).log; then \
+	    echo "eco-cases-bad-$(1): failed as expected"; \
+	  else \
+	    echo "eco-cases-bad-$(1): expected a FAIL with '$(5)'"; cat $(ECO_BUILD)/bad/cases_$(1).log; exit 1; \
+	  fi
+eco-bench-bad: eco-cases-bad-$(1)
+endef
+
+$(eval $(call eco_cases_bad,own_trace,eco_resets.exp,eco_join_own_trace.sed,eco_boundary_resets,eco_resets C cycle 37401 is))
+$(eval $(call eco_cases_bad,part_end,eco_boundary_resets.stim,eco_join_part_end.sed,eco_boundary_resets,do not close its parts))
+
+# a result of the second part changed, and the first part closed before its last results
+$(eval $(call eco_bad,trace,eco_boundary_resets.exp,eco_join_trace.sed,cycle 79001 dm_data expected 042fef2d))
+$(eval $(call eco_bad,part_end,eco_boundary_resets.stim,eco_join_part_end.sed,records in 16 and results out [0-9]* since the last reset))
 
 eco-lint: $(ECO_BUILD)/rtl.stamp
 	scripts/eco_lint.sh $(ECO_BUILD)

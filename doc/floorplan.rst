@@ -106,8 +106,8 @@ aspect that still held the SRAMs. The die is the core plus a margin of
 The smallest cores that hold the SRAMs are 2 x 33.6 + 3 x 2 = 73.2 um high
 for the lane (two factor buffers and three halos) and 4 x 16.72 + 6 x 10 =
 126.9 um wide and 4 x 42 + 5 x 2 = 178 um high for staging, which therefore
-stands upright. At the present netlists the lane's cells and SRAMs fill
-55.1% of its core and staging's 52.0%.
+stands upright. At the netlists of run r15 the lane's cells and SRAMs fill
+55.4% of its core and staging's 51.9%.
 
 The top's die is two lane widths, the staging width and two 12 um channels
 across. Its height is the larger of the staging height and two lane heights
@@ -359,14 +359,78 @@ that stops the check.
    * - ``scan/*``
      - no plain flop but the synchronizer stages, every ``SE`` on ``scan_en`` (through repair buffers), each chain unbroken from its ``scan_in`` to its ``scan_out`` and on one clock, no synchronizer stage in a chain, every scan flop in a chain
 
+Utilization and channels
+------------------------
+
+Utilization is the area of the standard cells and the SRAMs over the core
+area, the measure from which the outlines were derived. Tap and tie cells count
+as cells, because they take row sites, and fill is left out. The cells over
+the core less the SRAMs are given beside it. That figure reads low in staging,
+where the SRAMs take 45% of the core.
+
+``make report-floor`` writes both figures to ``build/floor/floor.rpt`` for the
+lane and staging at the floorplan checkpoint and at the routed database, and
+measures the channels of the routed top. A channel is the gap between two
+partition instances whose placed outlines overlap along one axis, with no
+other partition between them, and it must be at most 12 um
+(``FLOOR_CHANNEL_MAX``). ``FLOOR_DB_LEVEL_STAGE`` and ``FLOOR_TOP_DB`` select
+other databases. The run fails on a wider channel, on a missing database, on a
+top with fewer than two partition instances or no channel, and on an instance
+of a class that it does not know. ``make report-floor-bad`` shows it failing
+on a limit below the widths, on a copy of the top with ``u_lane0`` moved 2.4 um
+north, on a missing database and on a lane given as the top.
+
+On the databases of run r15 it gives the figures below (cells over the core
+less the SRAMs in parentheses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``qrd_lane``
+     - ``qrd_staging``
+   * - Core
+     - 17,496.0 um2
+     - 24,970.8 um2
+   * - SRAMs
+     - 912.9 um2
+     - 11,235.8 um2
+   * - Cells at floorplan, routed
+     - 8,785.5 um2, 9,744.7 um2
+     - 1,733.2 um2, 2,712.8 um2
+   * - Taps, routed
+     - 64.9 um2
+     - 200.1 um2
+   * - Utilization at floorplan
+     - 55.4% (53.0%)
+     - 51.9% (12.6%)
+   * - Utilization, routed
+     - 60.9% (58.8%)
+     - 55.9% (19.8%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+   * - ``u_lane0`` to ``u_lane1``, ``u_lane2`` to ``u_lane3``
+     - 12.000 um
+   * - ``u_lane0`` and ``u_lane1`` to ``u_staging``
+     - 11.976 um
+   * - ``u_lane2`` and ``u_lane3`` to ``u_staging``
+     - 12.000 um
+
+The two lane columns stand 155.3 um apart with staging between them, so that
+gap is not a channel.
+
 Results
 -------
 
-The placed figures come from ``build/LEVEL/pnr/reports/place.rpt`` of run p3
-(``runs/p3-final-placement.rst``), read at SS with ideal clocks and placement
-parasitics after setup repair, with ``scan_en`` held at 0 as in ``func``. The
-first placement, before the flavour change and timing repair, is recorded as
-run p1.
+The placed figures come from ``build/LEVEL/pnr/reports/place.rpt``,
+``floorplan.rpt`` and ``scan.rpt`` of run r15, read at SS with ideal clocks and
+placement parasitics after setup repair. Setup slack is the same with
+``scan_en`` held at 0 as in ``func``. The utilization at floorplan counts the
+synthesized cells and the SRAMs (the partitions at the top) over the core.
 
 .. list-table::
    :header-rows: 1
@@ -376,43 +440,40 @@ run p1.
      - ``qrd_staging``
      - ``qrd_top``
    * - Die (um)
-     - 164.6 x 110.2
+     - 164.2 x 110.2
      - 131.3 x 195.5
-     - 476.9 x 250.6
+     - 492.5 x 261.4
    * - Utilization at floorplan
-     - 55.1%
-     - 52.0%
-     - 80.6% (partitions included)
+     - 55.4%
+     - 51.9%
+     - 80.3% (partitions included)
    * - Placed cells (no taps)
-     - 69,130
-     - 13,835
-     - 1,197
+     - 69,046
+     - 13,818
+     - 1,332
    * - Tap cells
-     - 2,276
+     - 2,225
      - 6,862
-     - 4,357
+     - 4,598
    * - Macros
      - 3
      - 16
      - 5
    * - Setup WNS
-     - +10.8 ps
-     - +14.8 ps
-     - +55.2 ps
+     - +11.8 ps
+     - +16.4 ps
+     - +14.7 ps
    * - Hold WNS (no clock tree)
-     - +13.1 ps
-     - +12.2 ps
-     - +23.8 ps
+     - +20.1 ps
+     - +12.3 ps
+     - +23.6 ps
    * - Scan flops (chains ``clk`` and ``ring_clk``)
-     - 9,197
+     - 9,191
      - 2,327
-     - 200
+     - 195
 
-The top's figures come from a placement with the partitions' placement views
-and without setup repair. Those views carry each partition's unbuffered clock
-net as a clock path, so partition outputs reach the top up to 2.6 ns early and
-only paths into the partitions are judged correctly. The routed views that
-``views.tcl`` writes replace them.
+The top is placed with the slow views that ``views.tcl`` writes from the
+routed partitions.
 
 The pictures show each level after detailed placement (M1 and M2 hidden).
 

@@ -44,10 +44,17 @@ letter. Numbers are decimal unless stated.
    * - ``M m f0 f1 f2``
      - a ring message (three hex flits), sent from the first ring cycle at or after m in which ``ring_in_ready`` is high and no message is outstanding
    * - ``E n``
-     - the run ends after ``clk`` cycle n
+     - the run, or one part of a joined case, ends after ``clk`` cycle n
 
 Beat lines come first, in order. The other lines are sorted by their cycle or
-time within each letter. A message is outstanding from its first flit until a
+time within each letter.
+
+A joined case plays several parts in one run. Each part is a block of lines
+closed by its own ``E`` line, with every cycle and time counted from the start
+of the run, and the last ``E`` line ends the run. At each ``E`` line the
+testbench makes the end-of-run checks on the parts so far: every message and
+beat of those parts has been sent and accepted, none of a later part has, and
+as many results as records have left since the last reset. A message is outstanding from its first flit until a
 flit with ``sop`` has left ``ring_out`` and two more flits have followed it.
 While ``est_valid`` is high, the beat shown is the next one not yet accepted.
 While it is low, ``est_data`` and the side fields are zero.
@@ -677,9 +684,80 @@ reads its stimulus and traces from ``build/eco/cases``. There
 ``tests/cases``, so the base cases run against the ECO revision's traces
 (``ring`` reads ``CTRL`` back with the field). Sign-off takes at most twelve
 runs, so the regression of both ECO configurations is the eight base runs
-with ``eco_boundary``, ``eco_floor_max``, ``eco_midwrite`` and ``eco_rank``.
-``eco_zero_column``, ``eco_floor_zero`` and ``eco_resets`` run on the patched
-RTL only, in ``make eco-bench``, and not on the ECO netlists.
+with four that hold all seven directed cases: ``eco_midwrite`` and three
+joined cases.
+
+Joined cases
+~~~~~~~~~~~~
+
+``scripts/eco_cases.py`` writes the joined cases from the committed directed
+cases, after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Joined case
+     - Parts
+     - ``clk`` cycles
+     - Second part starts at cycle
+   * - ``eco_rank_zero_column``
+     - ``eco_rank``, ``eco_zero_column``
+     - 83,752
+     - 41,856
+   * - ``eco_floor_max_zero``
+     - ``eco_floor_max``, ``eco_floor_zero``
+     - 83,369
+     - 41,688
+   * - ``eco_boundary_resets``
+     - ``eco_boundary``, ``eco_resets``
+     - 84,555
+     - 41,600
+
+The second part starts at the first multiple of 8 ``clk`` cycles after the
+end of the first, so ``ring_clk`` keeps its phase to ``clk``, and every cycle,
+time and ring cycle of its own case is moved by that start. Both resets fall
+100 ps after the start, before the next ``clk`` edge, and rise where they rise
+in the own case. ``est_valid`` of the first part is lowered at the edge that
+takes its last beat, which does not change that part, so that no beat of the
+second part is offered early.
+
+A part can share a run because it begins from the state in which its own
+case begins. From the third ``clk`` edge and the third ring edge of the part
+until the release, the design is held in reset by both resets as it is from
+time 0 in the own case, and the model clears its registers. The only state that the model
+carries through a reset is the seed table of each lane, and every part loads
+all 256 entries again before its first batch. The two cycles in which the own
+case compares nothing (cycles 0 and 1 of each clock) are compared in the
+joined case, against the outputs that the first part leaves. Resets in the
+middle of a part (``eco_resets``) move with it, and its ``CTRL`` writes and
+read-backs are messages of the part. The testbench's end-of-run checks are
+made at the ``E`` line of each part.
+
+``scripts/eco_cases.py --check`` checks each joined case as well: its
+stimulus must be exactly the join of the committed parts, with an ``E`` line
+closing each part, every layer and flag must match the reference, the trace
+of each part's window must equal the part's own trace in every cycle but the
+two uncompared ones, and the committed trace must be the patched model's.
+``scripts/make_designs.py`` refuses ECO runs that leave a directed case out,
+alone or as a part, or that make more than twelve runs.
+
+Each of these checks has been seen to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - one result of the ``eco_resets`` part changed in the trace of ``eco_boundary_resets`` (``make eco-bench-bad-trace``)
+     - the bench fails on ``dm_data`` in cycle 79,001
+   * - the first part of ``eco_boundary_resets`` closed at cycle 41,380, before its last four results (``make eco-bench-bad-part_end``)
+     - the bench fails at that ``E`` line with 16 records in and 12 results out
+   * - one result changed in the trace of ``eco_resets`` (``make eco-cases-bad-own_trace``)
+     - ``--check`` reports the cycle of ``eco_boundary_resets`` that differs from the part's own trace
+   * - the same ``E`` line moved in the stimulus (``make eco-cases-bad-part_end``)
+     - ``--check`` reports that the ``E`` lines do not close the parts
+   * - ECO runs without ``eco_midwrite``, and with ``eco_rank`` as a fifth run (``make eco-designs-bad``)
+     - ``scripts/make_designs.py`` stops on the missing case and on 13 runs
 
 The ECO lane's mutant draw (``signoff run --only coverage,mutants`` on the
 patched RTL, at commit ``6a6658f``) passes with five survivors, the same
@@ -845,3 +923,103 @@ not exist (``clock-bad-missing``) and on
 ``tests/cases/flat_clock_no_sinks.v``, whose clocks only drive buffers to
 output ports (``clock-bad-no_sinks``). It succeeds only when both fail for
 these reasons.
+
+Worst paths
+-----------
+
+``make worst-paths`` condenses the timing reports that the sign-off runs and
+flat timing have written, and times nothing itself.
+``scripts/worst_paths.py`` reads ``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt`` of the run of each configuration and ``MODE_CORNER.rpt`` of the
+base and ECO flat timing, and writes one excerpt for each configuration,
+mode, corner and check to ``build/paths/worst_paths.txt``.
+
+A sign-off report holds the five worst paths of each path group, one group
+after the other, so it is not ordered by slack across groups. The reader
+takes the path of least slack over all groups. The clock network is expanded
+stage by stage in these reports, and the arrival at the launching and
+capturing register is read at its clock pin. A flat report gives the worst
+path of each group in full, with the clock network as one ``clock network
+delay (propagated)`` line, which is taken as the arrival. The worst flat path
+must agree with the WNS line of its report within 0.1 ps.
+
+The constraints set the delay of an input or output port from the clock pin
+of a register, and the excerpt gives that pin's arrival, marked as the
+reference where the report names the pin. A path of the ``path delay`` group has no clock edge, because it is
+timed by ``set_max_delay`` from the register's clock pin at zero, so its
+capture is the limit alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Content
+   * - first
+     - configuration or flat set, mode, corner, check, slack, the path group and the groups found in the report
+   * - ``start``, ``end``
+     - startpoint and endpoint as the report names them
+   * - ``launch``
+     - clock, edge, arrival at the launching register's clock pin or the reference, latency and input delay
+   * - ``capture``
+     - clock, edge, arrival at the capturing register's clock pin or the reference, latency, and skew (capture latency less launch latency)
+   * - ``arrival``, ``required``
+     - data arrival and required time, with the uncertainty, reconvergence pessimism, library setup or hold time and output delay
+   * - ``stage``
+     - the three largest stage delays of the data path, each with its output pin and cell
+
+Times are in ps. The sign-off reports are in ns and are scaled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``PATHS_SIGNOFF``
+     - ``build/signoff`` (``build/signoff-release`` for the release runs)
+   * - ``PATHS_CONFIGS``
+     - ``qrd_lane qrd_staging qrd_top qrd_lane_eco qrd_top_eco``
+   * - ``PATHS_RUN_CONFIG``
+     - ``$(PATHS_SIGNOFF)/CONFIG``, for a run started again with its own ``--out``
+   * - ``PATHS_FLAT``, ``PATHS_FLAT_ECO``
+     - ``build/flat``, ``build/flat-eco``
+   * - ``PATHS_MODES``, ``PATHS_CORNERS``
+     - ``func shift``, ``SS TT FF``
+   * - ``PATHS_OUT``
+     - ``build/paths``
+
+The reader exits with an error, after writing every excerpt it could read,
+when:
+
+- a report is missing, or a run folder has no ``report.json``, which a run
+  writes only at its end,
+- a report has no path of its check, or ends inside a path,
+- a line inside a path cannot be parsed, or, in a sign-off report, any line
+  outside a path,
+- the slack of a path does not follow from its arrival and required time, or
+  the worst flat path does not match the WNS of its report.
+
+``make worst-paths-bad`` copies ``report.json`` and the ``func`` SS reports
+of the staging run, breaks one file in each case, and succeeds only when the
+reader fails for the expected reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Expected failure
+   * - ``worst-paths-bad-truncated``
+     - the setup report cut in its eighth path (``tests/cases/paths_truncated.awk``)
+     - ends inside the path
+   * - ``worst-paths-bad-missing``
+     - no hold report
+     - missing report
+   * - ``worst-paths-bad-empty``
+     - an empty hold report
+     - no hold path
+   * - ``worst-paths-bad-unparsed``
+     - the first setup check of the setup report turned into a recovery check (``tests/cases/paths_recovery.awk``)
+     - cannot parse
+   * - ``worst-paths-bad-unfinished``
+     - no ``report.json``
+     - the run did not finish

@@ -1,6 +1,6 @@
 --- a/tb/qrd_tb.sv	2026-12-22 20:14:05.568648985 +0000
 +++ b/tb/qrd_tb.sv	2026-12-22 20:14:05.571246176 +0000
-@@ -731,9 +731,9 @@
+@@ -767,9 +767,9 @@
      else if (period_ns <= 0.0)
        fail_setup("bad +period_ns");
      if (!done)

@@ -66,6 +66,23 @@ $(ECO_BUILD)/designs/qrd_lane.json: scripts/make_designs.py $(ECO_BUILD)/rtl.sta
     $(ECO_BUILD)/tb.stamp $(ECO_BUILD)/cases.stamp $(wildcard tests/cases/eco_*.stim)
 	python3 scripts/make_designs.py --eco $(ECO_BUILD)
 
+# ECO runs that leave a directed case out, or pass sign-off's twelve, must be refused
+.PHONY: eco-designs-bad
+eco-designs-bad:
+	@mkdir -p $(ECO_BUILD)/bad
+	@for bad in "missing|eco_boundary_resets eco_floor_max_zero eco_rank_zero_column|in no bench run: eco_midwrite" \
+	  "many|eco_boundary_resets eco_floor_max_zero eco_midwrite eco_rank_zero_column eco_rank|13 bench runs"; do \
+	  IFS='|' read name runs text <<< "$$bad"; \
+	  python3 scripts/make_designs.py --eco $(ECO_BUILD)/bad/designs_$$name --eco-runs $$runs \
+	    > $(ECO_BUILD)/bad/designs_$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "$$text" $(ECO_BUILD)/bad/designs_$$name.log; then \
+	    echo "eco-designs-bad-$$name: failed as expected ($$(tail -1 $(ECO_BUILD)/bad/designs_$$name.log))"; \
+	  else \
+	    echo "eco-designs-bad-$$name: expected a failure with '$$text'"; cat $(ECO_BUILD)/bad/designs_$$name.log; exit 1; \
+	  fi; \
+	done
+
 # the ECO lane's views for the top, one corner a session as the base's; its
 # abstract must equal the base's, which the top's database holds
 $(ECO_LANE)/pnr/qrd_lane_%.lib: $(ECO_LANE)/pnr/final.odb $(PNR_SCRIPTS)/views.tcl $(qrd_lane_FLOW_SDC) flow/constraints/qrd_lane.sdc
@@ -78,8 +95,6 @@ $(ECO_LANE)/pnr/qrd_lane.lef $(ECO_LANE)/pnr/qrd_lane_clock.txt: $(ECO_LANE)/pnr
 
 # the min views, written beside each corner's view in the same session
 $(foreach corner,slow typical fast,$(ECO_LANE)/pnr/qrd_lane_$(corner)_min.lib): $(ECO_LANE)/pnr/qrd_lane_%_min.lib: $(ECO_LANE)/pnr/qrd_lane_%.lib
-	@test -f $@
-$(foreach corner,slow typical fast,$(ECO_TOP)/pnr/qrd_top_$(corner)_min.lib): $(ECO_TOP)/pnr/qrd_top_%_min.lib: $(ECO_TOP)/pnr/qrd_top_%.lib
 	@test -f $@
 
 $(ECO_LANE)/pnr/qrd_lane.gds: $(ECO_LANE)/pnr/final.gds
@@ -103,22 +118,12 @@ $(ECO_TOP)/pnr/final.gds: build/qrd_top/pnr/final.gds $(ECO_LANE)/pnr/qrd_lane.l
 	  -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(@D)/logs/gds.log 2>&1 || { rm -f $@; tail -20 $(@D)/logs/gds.log; exit 1; }
 
-# the ECO top's own views, from the base top's database and wires with the ECO
-# lanes' views inside, one corner a session
+# the ECO top's own views, timed flat with the ECO lane and the base staging
 $(ECO_TOP)/pnr/final.odb $(ECO_TOP)/pnr/final.spef $(ECO_TOP)/pnr/final.v: $(ECO_TOP)/pnr/final.%: build/qrd_top/pnr/final.%
 	@mkdir -p $(@D)/logs
 	cp $< $@
 
-$(ECO_TOP)/pnr/qrd_top_%.lib: $(ECO_TOP)/pnr/final.odb $(ECO_TOP)/pnr/final.spef $(PNR_SCRIPTS)/views.tcl \
-    $(qrd_top_FLOW_SDC) flow/constraints/qrd_top.sdc \
-    $(foreach corner,slow typical fast,$(ECO_LANE)/pnr/qrd_lane_$(corner).lib $(ECO_LANE)/pnr/qrd_lane_$(corner)_min.lib)
-	@echo "pnr qrd_top eco $* view"
-	@$(call pnr_env,qrd_top,$<,$(qrd_top_FLOW_SDC)) PNR_DIR=$(@D) PNR_CORNER=$* \
-	  PNR_BLOCK_LIBS="$(addsuffix .lib,$(ECO_TOP_BLOCKS))" $(PNR_OPENROAD) \
-	  $(PNR_SCRIPTS)/views.tcl > $(@D)/logs/views_$*.log 2>&1 \
-	  || { tail -20 $(@D)/logs/views_$*.log; exit 1; }
-
-$(ECO_TOP)/pnr/qrd_top.lef: $(ECO_TOP)/pnr/qrd_top_slow.lib
+$(eval $(call flat_views,$(ECO_TOP)/pnr,$(ECO_LANE)/pnr,build/qrd_staging/pnr))
 
 # hand-off views of the ECO revision, under build/handoff/eco; staging is the base's
 $(eval $(call handoff_level,eco,qrd_lane,$(ECO_LANE)/pnr))

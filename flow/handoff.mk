@@ -4,7 +4,7 @@
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
 
-$(eval $(call pnr_abstract,qrd_top,top))
+$(eval $(call flat_views,build/qrd_top/pnr,build/qrd_lane/pnr,build/qrd_staging/pnr))
 
 # $(call handoff_level,revision,level,pnr folder)
 define handoff_level

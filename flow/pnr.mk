@@ -97,6 +97,33 @@ build/$(1)/pnr/$(1).gds: build/$(1)/pnr/final.gds
 abstract-$(2): $(foreach corner,slow typical fast,build/$(1)/pnr/$(1)_$(corner).lib build/$(1)/pnr/$(1)_$(corner)_min.lib)
 endef
 
+# The top's views are timed flat, with its partitions' routed netlists and
+# SPEFs, because a partition's view indexes its clock-to-output tables by load
+# alone while its ring clock pins see 24 to 29 ps of transition in the top.
+# One corner a session.
+# $(call flat_views,top pnr folder,lane pnr folder,staging pnr folder)
+define flat_views
+$(1)/qrd_top_%.lib: $(1)/final.odb $(1)/final.v $(1)/final.spef $(1)/qrd_top.lef $(2)/final.odb $(3)/final.odb $(PNR_SCRIPTS)/views_flat.tcl \
+    $(PNR_SCRIPTS)/view_outputs.tcl $(PNR_SCRIPTS)/view_outputs.py $$(qrd_top_FLOW_SDC) flow/constraints/qrd_top.sdc
+	@echo "pnr $(1) $$* view, flat"
+	@mkdir -p $(1)/logs
+	@FLOW_HOME=$(FLOW_HOME) PNR_LEVEL=qrd_top PNR_DIR=$(1) PNR_CORNER=$$* PNR_SDC=$$(qrd_top_FLOW_SDC) \
+	  VIEWS_NETLISTS="$(1)/final.v $(2)/final.v $(3)/final.v" VIEWS_SPEF=$(1)/final.spef VIEWS_LEF=$(1)/qrd_top.lef \
+	  VIEWS_BLOCK_SPEFS="$(foreach lane,0 1 2 3,u_lane$(lane)=$(2)/final.spef) u_staging=$(3)/final.spef" \
+	  sta -no_init -no_splash -exit $(PNR_SCRIPTS)/views_flat.tcl > $(1)/logs/views_$$*.log 2>&1 \
+	  || { tail -20 $(1)/logs/views_$$*.log; exit 1; }
+
+$(foreach corner,slow typical fast,$(1)/qrd_top_$(corner)_min.lib): $(1)/qrd_top_%_min.lib: $(1)/qrd_top_%.lib
+	@test -f $$@
+
+$(1)/qrd_top.lef: $(1)/final.odb $(PNR_SCRIPTS)/abstract_lef.tcl
+	@PNR_IN=$$< PNR_OUT=$$@ $(PNR_OPENROAD) $(PNR_SCRIPTS)/abstract_lef.tcl > $(1)/logs/abstract_lef.log 2>&1 \
+	  || { tail -20 $(1)/logs/abstract_lef.log; exit 1; }
+endef
+
+# the finish stage writes the netlist and SPEF beside the database
+build/qrd_top/pnr/final.v build/qrd_top/pnr/final.spef: build/qrd_top/pnr/final.odb ;
+
 $(eval $(call pnr_level,qrd_lane,lane))
 $(eval $(call pnr_level,qrd_staging,staging))
 $(eval $(call pnr_level,qrd_top,top))

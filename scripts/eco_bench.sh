@@ -73,7 +73,7 @@ for run in "${runs[@]}"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-4s %-14s %6.1f s  %s\n' $verdict "$run" "$seconds" "$log"
+  printf '%-4s %-22s %6.1f s  %s\n' $verdict "$run" "$seconds" "$log"
   [ $verdict = PASS ] || grep -m 5 'BENCH FAIL\|%Error\|%Fatal\|Assertion\|mismatch' "$log" | sed 's/^/     /'
 done
 echo "eco bench against $cases: $((${#runs[@]} - failed)) passed, $failed failed"

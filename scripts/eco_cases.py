@@ -25,9 +25,9 @@ sys.path.insert(0, os.path.abspath(args.model))
 
 import floor_reference as reference
 import lane_math
-from cases import (CTRL, STOP_ALL_LANES, Case, boot_end, clip, clk_cycle_at, floor_write, lane_stop, off_edge,
-                   read, realistic, replies, ring_cycle_at, ring_time, stream)
-from qrd_model import BEATS, L, LANES, Model, clk_time, parse_stimulus
+from cases import (CTRL, RELEASE_PS, STOP_ALL_LANES, Case, boot_end, clip, clk_cycle_at, floor_write, lane_stop,
+                   off_edge, read, realistic, replies, ring_cycle_at, ring_time, stream)
+from qrd_model import BEATS, CLK_PERIOD, L, LANES, Model, clk_time, parse_stimulus
 
 assert "floor" in lane_math.rotgen.__code__.co_varnames, "%s is not the patched model" % args.model
 TABLE = lane_math.seed_table()
@@ -413,6 +413,130 @@ SEEDS = {"eco_rank": 101, "eco_zero_column": 102, "eco_boundary": 103, "eco_floo
          "eco_floor_max": 105, "eco_midwrite": 106, "eco_resets": 107}
 
 
+# joined cases
+
+# Each part after the first starts at a multiple of 8 clk cycles (one ring_clk
+# period) after the end of the part before, with both resets asserted just
+# after its start, so that its clocks, resets and messages keep the phases of
+# its own case.
+JOINED = {"eco_rank_zero_column": ["eco_rank", "eco_zero_column"],
+          "eco_floor_max_zero": ["eco_floor_max", "eco_floor_zero"],
+          "eco_boundary_resets": ["eco_boundary", "eco_resets"]}
+JOIN_FALL_PS = 100
+
+
+def part_text(part):
+    lines = ["B %d %d %02x %016x" % beat for beat in part["B"]]
+    lines += ["V %d %d" % v for v in part["V"]]
+    lines += ["D %d %d" % d for d in part["D"]]
+    lines += ["R %d %d" % r for r in part["R"]]
+    lines += ["Q %d %d" % q for q in part["Q"]]
+    lines += ["M %d %04x %04x %04x" % m for m in part["M"]]
+    lines += ["E %d" % part["E"]]
+    return lines
+
+
+def merged(parts):
+    stimulus = {kind: [line for part in parts for line in part[kind]] for kind in "BVDRQM"}
+    stimulus["E"] = parts[-1]["E"]
+    return stimulus
+
+
+# the parts of a joined case, each shifted to its start
+def join(folder, name):
+    parts = []
+    starts = []
+    for source in JOINED[name]:
+        with open(os.path.join(folder, source + ".stim")) as f:
+            part = parse_stimulus(f.read())
+        start = 0
+        if parts:
+            start = 8 * (parts[-1]["E"] // 8 + 1)
+
+            # valid falls once the beats of the part before are taken, so that none of this part's is offered early
+            before = parts[-1]
+            last = Model(merged(parts)).run().accept_edges[-1]
+            assert all(cycle != last for cycle, _ in before["V"]), (name, last)
+            before["V"] = sorted(before["V"] + [(last, 0)])
+        assert part["R"][0] == (RELEASE_PS, 1) and part["Q"][0] == (RELEASE_PS, 1), source
+        shift = start * CLK_PERIOD
+        fall = [(shift + JOIN_FALL_PS, 0)] if start else []
+        parts.append({"B": part["B"],
+                      "V": [(cycle + start, level) for cycle, level in part["V"]],
+                      "D": [(cycle + start, level) for cycle, level in part["D"]],
+                      "R": fall + [(time + shift, level) for time, level in part["R"]],
+                      "Q": fall + [(time + shift, level) for time, level in part["Q"]],
+                      "M": [(cycle + start // 8,) + tuple(flits) for cycle, *flits in part["M"]],
+                      "E": part["E"] + start})
+        starts.append(start)
+    return parts, starts
+
+
+def write_joined(name, folder):
+    parts, _ = join(folder, name)
+    model = simulate(merged(parts))
+    model.check_end()
+    with open(os.path.join(folder, name + ".stim"), "w") as f:
+        lines = [FIRST_LINE, "# " + ", then ".join(JOINED[name])]
+        f.write("\n".join(lines + [line for part in parts for line in part_text(part)]) + "\n")
+    with open(os.path.join(folder, name + ".exp"), "w") as f:
+        f.write("\n".join([FIRST_LINE] + model.trace) + "\n")
+
+
+# the trace as one value a cycle, from cycle 0 to last
+def levels(trace, kind, last):
+    values = [None] * (last + 1)
+    changes = [line.split(" ", 2) for line in trace if line.startswith(kind)]
+    changes.append([kind, str(last + 1), None])
+    for (_, cycle, fields), (_, following, _) in zip(changes, changes[1:]):
+        for n in range(int(cycle), min(int(following), last + 1)):
+            values[n] = fields
+    return values
+
+
+def trace_lines(folder, name):
+    with open(os.path.join(folder, name + ".exp")) as f:
+        return [line.rstrip("\n") for line in f if not line.startswith("#")]
+
+
+# Every part must see its own trace in every cycle of its window but the two
+# in which its own case compares nothing, and the joined case must be exactly
+# the join of the committed parts.
+def check_joined(name, folder, traces=None):
+    problems = []
+    parts, starts = join(folder, name)
+    with open(os.path.join(folder, name + ".stim")) as f:
+        text = f.read()
+    if parse_stimulus(text) != merged(parts):
+        problems.append("%s: %s/%s.stim is not the join of %s" % (name, folder, name, ", ".join(JOINED[name])))
+    ends = [int(line.split()[1]) for line in text.splitlines() if line.startswith("E ")]
+    if ends != [part["E"] for part in parts]:
+        problems.append("%s: the E lines of %s/%s.stim do not close its parts" % (name, folder, name))
+
+    model = simulate(merged(parts))
+    model.check_end()
+    problems += check_layers(name, model)
+
+    joined = {"C": levels(model.trace, "C", model.end), "G": levels(model.trace, "G", model.ring_cycle)}
+    for source, part, start in zip(JOINED[name], parts, starts):
+        own = trace_lines(folder, source)
+        end = part["E"] - start
+        ring_end = ring_cycle_at(clk_time(end + 1)) - 1
+        first = 2 if start else 0
+        for kind, offset, last in [("C", start, end), ("G", start // 8, ring_end)]:
+            values = levels(own, kind, last)
+            for n in range(first, last + 1):
+                if values[n] != joined[kind][n + offset]:
+                    problems.append("%s: %s %s cycle %d is %s in the joined case, %s in its own" %
+                                    (name, source, kind, n, joined[kind][n + offset], values[n]))
+                    break
+
+    for folder_of_trace in [folder] + ([traces] if traces else []):
+        if trace_lines(folder_of_trace, name) != model.trace:
+            problems.append("%s: %s/%s.exp is not the trace of the patched model" % (name, folder_of_trace, name))
+    return model, problems
+
+
 # checks of a case against the specification
 
 def check_layers(name, model):
@@ -501,6 +625,7 @@ def check_case(name, folder, traces=None):
 
 def main():
     names = [name for name, _ in RUNS if not args.runs or name in args.runs]
+    joined = [name for name in JOINED if not args.runs or name in args.runs]
     problems = []
     if args.check:
         for name in names:
@@ -523,9 +648,18 @@ def main():
             problems += found
             print("%-16s %6d cycles %3d records, floors %s" %
                   (name, case.end, model.next_record_id, [f for _, _, f, _, _ in model.runs]))
+        for name in joined:
+            write_joined(name, args.out)
+
+    # joined cases, from the parts in the same folder
+    for name in joined:
+        model, found = check_joined(name, args.out, args.check)
+        problems += found
+        print("%-16s %6d cycles %3d records, parts %s, %d problems" %
+              (name, model.end, model.next_record_id, " ".join(JOINED[name]), len(found)))
     for problem in problems[:20]:
         print("FAIL " + problem)
-    print("%d cases, %d problems" % (len(names), len(problems)))
+    print("%d cases, %d problems" % (len(names) + len(joined), len(problems)))
     sys.exit(1 if problems else 0)
 
 

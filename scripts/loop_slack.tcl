@@ -1,4 +1,4 @@
-# worst setup slack of each rotation-loop stage of the placed lane at SS
+# worst setup slack of each rotation-loop stage of the routed lane at SS
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -11,9 +11,9 @@ foreach macro {fakeregfile_128x64 fakeram7_256x32} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $::env(LOOP_DB)
-read_sdc flow/constraints/qrd_lane_func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_sdc $::env(LOOP_SDC)
+read_spef $::env(LOOP_SPEF)
+set_propagated_clock [all_clocks]
 
 # generator registers carry their stage in the name (s4_...); the loop's own
 # registers are grouped by their name
@@ -29,7 +29,7 @@ foreach path [find_timing_paths -path_group clk -sort_by_slack -group_path_count
   } elseif {[regexp {^u_loop\.} $endpoint]} {
     set key "loop control, operands and write-back"
   } else {
-    set key "outside the loop"
+    continue
   }
   set slack [get_property $path slack]
   if {![dict exists $worst $key] || [dict get $worst $key] > $slack} {
@@ -42,3 +42,22 @@ if {[dict size $worst] == 0} {
 foreach key [lsort -dictionary [dict keys $worst]] {
   puts [format "%-40s %8.1f ps" $key [dict get $worst $key]]
 }
+
+# every stage of the 16 must be found, and none may be negative
+set stages {"loop control, operands and write-back" "array, stages 14 and 15" "generator outputs, stage 13"}
+for {set stage 2} {$stage <= 12} {incr stage} {
+  lappend stages "generator stage $stage"
+}
+set failures {}
+foreach key $stages {
+  if {![dict exists $worst $key]} {
+    lappend failures "no path ends in $key"
+  } elseif {[dict get $worst $key] < 0} {
+    lappend failures "$key is negative"
+  }
+}
+if {[llength $failures]} {
+  puts "FAIL loop slack: [join $failures {, }]"
+  exit 1
+}
+puts "PASS loop slack: [llength $stages] groups of the loop's 16 stages, none negative"

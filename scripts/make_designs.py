@@ -6,9 +6,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 RUNS = ["workload", "backpressure", "resets", "bursts", "numeric", "lanes", "banks", "ring"]
-# sign-off takes at most 12 runs, so four of the floor's seven cases join the
-# regression; make eco-bench runs all seven on the patched RTL
-ECO_RUNS = ["eco_boundary", "eco_floor_max", "eco_midwrite", "eco_rank"]
+# Sign-off takes at most 12 runs, so the floor's seven cases go into four: three
+# joined cases of two parts each (scripts/eco_cases.py) and eco_midwrite.
+ECO_RUNS = ["eco_boundary_resets", "eco_floor_max_zero", "eco_midwrite", "eco_rank_zero_column"]
+MAX_RUNS = 12
 SRAMS = {"qrd_lane": ["fakeregfile_128x64", "fakeram7_256x32"], "qrd_staging": ["fakeram_256x64"]}
 DOCUMENTS = ["Fast bit-accurate reciprocal square root", "Newton-Raphson divider with parallel power units"]
 
@@ -79,10 +80,23 @@ designs = {
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--eco", help="folder of the patched RTL and model; writes the designs of the ECO lane and top there")
+parser.add_argument("--eco-runs", nargs="+", default=ECO_RUNS, help="the ECO runs after the base's")
 args = parser.parse_args()
 
 if args.eco:
     eco = args.eco.rstrip("/")
+
+    # every directed case must run, alone or as a part of a joined case
+    runs = args.eco_runs
+    assert len(RUNS) + len(runs) <= MAX_RUNS, "%d bench runs, sign-off takes %d" % (len(RUNS) + len(runs), MAX_RUNS)
+    directed = sorted(path.stem for path in (ROOT / "tests/cases").glob("eco_*.stim"))
+    covered = set()
+    for run in runs:
+        lines = (ROOT / "tests/cases" / f"{run}.stim").read_text().splitlines()
+        parts = lines[1][2:].split(", then ") if len(lines) > 1 and lines[1].startswith("# eco_") else [run]
+        covered.update([run] + parts)
+    missing = [name for name in directed if name not in covered]
+    assert not missing, "directed cases in no bench run: " + ", ".join(missing)
 
     def patched(files):
         return [f"{eco}/{name}" if name.startswith("rtl/") and not name.startswith("rtl/models/") else name
@@ -98,7 +112,7 @@ if args.eco:
                                    for name in patched(table["bench"]["files"])]
         # the patched bench reads the ECO model's traces, the floor's directed cases among them
         table["bench"]["data"] = [f"{eco}/cases"]
-        table["bench"]["plusargs"] += [f"+test={run}" for run in ECO_RUNS]
+        table["bench"]["plusargs"] += [f"+test={run}" for run in runs]
         table["model"] = f"{eco}/model/qrd_model.py"
         eco_designs[name] = table
     designs = eco_designs

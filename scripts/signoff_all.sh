@@ -111,13 +111,17 @@ fi
 wait_for "four-state simulation" "scan shift simulation" "flat timing"
 step "clock tree report" make clock-report
 step "routed cells and SLVT share" make report-routed
+step "utilization and channels" make report-floor
+step "rotation loop slack" make loop-slack
 step "four-state simulation, ECO" make fourstate-eco
 if passed "ECO lane to GDS"; then
     step "scan shift simulation, ECO" make scan-sim-eco
     step "flat timing, ECO" make flat-timing-eco
+    step "rotation loop slack, ECO" make loop-slack-eco
 else
     echo FAILED > $logs/scan_shift_simulation,_ECO.status
     echo FAILED > $logs/flat_timing,_ECO.status
+    echo FAILED > $logs/rotation_loop_slack,_ECO.status
 fi
 
 # both tops side by side, once the partitions' runs have ended
@@ -132,10 +136,11 @@ else
 fi
 wait_for "signoff qrd_top"
 [ -n "${pids[signoff qrd_top_eco]:-}" ] && wait_for "signoff qrd_top_eco"
+step "worst paths" make worst-paths
 step "hand-off views" make -j 3 handoff
 if passed "hand-off views"; then
-    step "hand-off views against the layout" make check-views
-    step "hand-off views against the layout, ECO" make check-views-eco
+    step "hand-off views against the layout" make check-views VIEWS_JOBS=3
+    step "hand-off views against the layout, ECO" make check-views-eco VIEWS_JOBS=3
 else
     echo FAILED > "$logs/hand-off_views_against_the_layout.status"
     echo FAILED > "$logs/hand-off_views_against_the_layout,_ECO.status"

@@ -4,7 +4,7 @@ if {[info exists ::env(UTILIZATION_DBS)]} {
     set databases {build/qrd_lane/pnr/5_global_place.odb build/qrd_staging/pnr/5_global_place.odb}
 }
 
-puts [format "%-40s %15s %10s %10s %10s %8s" database die_um core_um2 macro_um2 cells_um2 util]
+puts [format "%-40s %15s %10s %10s %10s %8s %8s" database die_um core_um2 macro_um2 cells_um2 util free_util]
 foreach database $databases {
     if {![file isfile $database]} {
         puts "Error: $database does not exist"
@@ -24,7 +24,7 @@ foreach database $databases {
         set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
+        } elseif {[$master getType] in {CORE CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
             set cell_area [expr {$cell_area + $area}]
         }
     }
@@ -33,10 +33,13 @@ foreach database $databases {
         exit 1
     }
 
-    # macros take their area out of the core, cell utilization is against the rest
-    set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+    # cells and macros over the core, as the outlines were derived, and cells
+    # over the core left beside the macros
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    set free_utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
     set die [$block getDieArea]
     set outline [format "%.1fx%.1f" [expr {double([$die dx]) / $micron}] [expr {double([$die dy]) / $micron}]]
-    puts [format "%-40s %15s %10.1f %10.1f %10.1f %7.1f%%" $database $outline $core_area $macro_area $cell_area $utilization]
+    puts [format "%-40s %15s %10.1f %10.1f %10.1f %7.1f%% %7.1f%%" $database $outline $core_area $macro_area $cell_area \
+        $utilization $free_utilization]
     odb::dbDatabase_destroy $db
 }

@@ -59,6 +59,12 @@ module qrd_tb;
   logic [47:0] message_flits[$];
   int end_cycle = -1;
 
+  // parts of a joined case, each closed by its own E line
+  int part_end[$];
+  int part_beats[$];
+  int part_messages[$];
+  int part_index = 0;
+
   // expected trace
   int c_cycle[$];
   logic [4:0] c_care[$];
@@ -176,8 +182,14 @@ module qrd_tb;
           message_flits.push_back({flit2, flit1, flit0});
         end
         "E": begin
-          if ($sscanf(line, "E %d", end_cycle) != 1)
+          if ($sscanf(line, "E %d", number) != 1)
             fail_setup($sformatf("bad end line in %s: %s", path, line));
+          else if (number <= end_cycle)
+            fail_setup($sformatf("end line before the end of the part above in %s: %s", path, line));
+          end_cycle = number;
+          part_end.push_back(number);
+          part_beats.push_back(beat_data.size());
+          part_messages.push_back(message_cycle.size());
         end
         default:
           fail_setup($sformatf("unknown line in %s: %s", path, line));
@@ -187,6 +199,12 @@ module qrd_tb;
 
     if (!done && end_cycle < 0)
       fail_setup($sformatf("%s has no E line", path));
+
+    // lines after the last E line belong to the last part
+    if (!done) begin
+      part_beats[part_beats.size() - 1] = beat_data.size();
+      part_messages[part_messages.size() - 1] = message_cycle.size();
+    end
   endfunction
 
   function automatic void read_trace(string path);
@@ -452,6 +470,8 @@ module qrd_tb;
 
     if (cycle == end_cycle)
       finish_run();
+    else if (part_index < part_end.size() && cycle == part_end[part_index])
+      finish_part();
   endfunction
 
   // outputs are sampled and inputs driven at the falling edges, away from every flop edge
@@ -662,19 +682,35 @@ module qrd_tb;
       fail($sformatf("%s measured %.3f, model %.3f", name, value, model_value));
   endfunction
 
+  // every part plays out completely, and takes nothing of the next
+  function automatic void check_part();
+    if (message_index < part_messages[part_index])
+      fail($sformatf("%0d ring messages not sent by the end", part_messages[part_index] - message_index));
+    if (beat_index < part_beats[part_index])
+      fail($sformatf("%0d beats not accepted by the end", part_beats[part_index] - beat_index));
+    if (records_in != results_out)
+      fail($sformatf("records in %0d and results out %0d since the last reset", records_in, results_out));
+    if (message_index > part_messages[part_index])
+      fail($sformatf("%0d ring messages of the next part sent by the end of part %0d",
+                     message_index - part_messages[part_index], part_index + 1));
+    if (beat_index > part_beats[part_index])
+      fail($sformatf("%0d beats of the next part accepted by the end of part %0d",
+                     beat_index - part_beats[part_index], part_index + 1));
+  endfunction
+
+  function automatic void finish_part();
+    check_part();
+    $display("part %0d ends at cycle %0d: %0d beats, %0d results since the last reset, %0d ring messages",
+             part_index + 1, cycle, beat_index, results_out, message_index);
+    part_index++;
+  endfunction
+
   function automatic void finish_run();
     int records;
 
     done = 1'b1;
     records = beat_data.size() / 40;
-
-    // every case plays out completely
-    if (message_index < message_cycle.size())
-      fail($sformatf("%0d ring messages not sent by the end", message_cycle.size() - message_index));
-    if (beat_index < beat_data.size())
-      fail($sformatf("%0d beats not accepted by the end", beat_data.size() - beat_index));
-    if (records_in != results_out)
-      fail($sformatf("records in %0d and results out %0d since the last reset", records_in, results_out));
+    check_part();
 
     // workload figures from the bench's own count of dm transfers
     if (test_name == "workload") begin

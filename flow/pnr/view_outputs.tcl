@@ -10,8 +10,9 @@
 # clock edge and output edge. view_outputs.py writes the max side into the
 # view and the min side into a view of its own.
 #
-# Reads the session's design, constraints and parasitics, which views.tcl has
-# loaded, and leaves the session without derates; writes lines
+# Reads the session's design, constraints and parasitics, which the views
+# script has loaded, and leaves the session without derates. The parasitics
+# command reads every SPEF of the session again. Writes lines
 # 'port clock_port edge output_edge side index arrival_ps'.
 
 proc view_output_points {lib} {
@@ -40,7 +41,7 @@ proc view_output_points {lib} {
   return $points
 }
 
-proc view_output_arrivals {lib spef out} {
+proc view_output_arrivals {lib parasitics out} {
   set points [view_output_points $lib]
   if {![dict size $points]} {
     error "no clocked output tables in $lib"
@@ -77,7 +78,7 @@ proc view_output_arrivals {lib spef out} {
     }
     # OpenSTA keeps a net's reduced parasitics when a port load is set later,
     # so the parasitics are read again after the loads
-    read_spef $spef
+    uplevel #0 $parasitics
     sta::worst_slack_cmd max
     foreach port $measured {
       set pin [sta::get_port_pin [get_ports $port]]

@@ -61,7 +61,7 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $lib.model
 # view, the min side into a view of its own (view_outputs.tcl)
 source [file dirname [info script]]/view_outputs.tcl
 set_cmd_units -time ps -capacitance fF
-view_output_arrivals $lib.model $out/final.spef $out/${level}_${corner}_outputs.txt
+view_output_arrivals $lib.model [list read_spef $out/final.spef] $out/${level}_${corner}_outputs.txt
 puts [exec python3 [file dirname [info script]]/view_outputs.py $lib.model $out/${level}_${corner}_outputs.txt \
         $lib.new $min_lib.new]
 file rename -force $min_lib.new $min_lib

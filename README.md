@@ -51,6 +51,8 @@ typical-only SRAM views.
 | Power, workload at TT | | lane 51.1 mW (ECO 51.2 mW), staging 135.9 mW, top 341.1 mW with its partitions (ECO 341.3 mW) (estimates) | w15 |
 | SLVT share, routed | at most 28% each level | lane 1.0%, staging 0.4%, top 0.4% | r15, `make report-routed` |
 | Outline | lane 18,100, staging 25,700, top 128,800 um2 | 18,084, 25,672, 128,715 | w15 |
+| Utilization, cells (taps and ties included, fill not) and SRAMs over the core | lane 55%, staging 52% | 55.4% and 51.9% at floorplan, 60.9% and 55.9% routed (cells over the core less the SRAMs: 53.0% and 12.6%, 58.8% and 19.8%) | r15's databases, `make report-floor` |
+| Channels between partitions | at most 12 um | 6 channels: lane to lane 12.000 um in both columns, lanes 0 and 1 to staging 11.976 um, lanes 2 and 3 to staging 12.000 um | r15's routed top, `make report-floor` |
 | Routing layers | M1 to M6 partitions, M1 to M7 top | `routing` passes at every level | w15 |
 | DRC and LVS | clean | pass at every level of both revisions; the top's grid before routing passes DRC too | w15, g1 |
 | ECO cells | at most 300 added or moved a lane | 179 added, 0 moved in the lane; 0 in the top | w15 `goals`, r15 `eco_floor.rpt` |
@@ -141,9 +143,14 @@ Open:
   indexed by the clock's transition too were not tried.
   The ECO revision's views compare as the base's. `make signoff` ends with
   these two view checks as its only failed steps.
-- Three of the floor's seven directed cases (`eco_zero_column`,
-  `eco_floor_zero`, `eco_resets`) run only on the patched RTL
-  (`make eco-bench`), because sign-off takes at most twelve bench runs.
+- The ECO configurations' bench now holds all seven of the floor's directed
+  cases in four runs, within sign-off's twelve: `eco_midwrite` alone, and
+  `eco_zero_column`, `eco_floor_zero` and `eco_resets` each joined after
+  another directed case in one run (`eco_rank_zero_column`,
+  `eco_floor_max_zero`, `eco_boundary_resets`). No directed case is left out.
+  `make eco-bench` passes the joined cases and the seven alone on the
+  patched RTL, but `signoff run` has not yet run the new list, so gate
+  simulation of the joined cases on the ECO netlists is still to be seen.
 - The loop-slack script is not part of `make signoff` (`make loop-slack`,
   `loop-slack-eco` run it).
 
@@ -171,15 +178,19 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make check-views`, `check-views-eco`, `check-views-bad` | each level's LEF against its routed pins and the pin order file, and its Liberty views at each corner against timing of the routed layout (the top flat, with its partitions' netlists and parasitics); the bad cases show the check failing |
 | `make pin-order` | writes the pin order files that the pin stage reads from each level's pin stage |
 | `make report-routed` | routed cell counts, utilization and SLVT share |
+| `make report-floor`, `report-floor-bad` | utilization of the lane and staging at floorplan and routed, and the width of every channel between the routed top's partitions against 12 um; the bad cases show the check failing |
 | `make flat-timing`, `make clock-report` | flat timing of the routed top with the partitions' netlists and parasitics; insertion delay and skew of every level |
+| `make clock-table`, `clock-table-bad` | the clock tree report as the table of the integration notes, and its failing case |
 | `make scan-sim` | shifts a pattern through every chain of the routed levels, the top with its partitions |
 | `make grid-drc-top` | the top's power grid with the partitions, streamed before placement without the top's own cells and run through the DRC of `signoff` (about 75 minutes at `-j 4`) |
-| `make eco-bench`, `eco-lint` | the ECO revision's RTL and model patched onto copies, its regression with the directed cases, and its lint |
+| `make eco-bench`, `eco-lint` | the ECO revision's RTL and model patched onto copies, its regression with the directed cases and the joined cases, and its lint |
+| `make eco-bench-bad`, `eco-designs-bad` | a joined case with one edit failing the bench and the joined cases' own check, and ECO runs that leave a directed case out or pass twelve refused by `scripts/make_designs.py` |
 | `make eco-layout-lane`, `eco-synth-lane`, `eco-designs` | the ECO revision laid onto the base's routed lane, the patched RTL synthesized, and the design files of the ECO lane and top with the patched testbench and the ECO model's traces |
 | `make eco-abstract-lane`, `eco-top`, `eco-images` | the ECO lane's views, the ECO top's GDS (the base top's DEF with the ECO lane's layout), and the ECO lane's picture |
 | `make fourstate-eco`, `scan-sim-eco`, `flat-timing-eco` | the own checks on the ECO revision |
 | `make eco-top-frozen`, `eco-top-frozen-bad` | the ECO top's lane abstract, DEF and database against the base's, byte for byte, beside signoff's `frozen`, and its failing case |
 | `make loop-slack`, `loop-slack-eco` | worst setup slack of each rotation-loop stage of the routed lane at SS, base and ECO |
+| `make worst-paths`, `worst-paths-bad` | the worst setup and hold path of every mode and corner, read from the reports of the sign-off runs and of flat timing into `build/paths/worst_paths.txt` (`PATHS_SIGNOFF=build/signoff-release` for the release runs); the bad cases show the reader failing |
 
 `build/` holds every result and can be a link to a cache folder. `make`
 rebuilds every result from the committed files; a stage reruns when the
