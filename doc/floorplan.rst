@@ -106,7 +106,7 @@ aspect that still held the SRAMs. The die is the core plus a margin of
 The smallest cores that hold the SRAMs are 2 x 33.6 + 3 x 2 = 73.2 um high
 for the lane (two factor buffers and three halos) and 4 x 16.72 + 6 x 10 =
 126.9 um wide and 4 x 42 + 5 x 2 = 178 um high for staging, which therefore
-stands upright. At the netlists of run r15 the lane's cells and SRAMs fill
+stands upright. At the netlists of run r16 the lane's cells and SRAMs fill
 55.4% of its core and staging's 51.9%.
 
 The top's die is two lane widths, the staging width and two 12 um channels
@@ -380,7 +380,7 @@ of a class that it does not know. ``make report-floor-bad`` shows it failing
 on a limit below the widths, on a copy of the top with ``u_lane0`` moved 2.4 um
 north, on a missing database and on a lane given as the top.
 
-On the databases of run r15 it gives the figures below (cells over the core
+On the databases of run r16 it gives the figures below (cells over the core
 less the SRAMs in parentheses).
 
 .. list-table::
@@ -427,7 +427,7 @@ Results
 -------
 
 The placed figures come from ``build/LEVEL/pnr/reports/place.rpt``,
-``floorplan.rpt`` and ``scan.rpt`` of run r15, read at SS with ideal clocks and
+``floorplan.rpt`` and ``scan.rpt`` of run r16, read at SS with ideal clocks and
 placement parasitics after setup repair. Setup slack is the same with
 ``scan_en`` held at 0 as in ``func``. The utilization at floorplan counts the
 synthesized cells and the SRAMs (the partitions at the top) over the core.

@@ -84,3 +84,12 @@ v2,ccaf67d,qrd_staging,SIGNOFF PASS (--release),4.3,0,6.2,,0,,,r15-release.rst
 v2,ccaf67d,qrd_lane_eco,SIGNOFF PASS (--release),40.6,0,7.2,,0,,,r15-release.rst
 v2,ccaf67d,qrd_top_eco,SIGNOFF PASS (--release),25.4,0,9.6,,0,,,r15-release.rst
 v2,ccaf67d,qrd_top,SIGNOFF PASS (--release),25.4,0,9.6,,0,,,r15-release.rst
+r16,8092879,qrd_lane,GDS,43.2,0,6.4,0,0,74697,9679.8,r16-release.rst
+r16,8092879,qrd_staging,GDS,4.3,0,6.2,0,0,21190,2512.7,r16-release.rst
+r16,8092879,qrd_top,GDS,25.4,0,9.6,0,0,2810,534.97,r16-release.rst
+r16,8092879,qrd_lane_eco,GDS,40.6,0,7.2,0,0,,9701.7,r16-release.rst
+w16,8092879,qrd_lane,SIGNOFF PASS,43.2,0,6.4,,0,,,r16-release.rst
+w16,8092879,qrd_staging,SIGNOFF PASS,4.3,0,6.2,,0,,,r16-release.rst
+w16,8092879,qrd_top,SIGNOFF PASS,25.4,0,9.6,,0,,,r16-release.rst
+w16,8092879,qrd_lane_eco,SIGNOFF PASS,40.6,0,7.2,,0,,,r16-release.rst
+w16,8092879,qrd_top_eco,SIGNOFF PASS,25.4,0,9.6,,0,,,r16-release.rst

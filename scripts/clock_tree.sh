@@ -14,10 +14,15 @@ rm -f "$summary"
 run() {
   local level=$1 corner=$2
   local name=$out/${level}_$corner
-  # each level has its own inputs, and {view} in the block libraries stands for slow or fast
+  # each level has its own inputs, and {view} in the block libraries stands for the corner's view
   local db=CLOCK_DB_$level spef=CLOCK_SPEF_$level sdc=CLOCK_SDC_$level libs=CLOCK_BLOCK_LIBS_$level
-  local view=slow
-  [ "$corner" = ff ] && view=fast
+  local view
+  case $corner in
+    ss) view=slow ;;
+    tt) view=typical ;;
+    ff) view=fast ;;
+    *) view=none ;;
+  esac
   local start=$SECONDS
   rm -f "$name.rpt" "$name.log" "$name.rc" "$name.time"
   CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_REPORT=$name.rpt CLOCK_DB=${!db:-} CLOCK_SPEF=${!spef:-} \

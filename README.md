@@ -10,63 +10,72 @@ schedule and the register ring. It is implemented in the ASAP7 kit at 800 MHz
 (SS, 0.63 V, 100 C), in two revisions: the base, and the ECO revision, which
 adds a regularization floor to each lane's back-substitution reciprocals.
 
-![qrd_top routed, run r15](doc/images/qrd_top.png)
+![qrd_top routed, run r16](doc/images/qrd_top.png)
 
 Both revisions are **signed off at every level** from one `make signoff`
-in a fresh clone with an empty build folder (run r15 and its sign-off runs
-w15, commit `ccaf67d`): `qrd_lane`, `qrd_staging` and `qrd_top` in the
+in a fresh clone with an empty build folder (run r16 and its sign-off runs
+w16, commit `8092879`): `qrd_lane`, `qrd_staging` and `qrd_top` in the
 base, and the lane and the top in the ECO revision, end in SIGNOFF PASS, and
-flat timing, the scan shift and four-state simulations, the clock tree
-report and the routed-cell and SLVT checks pass on both revisions. The RTL
-is frozen (see the specification, RTL freeze). `make handoff` builds the
-hand-off views of both revisions; their pins and timing arcs agree with the
-routed layouts within 5 ps but for 36 ring-output arcs of the top at the
-slow corner, up to 6.2 ps early (`views` in `signoff/pending`). Release 1.0
-is commit `ccaf67d`: `signoff run --release` ends in SIGNOFF PASS at all
-five configurations on the build of r15 (runs v2, `runs/r15-release.rst`).
+every own check passes on both revisions: flat timing, the scan shift and
+four-state simulations, the clock tree report, the routed-cell, SLVT,
+utilization and channel checks, the rotation loop's stage slack, the worst
+path report, and the hand-off views against the routed layouts. The RTL is
+frozen (see the specification, RTL freeze).
+
+Release 1.0.1 is commit `8092879`, run r16 (`runs/r16-release.rst`). It
+changes no RTL and no routed database of release 1.0 (commit `ccaf67d`, run
+r15, `runs/r15-release.rst`). Against 1.0, the top's hand-off views are timed
+flat with its partitions' netlists and SPEFs, and agree with the layout at
+every corner (1.0's were up to 6.2 ps early on 36 ring outputs at SS); the
+ECO configurations' bench runs all seven of the floor's directed cases
+(four in 1.0); the loop's stage slack is checked on the routed lanes inside
+`make signoff`; and the records add the worst paths, utilization and channel
+widths and the clock insertion delays. `signoff run --release` was not run
+on r16's build; on r15's build, whose databases r16's equal byte for byte,
+it ended in SIGNOFF PASS at all five configurations (runs v2).
 
 ## Targets
 
-The figures come from the clean run r15 and its sign-off runs w15 (commit
-`ccaf67d`): `make signoff` in a fresh clone with an empty build folder,
+The figures come from the clean run r16 and its sign-off runs w16 (commit
+`8092879`): `make signoff` in a fresh clone with an empty build folder,
 which built both revisions to GDS, ran `signoff run` on each configuration
 and ran the own checks. Figures marked as estimates rest on the
 typical-only SRAM views.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, steady state | at most 90 cycles a record | 87.281 in both revisions | w15, bench `test=workload` |
-| Throughput, whole run from reset | | 92.090 in both revisions | w15, bench `test=workload` |
-| Rotation loop | 16 cycles | 16 in both revisions (the ECO adds no stage; the port traces are cycle-exact) | w15 bench |
-| Port traces | cycle-exact against the model | every bench run passes at every level: 8 runs in the base, the same 8 against the ECO model's traces and 4 of the floor's directed cases in the ECO revision | w15 bench |
-| Coverage | 90% lines and branches | pass at every level of both revisions | w15, also in CI |
-| Mutants | 85% of 30, 70% of 20 | pass at every level of both revisions | w15 |
-| Gate-level runs, seeds 1 to 3 and all-ones | cycle-exact | pass at every level of both revisions | w15 |
-| RTL comparison and equivalence | every register | pass at every level, the ECO levels against the patched RTL | w15 |
-| Setup / hold at SS, TT, FF, `func` and `shift` | met | lane +43.2 / +6.4 ps; staging +4.3 / +6.2 ps; top +25.4 / +9.6 ps; ECO lane +40.6 / +7.2 ps; ECO top +25.4 / +9.6 ps | w15 |
-| Flat timing across the hierarchy | met | base: `func` setup +26.1 ps at SS, hold +6.2 ps at FF, `shift` hold +8.8 ps at FF; ECO: +25.7, +6.2 and +7.3 ps; met at every corner | r15, `make flat-timing`, `flat-timing-eco` |
-| Clock-pin slew, port-register skew | 60 ps at TT; 62.5 ps | pass at every level (`clocks`), port skew 32.7 ps in the lane and 22.3 ps in staging at SS | w15 |
-| Slew, capacitance, fanout | limits of the libraries, slew 320 ps | pass at every level | w15 |
-| Static IR drop, VDD / VSS | 1.5% each level, 3% summed | lane 0.83 / 1.19%, staging 0.48 / 0.48%, top 0.88 / 0.90%; lane and top summed 1.71 / 2.09% (estimates) | w15 |
-| Power, workload at TT | | lane 51.1 mW (ECO 51.2 mW), staging 135.9 mW, top 341.1 mW with its partitions (ECO 341.3 mW) (estimates) | w15 |
-| SLVT share, routed | at most 28% each level | lane 1.0%, staging 0.4%, top 0.4% | r15, `make report-routed` |
-| Outline | lane 18,100, staging 25,700, top 128,800 um2 | 18,084, 25,672, 128,715 | w15 |
-| Utilization, cells (taps and ties included, fill not) and SRAMs over the core | lane 55%, staging 52% | 55.4% and 51.9% at floorplan, 60.9% and 55.9% routed (cells over the core less the SRAMs: 53.0% and 12.6%, 58.8% and 19.8%) | r15's databases, `make report-floor` |
-| Channels between partitions | at most 12 um | 6 channels: lane to lane 12.000 um in both columns, lanes 0 and 1 to staging 11.976 um, lanes 2 and 3 to staging 12.000 um | r15's routed top, `make report-floor` |
-| Routing layers | M1 to M6 partitions, M1 to M7 top | `routing` passes at every level | w15 |
-| DRC and LVS | clean | pass at every level of both revisions; the top's grid before routing passes DRC too | w15, g1 |
-| ECO cells | at most 300 added or moved a lane | 179 added, 0 moved in the lane; 0 in the top | w15 `goals`, r15 `eco_floor.rpt` |
-| ECO frozen layout | floorplan, macros, grid, tree and pins unchanged | `frozen` passes in the lane and in the top: 0 changes of ports, pins, pin order, outline, placement and clock tree; `make eco-top-frozen` finds the lane abstracts, the top's DEF and its database equal in both revisions | w15 |
-| Normalize stage slack after the ECO | at least the 80 ps reserved | +478.7 ps at SS (+447.7 ps in the ECO stage's report) | r15, `scripts/loop_slack.tcl` by hand, `eco_floor.rpt` |
-| Scan chains shifted | every chain | every chain of every level, the top's lane chains through its port chains (19 checks); ECO lane and top (16 checks) | r15, `make scan-sim`, `scan-sim-eco` |
-| Hand-off views | built for both revisions, checked against the layout | built, with a min view at each corner; pins agree, and every setup, hold and clock-to-output arc agrees within 5 ps but 36 ring-output max arcs of the top at SS, up to 6.2 ps early (Closed and open) | r15 `make handoff`, `make check-views`, `check-views-eco` |
+| Throughput, steady state | at most 90 cycles a record | 87.281 in both revisions | w16, bench `test=workload` |
+| Throughput, whole run from reset | | 92.090 in both revisions | w16, bench `test=workload` |
+| Rotation loop | 16 cycles | 16 in both revisions (the ECO adds no stage; the port traces are cycle-exact) | w16 bench |
+| Port traces | cycle-exact against the model | every bench run passes at every level: 8 runs in the base; in the ECO revision the same 8 against the ECO model's traces and 4 runs holding all 7 of the floor's directed cases | w16 bench |
+| Coverage | 90% lines and branches | pass at every level of both revisions | w16, also in CI |
+| Mutants | 85% of 30, 70% of 20 | pass at every level of both revisions | w16 |
+| Gate-level runs, seeds 1 to 3 and all-ones | cycle-exact | pass at every level of both revisions | w16 |
+| RTL comparison and equivalence | every register | pass at every level, the ECO levels against the patched RTL | w16 |
+| Setup / hold at SS, TT, FF, `func` and `shift` | met | lane +43.2 / +6.4 ps; staging +4.3 / +6.2 ps; top +25.4 / +9.6 ps; ECO lane +40.6 / +7.2 ps; ECO top +25.4 / +9.6 ps | w16 |
+| Flat timing across the hierarchy | met | base: `func` setup +26.1 ps at SS, hold +6.2 ps at FF, `shift` hold +8.8 ps at FF; ECO: +25.7, +6.2 and +7.3 ps; met at every corner | r16, `make flat-timing`, `flat-timing-eco` |
+| Clock-pin slew, port-register skew | 60 ps at TT; 62.5 ps | pass at every level (`clocks`), port skew 32.7 ps in the lane and 22.3 ps in staging at SS | w16 |
+| Slew, capacitance, fanout | limits of the libraries, slew 320 ps | pass at every level | w16 |
+| Static IR drop, VDD / VSS | 1.5% each level, 3% summed | lane 0.83 / 1.19%, staging 0.48 / 0.48%, top 0.88 / 0.90%; lane and top summed 1.71 / 2.09% (estimates) | w16 |
+| Power, workload at TT | | lane 51.1 mW (ECO 51.2 mW), staging 135.9 mW, top 341.1 mW with its partitions (ECO 341.3 mW) (estimates) | w16 |
+| SLVT share, routed | at most 28% each level | lane 1.0%, staging 0.4%, top 0.4% | r16, `make report-routed` |
+| Outline | lane 18,100, staging 25,700, top 128,800 um2 | 18,084, 25,672, 128,715 | w16 |
+| Utilization, cells (taps and ties included, fill not) and SRAMs over the core | lane 55%, staging 52% | 55.4% and 51.9% at floorplan, 60.9% and 55.9% routed (cells over the core less the SRAMs: 53.0% and 12.6%, 58.8% and 19.8%) | r16, `make report-floor` |
+| Channels between partitions | at most 12 um | 6 channels: lane to lane 12.000 um in both columns, lanes 0 and 1 to staging 11.976 um, lanes 2 and 3 to staging 12.000 um | r16, `make report-floor` |
+| Routing layers | M1 to M6 partitions, M1 to M7 top | `routing` passes at every level | w16 |
+| DRC and LVS | clean | pass at every level of both revisions; the top's grid before routing passes DRC too | w16, g1 |
+| ECO cells | at most 300 added or moved a lane | 179 added, 0 moved in the lane; 0 in the top | w16 `goals`, r16 `eco_floor.rpt` |
+| ECO frozen layout | floorplan, macros, grid, tree and pins unchanged | `frozen` passes in the lane and in the top: 0 changes of ports, pins, pin order, outline, placement and clock tree; `make eco-top-frozen` finds the lane abstracts, the top's DEF and its database equal in both revisions | w16 |
+| Normalize stage slack after the ECO | at least the 80 ps reserved | +447.7 ps at SS on the routed ECO lane (+509.6 ps in the base); every loop stage positive, worst the array, +43.2 ps base and +40.6 ps ECO | r16, `make loop-slack`, `loop-slack-eco` |
+| Scan chains shifted | every chain | every chain of every level, the top's lane chains through its port chains (19 checks); ECO lane and top (16 checks) | r16, `make scan-sim`, `scan-sim-eco` |
+| Hand-off views | built for both revisions, checked against the layout | built, with a min view at each corner; pins, setup, hold and clock-to-output arcs agree within 5 ps at every level and corner of both revisions (within 0.01 ps; the top's views and its check time the same flat netlists and parasitics) | r16 `make handoff`, `make check-views`, `check-views-eco` |
 
 The requirements estimate the design at about 132,000 cells. With
 `ARRAY_WIDTH` at 2, the smallest width that meets 90 cycles a record, it
 measures more, and the plan is corrected to the measured size rather than
 padded or cut (specification, Size).
 
-| Level | Estimate | Corrected plan, synthesized | Synthesized, w15 | Routed, r15 |
+| Level | Estimate | Corrected plan, synthesized | Synthesized, w16 | Routed, r16 |
 |---|---|---|---|---|
 | `qrd_lane`, each | 26,000 | 64,944 | 65,512 | 74,697 |
 | `qrd_lane`, four instances | 104,000 | 259,776 | 262,048 | 298,788 |
@@ -74,7 +83,7 @@ padded or cut (specification, Size).
 | `qrd_top`, own logic | 9,000 | 831 | 831 | 2,810 |
 | Total | 132,000 | 272,269 | 274,515 | 322,788 |
 
-The routed counts are those of `make report-routed` in r15, with the 28
+The routed counts are those of `make report-routed` in r16, with the 28
 SRAMs counted apart.
 
 ## The two revisions
@@ -90,15 +99,15 @@ the lane's chain next to their neighbours, incremental placement and
 routing, and hold, slew and capacitance repair. The ECO top is the base
 top's database with the ECO lanes in it, and staging is one database in both.
 
-| Run r15 / w15 | Base | ECO |
+| Run r16 / w16 | Base | ECO |
 |---|---|---|
 | Cells synthesized | 65,512 | 65,294 (the patched RTL) |
 | Cells routed | 74,697 | the base's with 179 added, 0 moved, 0 removed |
 | Cell area | 9,679.8 um2 | 9,701.7 um2 |
 | Wire length | 311,440 um | 314,040 um |
 | Setup / hold, worst | +43.2 / +6.4 ps | +40.6 / +7.2 ps |
-| Normalize stage setup slack at SS, `scripts/loop_slack.tcl` | +532.9 ps | +478.7 ps (+447.7 ps in the ECO stage's report) |
-| Worst rotation-loop stage | +42.3 ps (array) | +42.3 ps |
+| Normalize stage setup slack at SS, `make loop-slack` | +509.6 ps | +447.7 ps (+447.7 ps in the ECO stage's report) |
+| Worst rotation-loop stage | +43.2 ps (array) | +40.6 ps (array) |
 | Power, workload at TT (estimate) | 51.14 mW | 51.18 mW |
 | Flat timing of the top, `func` setup at SS / hold at FF | +26.1 / +6.2 ps | +25.7 / +6.2 ps |
 | Top: cells added and moved, `frozen` | | 0 and 0, 0 changes |
@@ -106,7 +115,7 @@ top's database with the ECO lanes in it, and staging is one database in both.
 | Top: power with its partitions, workload at TT (estimate) | 341.14 mW | 341.33 mW |
 
 The run records `runs/r13-clean-signoff.rst` (the ECO stage's report) and
-`runs/r15-release.rst` give the comparison.
+`runs/r16-release.rst` give the comparison.
 
 ## Closed and open
 
@@ -117,45 +126,35 @@ register named after the RTL, constraints by mode, the fixed outlines,
 floorplan, power grid (its DRC before routing passes, run g1), placement,
 scan chains, clock trees, routing, the routed-database ECO stage, fill and
 GDS of every level, and the ECO stage on the routed lane. Every level of
-both revisions is signed off (w15). The own floorplan, scan shift,
-four-state, flat timing, clock tree, SLVT, cell-count and utilization checks
-pass in r15; the loop-slack script, run by hand on r15's lanes afterwards,
-reads positive slack at every stage of the loop (worst +42.3 ps). The pin
-order files (`flow/pins/`), the ring register map of both revisions
+both revisions is signed off (w16). The own floorplan, scan shift,
+four-state, flat timing, clock tree, SLVT, cell-count, utilization, channel,
+loop-slack, worst-path and hand-off view checks pass in r16. The ECO
+configurations' bench holds all seven of the floor's directed cases in four
+runs: `eco_midwrite` alone, and `eco_zero_column`, `eco_floor_zero` and
+`eco_resets` each joined after another directed case in one run
+(`eco_rank_zero_column`, `eco_floor_max_zero`, `eco_boundary_resets`), which
+bench, gate simulation and mutants of w16 passed. The pin order files
+(`flow/pins/`), the ring register map of both revisions
 (`doc/interface.rst`) and the integration notes (`doc/integration.rst`) are
 written. `make handoff` builds GDS, LEF, Liberty at three corners with a min
 view at each, netlist, SPEF and the SDC of each mode for every level of both
-revisions.
+revisions. `signoff/pending` is empty.
 
 Open:
 
-- `views` in `signoff/pending`: `make check-views` on r15 finds the LEF pins
-  of every level in agreement with the routed layout, and every setup, hold
-  and clock-to-output arc of the lanes, staging and the top within 5 ps of
-  timing of the routed layout (the top timed flat), but 36 max arcs of the
-  top's ring outputs at SS, which read up to 6.2 ps early (`ring_out_valid`).
-  The top's partitions are read by their views there, whose clock-to-output
-  tables are indexed by load alone, while the partitions' ring clock pins
-  see a 24 to 29 ps transition in the top. Two attempts were made: the timed
-  tables and min views of `ccaf67d` (from 453 ps and 15.1 ps off to 6.2 ps),
-  and views written with the top's clock transitions at the partitions'
-  clock ports, which put the setup arcs 9.9 ps off and was not kept. Tables
-  indexed by the clock's transition too were not tried.
-  The ECO revision's views compare as the base's. `make signoff` ends with
-  these two view checks as its only failed steps.
-- The ECO configurations' bench now holds all seven of the floor's directed
-  cases in four runs, within sign-off's twelve: `eco_midwrite` alone, and
-  `eco_zero_column`, `eco_floor_zero` and `eco_resets` each joined after
-  another directed case in one run (`eco_rank_zero_column`,
-  `eco_floor_max_zero`, `eco_boundary_resets`). No directed case is left out.
-  `make eco-bench` passes the joined cases and the seven alone on the
-  patched RTL, but `signoff run` has not yet run the new list, so gate
-  simulation of the joined cases on the ECO netlists is still to be seen.
-- The loop-slack script is not part of `make signoff` (`make loop-slack`,
-  `loop-slack-eco` run it).
+- `make release` has not run on the build of 1.0.1 (r16), and the committed
+  `make release` (partitions side by side, then both tops) has not run
+  whole. Its configurations passed `signoff run --release` on r15's build,
+  whose databases are r16's, with the base top rerun by hand.
+- `make clock-report` runs at SS and FF. The TT rows of the integration
+  notes were made by hand on r16's build.
+- The top's views and `make check-views` now time the same flat netlists
+  and parasitics, so the check at the top shows that the views were written
+  and read back without loss, not that two different analyses agree. The
+  views of the partitions are still compared with their own layouts only.
 
-CI aims at 20 minutes: a dry run at `ccaf67d` on a clean clone with an empty
-HOME, at low priority beside run r15, passed 16 of 16 in 16 minutes.
+CI aims at 20 minutes: a dry run at `8092879` on a clean clone with an empty
+HOME, at low priority beside run r16, passed 16 of 16 in 14 minutes.
 
 ## Using it
 
@@ -167,7 +166,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | Command | Does |
 |---|---|
 | `make test` | the test command: quotient and four-state checks, function sign-off of every level with coverage and mutants, lane to placement, floorplan and scan check, early sign-off of every level, SLVT share |
-| `make signoff` | both revisions from the committed files to GDS, `signoff run` on every configuration, the own checks and the hand-off views, with a log in `build/signoff.log`; the partitions are built side by side at `PART_THREADS` threads each (7 by default), the top at `PNR_THREADS` (8), and `SIGNOFF_RECORD=1` records the figures of a run after a change (`signoff run --record`); about two and a half hours (r15), so `make signoff-background` starts it with `nohup` |
+| `make signoff` | both revisions from the committed files to GDS, `signoff run` on every configuration, the own checks and the hand-off views, with a log in `build/signoff.log`; the partitions are built side by side at `PART_THREADS` threads each (7 by default), the top at `PNR_THREADS` (8), and `SIGNOFF_RECORD=1` records the figures of a run after a change (`signoff run --record`); about two hours and 52 minutes (r16), so `make signoff-background` starts it with `nohup` |
 | `make release` | `signoff run --release` on every configuration of both revisions on what `make signoff` built: the partitions side by side, then the two tops (`RELEASE_CORES`, `RELEASE_TOP_CORES`) |
 | `make bench` | the testbench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -189,8 +188,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make eco-abstract-lane`, `eco-top`, `eco-images` | the ECO lane's views, the ECO top's GDS (the base top's DEF with the ECO lane's layout), and the ECO lane's picture |
 | `make fourstate-eco`, `scan-sim-eco`, `flat-timing-eco` | the own checks on the ECO revision |
 | `make eco-top-frozen`, `eco-top-frozen-bad` | the ECO top's lane abstract, DEF and database against the base's, byte for byte, beside signoff's `frozen`, and its failing case |
-| `make loop-slack`, `loop-slack-eco` | worst setup slack of each rotation-loop stage of the routed lane at SS, base and ECO |
-| `make worst-paths`, `worst-paths-bad` | the worst setup and hold path of every mode and corner, read from the reports of the sign-off runs and of flat timing into `build/paths/worst_paths.txt` (`PATHS_SIGNOFF=build/signoff-release` for the release runs); the bad cases show the reader failing |
+| `make loop-slack`, `loop-slack-eco`, `loop-slack-bad` | worst setup slack of each rotation-loop stage of the routed lane at SS on its SPEF, base and ECO, failing on a stage that is negative or not found; the bad cases show it failing |
+| `make worst-paths`, `worst-paths-bad` | the worst setup and hold path of every mode and corner, read from the reports of the sign-off runs and of flat timing into `build/paths/worst_paths.txt` (`PATHS_SIGNOFF=build/signoff-release` for the release runs), which `scripts/worst_paths_rst.py` turns into a run record's table; the bad cases show the reader failing |
 
 `build/` holds every result and can be a link to a cache folder. `make`
 rebuilds every result from the committed files; a stage reruns when the
