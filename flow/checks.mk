@@ -48,7 +48,7 @@ $(eval $(call flat_bad,broken,FAIL Error,FLAT_LANE_V=tests/cases/flat_broken.v))
 
 # clock tree of each routed level
 CLOCK_LEVELS ?= qrd_lane qrd_staging qrd_top
-CLOCK_CORNERS ?= ss ff
+CLOCK_CORNERS ?= ss tt ff
 CLOCK_JOBS ?= 4
 CLOCK_OUT ?= build/clock
 CLOCK_DB_qrd_lane ?= build/qrd_lane/pnr/final.odb

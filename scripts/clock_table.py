@@ -21,7 +21,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("summary")
     parser.add_argument("--levels", nargs="+", default=["qrd_lane", "qrd_staging", "qrd_top"])
-    parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
+    parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
     args = parser.parse_args()
 
     try:

@@ -3,7 +3,7 @@ set -u
 
 out=${CLOCK_OUT:-build/clock}
 levels=${CLOCK_LEVELS:-qrd_lane qrd_staging qrd_top}
-corners=${CLOCK_CORNERS:-ss ff}
+corners=${CLOCK_CORNERS:-ss tt ff}
 jobs=${CLOCK_JOBS:-4}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
