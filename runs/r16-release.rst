@@ -1,5 +1,5 @@
-Clean run r16 and sign-off runs w16
-===================================
+Clean run r16, sign-off runs w16 and release runs v3
+====================================================
 
 Run r16 is ``make signoff`` with ``SIGNOFF_RECORD=1`` in a fresh clone at
 commit ``8092879`` with an empty build folder, started at 12:30. It is the
@@ -157,7 +157,7 @@ Worst paths
 excerpts are in ``build/paths/worst_paths.txt``; the worst path of each
 level, mode, corner and check is tabled in ``runs/r16-worst-paths.rst``
 (written by ``scripts/worst_paths_rst.py``). They equal those read from
-w15's reports and from the release runs v2. The three thinnest margins:
+w15's reports and from the release runs v2 and v3. The three thinnest margins:
 
 Staging, ``func`` setup at SS, +4.3 ps::
 
@@ -299,15 +299,59 @@ Other own checks
 Flat timing, scan shift, four-state simulation, clock tree report, routed
 cells and SLVT share pass on both revisions with r15's figures. ``make
 report-floor`` reads 55.4% and 51.9% utilization at floorplan (cells and
-SRAMs over the core) and six channels of 11.976 to 12.000 um. ``make
-clock-report`` runs at SS and FF; its TT figures in the integration notes
-come from ``make clock-report CLOCK_CORNERS=tt`` on r16's build, run by hand
-after ``scripts/clock_tree.sh`` was given the typical partition views at TT
-(it had read the slow ones at every corner other than FF).
+SRAMs over the core) and six channels of 11.976 to 12.000 um. At
+``8092879``, ``make clock-report`` ran at SS and FF, and
+``scripts/clock_tree.sh`` gave the top the slow partition views at every
+corner other than FF. ``8913282`` gave it the typical views at TT, and
+``eb1fb76`` made SS, TT and FF the report's default corners. ``make
+clock-report`` at ``eb1fb76`` on r16's databases (``CLOCK_OUT`` of its
+own) then passed at all three corners, with SS and FF figures equal to
+r16's; the integration notes' table is generated from its summary.
 
-Not run
--------
+Release runs v3
+---------------
 
-``make release`` was not run on r16's build: the session's time ran out
-after ``make signoff``. Release runs v2 passed on r15's build, whose
-databases are r16's.
+``make release`` ran once in r16's clone at ``8092879`` on r16's build,
+from 16:01 to 17:17, with the order of the committed recipe: the three
+partitions side by side at ``-j 4``, then the two tops side by side at
+``-j 7``. It is the first time that order ran whole. Nothing was killed and
+no run was started again; memory in use was 25 GB or less of the machine's 47 GB
+at the three samples taken. ``signoff`` was version 1.6d. The checkout's
+``signoff/pending`` still held the ``views`` row of r15, which ``8913282``
+removed once r16's view checks had passed; the row names no check of
+``signoff``.
+
+.. list-table:: release runs v3 on the build of r16
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - ``record`` against ``runs/signoff.csv`` (w16)
+     - Ended
+   * - ``qrd_staging``
+     - SIGNOFF PASS, 29 passed
+     - 19 of 19
+     - 16:14
+   * - ``qrd_lane``
+     - SIGNOFF PASS, 29 passed
+     - 19 of 19
+     - 16:26
+   * - ``qrd_lane_eco``
+     - SIGNOFF PASS, 30 passed
+     - 20 of 20
+     - 16:28
+   * - ``qrd_top``
+     - SIGNOFF PASS, 30 passed
+     - 19 of 19
+     - 17:16
+   * - ``qrd_top_eco``
+     - SIGNOFF PASS, 31 passed
+     - 20 of 20
+     - 17:17
+
+Setup and hold slack equal w16's in every configuration: lane +43.2 / +6.4
+ps, staging +4.3 / +6.2, top +25.4 / +9.6, ECO lane +40.6 / +7.2, ECO top
++25.4 / +9.6. ``make worst-paths PATHS_SIGNOFF=build/signoff-release``
+read the release runs' reports: its excerpts differ from w16's only in the
+line that names each run's folder, and ``scripts/worst_paths_rst.py`` makes
+the same rows from them as in ``runs/r16-worst-paths.rst``.

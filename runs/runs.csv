@@ -93,3 +93,8 @@ w16,8092879,qrd_staging,SIGNOFF PASS,4.3,0,6.2,,0,,,r16-release.rst
 w16,8092879,qrd_top,SIGNOFF PASS,25.4,0,9.6,,0,,,r16-release.rst
 w16,8092879,qrd_lane_eco,SIGNOFF PASS,40.6,0,7.2,,0,,,r16-release.rst
 w16,8092879,qrd_top_eco,SIGNOFF PASS,25.4,0,9.6,,0,,,r16-release.rst
+v3,8092879,qrd_staging,SIGNOFF PASS (--release),4.3,0,6.2,,0,,,r16-release.rst
+v3,8092879,qrd_lane,SIGNOFF PASS (--release),43.2,0,6.4,,0,,,r16-release.rst
+v3,8092879,qrd_lane_eco,SIGNOFF PASS (--release),40.6,0,7.2,,0,,,r16-release.rst
+v3,8092879,qrd_top,SIGNOFF PASS (--release),25.4,0,9.6,,0,,,r16-release.rst
+v3,8092879,qrd_top_eco,SIGNOFF PASS (--release),25.4,0,9.6,,0,,,r16-release.rst

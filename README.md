@@ -30,9 +30,9 @@ every corner (1.0's were up to 6.2 ps early on 36 ring outputs at SS); the
 ECO configurations' bench runs all seven of the floor's directed cases
 (four in 1.0); the loop's stage slack is checked on the routed lanes inside
 `make signoff`; and the records add the worst paths, utilization and channel
-widths and the clock insertion delays. `signoff run --release` was not run
-on r16's build; on r15's build, whose databases r16's equal byte for byte,
-it ended in SIGNOFF PASS at all five configurations (runs v2).
+widths and the clock insertion delays. `make release` then ran whole on
+r16's build (release runs v3): `signoff run --release` ended in SIGNOFF
+PASS at all five configurations, with every `record` item equal to w16's.
 
 ## Targets
 
@@ -138,23 +138,20 @@ bench, gate simulation and mutants of w16 passed. The pin order files
 (`doc/interface.rst`) and the integration notes (`doc/integration.rst`) are
 written. `make handoff` builds GDS, LEF, Liberty at three corners with a min
 view at each, netlist, SPEF and the SDC of each mode for every level of both
-revisions. `signoff/pending` is empty.
+revisions. `make release` ran whole on r16's build (release runs v3, partitions
+side by side, then both tops): SIGNOFF PASS at all five configurations.
+`make clock-report` runs at SS, TT and FF (`eb1fb76`); on r16's databases
+it passed at all three, and the integration notes' table comes from it.
+`signoff/pending` is empty.
 
 Open:
 
-- `make release` has not run on the build of 1.0.1 (r16), and the committed
-  `make release` (partitions side by side, then both tops) has not run
-  whole. Its configurations passed `signoff run --release` on r15's build,
-  whose databases are r16's, with the base top rerun by hand.
-- `make clock-report` runs at SS and FF. The TT rows of the integration
-  notes were made by hand on r16's build.
 - The top's views and `make check-views` now time the same flat netlists
   and parasitics, so the check at the top shows that the views were written
   and read back without loss, not that two different analyses agree. The
   views of the partitions are still compared with their own layouts only.
 
-CI aims at 20 minutes: a dry run at `8092879` on a clean clone with an empty
-HOME, at low priority beside run r16, passed 16 of 16 in 14 minutes.
+CI aims at 20 minutes: `.ci/run` at `8913282` passed in 17 minutes.
 
 ## Using it
 
