@@ -151,7 +151,9 @@ Open:
   and read back without loss, not that two different analyses agree. The
   views of the partitions are still compared with their own layouts only.
 
-CI aims at 20 minutes: `.ci/run` at `8913282` passed in 17 minutes.
+CI aims at 20 minutes: `.ci/run` at `8913282` passed in 17 minutes, and a dry
+run at `9fe0a32` in a clean clone with an empty HOME passed 16 of 16 in 16
+minutes.
 
 ## Using it
 
