@@ -23,6 +23,16 @@ start = "build/qrd_top/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the ECO changes the lanes only: the top's own cells, clock tree, pins and outline are the base's"
 
+
+# Power is judged over the steady state of test=workload, the window of the
+# bench's cycles_per_matrix. The trace puts the 256th result transfer on the
+# rising edge that opens cycle 56,260 and the 1,024th on the one that opens
+# cycle 123,292. Cycle n opens at (n + 0.5) x 1.25 ns, since the clock starts
+# low and the bench counts cycles at falling edges.
+[power]
+from_ns = 70325.625
+to_ns = 154115.625
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/qrd_top_func.sdc"]
