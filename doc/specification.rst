@@ -510,6 +510,55 @@ Rotation loop
 The loop is exactly 16 cycles. Closure may move logic between stages but may
 not add one.
 
+Context store
+~~~~~~~~~~~~~
+
+Each slot's 208-bit context travels with it round the loop. Stages 2 to 11
+do no work on it, so the context is not copied from one stage to the next
+there. It is written from ``ctx[1]`` into a store of ten entries, one entry a
+cycle in turn, and read into ``ctx[12]`` from the entry that is written at the
+same edge. That entry was last written ten cycles before, so ``ctx[12]``
+holds ``ctx[1]`` eleven cycles late, exactly as a shift register of ten
+stages would, and the schedule and the loop's 16 cycles are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clocked
+     - Function
+   * - ``ctx[1]``
+     - 208
+     - every cycle
+     - context after operand select
+   * - ``ctx_store[0]`` to ``ctx_store[9]``
+     - 208 each
+     - when its turn comes, once in ten cycles
+     - complement of ``ctx[1]``
+   * - ``store_turn``
+     - 10
+     - every cycle
+     - one-hot turn, entry 0 after reset, rotating by one a cycle
+   * - ``ctx[12]``
+     - 208
+     - every cycle
+     - the turn's entry, through a one-hot AND-OR select
+
+Each entry is written under its own clock gate, inferred from its turn bit,
+so 208 of the store's 2,080 flops are clocked in a cycle, where the ten
+stages clocked all of them. The entries hold the complement, so that an
+entry's D pin takes ``ctx[1]``'s QN output and its QN output feeds the
+select without an inverter either side. ``ctx[12]`` stays a register, so
+stage 13's operand select keeps its timing and the select adds its delay to
+the stage 12 path only.
+
+The entries' clock gates and their branches put the entries behind the
+ungated ``ctx[1]`` flops that write them. The clock tree stage therefore feeds
+each store gate from higher in the tree until its entries' mean arrival is no
+later than ``ctx[1]``'s, rather than leaving the hop to hold repair (floorplan
+document, Clock tree and routing).
+
 Lane schedule
 -------------
 

@@ -306,13 +306,47 @@ module qrd_lane_loop #(
         end
     end
 
+    // stages 2 to 12: the context waits in a store of ten entries, one
+    // written each cycle. The entry read into ctx[12] at an edge is the one
+    // written at that edge, ten cycles after its last write, so ctx[12] holds
+    // ctx[1] eleven cycles late, as a shift register would, while only one
+    // entry is clocked.
+    localparam STORE_ENTRIES = 10;
+
+    reg [CTX_BITS-1:0]      ctx_store [0:STORE_ENTRIES-1];
+    reg [STORE_ENTRIES-1:0] store_turn;
+    reg [CTX_BITS-1:0]      store_out;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            store_turn <= {{(STORE_ENTRIES-1){1'b0}}, 1'b1};
+        end else begin
+            store_turn <= {store_turn[STORE_ENTRIES-2:0], store_turn[STORE_ENTRIES-1]};
+        end
+    end
+
     generate
-        for (stage = 2; stage < 13; stage = stage + 1) begin : ctx_stage
+        for (stage = 0; stage < STORE_ENTRIES; stage = stage + 1) begin : ctx_entry
             always @(posedge clk) begin
-                ctx[stage] <= ctx[stage - 1];
+                if (store_turn[stage]) begin
+                    ctx_store[stage] <= ~ctx[1];
+                end
             end
         end
     endgenerate
+
+    integer entry;
+
+    always @* begin
+        store_out = {CTX_BITS{1'b0}};
+        for (entry = 0; entry < STORE_ENTRIES; entry = entry + 1) begin
+            store_out = store_out | ({CTX_BITS{store_turn[entry]}} & ~ctx_store[entry]);
+        end
+    end
+
+    always @(posedge clk) begin
+        ctx[12] <= store_out;
+    end
 
     // stages 2 to 13: rotation generator
     wire [15:0] generator_c;
