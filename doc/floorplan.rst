@@ -286,6 +286,14 @@ serpentine over 5 um bands, starting at the edge nearer its ``scan_in``. ``SI`` 
 each flop takes ``QN`` of the one before, so every chain inverts at each
 stage. The chain's old ``scan_out`` driver (a tie cell) is removed.
 
+The flops behind one clock gate are chained as a serpentine of their own,
+entered where the main serpentine reaches their centre. A hop between a
+gated branch and another branch is a hold path with the skew of the two
+branches and no logic. Chained by place alone, the lane's context store,
+whose ten entries lie interleaved bit by bit, took 1,694 hold buffers on its
+entries' scan inputs at the clock tree stage, and the stage as a whole 5,350,
+against 2,052 in release 1.0.1's lane. Chained by gate, the stage took 1,238.
+
 .. list-table::
    :header-rows: 1
 
@@ -546,6 +554,18 @@ write the SRAM, with 0.2 ps added for each micron to the net's driver. An SRAM
 clock pin loads 25 fF, about four times the flops of a leaf together, so
 hanging it on a register leaf (as in run r2) slowed that leaf's edge to 72 ps
 at TT against the limit of 60 ps.
+
+The lane's context store (specification, Context store) is written straight
+from the ungated ``ctx[1]`` flops with no logic between ``QN`` and ``D``, and is
+read into ``ctx[12]`` through its select. The entries should therefore be
+clocked a little ahead of ``ctx[1]``, by about 10 ps, which the select's delay
+covers on the read side. With the entries level with ``ctx[1]`` the write hop
+took 1,585 hold buffers. After the SRAM clock pins, the store's ten gates are
+hung together from the tree net that should bring their entries 10 ps ahead,
+and hung again while any gate is more than 5 ps off, keeping the best of
+three placements. The tree builder's own placement, with the entries 1 to
+11 ps ahead, has so far come out best, and is kept. The stage writes each
+pass to ``reports/store_gates.rpt``.
 
 The ECO stage works on the routed database with parasitics extracted at
 both corners. A register clock pin whose edge is slower than 60 ps at SS

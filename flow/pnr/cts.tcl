@@ -189,6 +189,136 @@ foreach entry $srams {
   puts [format "sram %s: clock at %.1f ps" [[$iterm getInst] getName] [sram_clock $iterm]]
 }
 
+# context store gates
+# The loop's context store is written straight from ctx[1], both flops with
+# no logic between QN and D, and read into ctx[12] through its select. The
+# tree builder clocked the gated branches 4 to 33 ps ahead of the ungated
+# leaves, and with the entries level with ctx[1] the write hop took 1,585 hold
+# buffers. The store's gates are therefore hung, as the SRAMs are, from the
+# net of the tree that brings their entries 10 ps ahead of ctx[1], a lead that
+# the select's delay covers on the read side, and hung again while any gate's
+# entries are more than 5 ps off.
+proc clock_gate_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc gate_net {nets root target} {
+  set best -1
+  foreach candidate $nets {
+    lassign $candidate net net_root leaf
+    if {$net_root ne $root} {
+      continue
+    }
+    set arrival [get_property [get_pins [[net_driver $net] getName]/Y] arrival_max_rise]
+    set cost [expr {abs($arrival - $target)}]
+    if {$best < 0 || $cost < $best} {
+      set best $cost
+      set parent $net
+    }
+  }
+  return $parent
+}
+
+set store_gates {}
+set writers {}
+foreach pin [get_pins */CLK] {
+  if {![get_property $pin is_register_clock]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  if {[string match {u_loop.ctx_store*} $name]} {
+    set gate [clock_gate_above [sta::sta_to_db_pin $pin]]
+    if {$gate eq ""} {
+      error "context store register $name is not behind a clock gate"
+    }
+    dict lappend store_gates [$gate getName] $pin
+  } elseif {[string match {u_loop.ctx\[1\]*} $name]} {
+    lappend writers $pin
+  }
+}
+
+# Gates hung one by one loaded their nets differently and landed up to 30 ps
+# apart, while the chains hop between entries of every gate, so the gates
+# share one net.
+if {[dict size $store_gates] > 0} {
+  if {[llength $writers] == 0} {
+    error "no ctx\[1\] registers found beside the context store"
+  }
+  set nets [clock_nets $block]
+  set entries [concat {*}[dict values $store_gates]]
+  set first [[$block findInst [lindex [dict keys $store_gates] 0]] findITerm CLK]
+  set root [tree_root [$first getNet]]
+  set report [open $out/reports/store_gates.rpt w]
+  set best {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set target [expr {[mean_arrival $writers] - 10.0}]
+    set error [expr {[mean_arrival $entries] - $target}]
+    set feed 0.0
+    set feeds {}
+    set earliest 1e9
+    set latest -1e9
+    dict for {name pins} $store_gates {
+      set arrival [mean_arrival $pins]
+      set earliest [expr {min($earliest, $arrival)}]
+      set latest [expr {max($latest, $arrival)}]
+      set gate_clock [get_property [get_pins $name/CLK] arrival_max_rise]
+      set feed [expr {$feed + $gate_clock - ($arrival - $target)}]
+      set clock_pin [[$block findInst $name] findITerm CLK]
+      dict set feeds $name [$clock_pin getNet]
+    }
+    set feed [expr {$feed / [dict size $store_gates]}]
+    puts $report [format "pass %d: entries at %.1f ps (gates %.1f to %.1f ps), ctx\[1\] at %.1f ps, gates fed from %s" \
+      $pass [expr {$target + $error}] $earliest $latest [expr {$target + 10.0}] \
+      [lsort -unique [lmap net [dict values $feeds] {$net getName}]]]
+    set cost [expr {max(abs($earliest - $target), abs($latest - $target))}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $feeds]
+    }
+    if {$pass == 4 || $cost <= 5.0} {
+      break
+    }
+    if {$pass < 3} {
+      set parent [gate_net $nets $root $feed]
+      set feeds {}
+      foreach name [dict keys $store_gates] {
+        dict set feeds $name $parent
+      }
+    } else {
+      set feeds [lindex $best 1]
+    }
+    dict for {name net} $feeds {
+      set clock_pin [[$block findInst $name] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    estimate_parasitics -placement
+  }
+  close $report
+}
+
 # partition clock pins
 if {[llength $partition_pins] > 0} {
   source [file dirname [info script]]/block_clocks.tcl

@@ -17,37 +17,98 @@ proc net_of {iterm} {
   return $net
 }
 
-# the chains are cut into horizontal bands and walked as a serpentine, so
+# the clock gate above a register, or "" for an ungated one
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# a serpentine through {band x item} entries, from the top or the bottom band
+proc serpentine {entries from_top} {
+  set order {}
+  set rows [lsort -integer -unique [lmap entry $entries {lindex $entry 0}]]
+  if {$from_top} {
+    set rows [lreverse $rows]
+  }
+  set forward 1
+  foreach row $rows {
+    set members [lsort -integer -index 1 [lsearch -all -inline -index 0 $entries $row]]
+    if {!$forward} {
+      set members [lreverse $members]
+    }
+    lappend order {*}[lmap member $members {lindex $member 2}]
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
+# The chains are cut into horizontal bands and walked as a serpentine, so
 # every hop stays short. Each chain starts at the edge nearer its scan_in.
+# The registers behind one clock gate form a serpentine of their own, walked
+# where the chain reaches their centre, because a hop between a gated branch
+# and another branch is a hold path with the skew of the two branches and no
+# logic (the context store's entries, interleaved bit by bit, took about 1,300
+# hold buffers on their scan inputs when chained by place alone).
 foreach {clock bit} $::env(PNR_SCAN_CHAINS) {
   set flops {}
+  set groups {}
   foreach register [all_registers -clock $clock -edge_triggered] {
     set inst [sta::sta_to_db_inst $register]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
-      lappend flops [list [expr {$y / $band}] $x $inst]
+      set gate [clock_gate_of $inst]
+      if {$gate eq ""} {
+        lappend flops [list [expr {$y / $band}] $x $inst]
+      } else {
+        dict lappend groups $gate [list [expr {$y / $band}] $x $inst $y]
+      }
     }
   }
-  if {[llength $flops] == 0} {
+  if {[llength $flops] == 0 && [dict size $groups] == 0} {
     error "no scan flops on $clock"
   }
 
   set scan_in [$block findBTerm "scan_in\[$bit\]"]
   set scan_out [$block findBTerm "scan_out\[$bit\]"]
   set from_top [expr {[lindex [$scan_in getFirstPinLocation] 2] > [[$block getDieArea] yMax] / 2}]
-  set order {}
-  set rows [lsort -integer -unique [lmap flop $flops {lindex $flop 0}]]
-  if {$from_top} {
-    set rows [lreverse $rows]
-  }
-  set forward 1
-  foreach row $rows {
-    set members [lsort -integer -index 1 [lsearch -all -inline -index 0 $flops $row]]
-    if {!$forward} {
-      set members [lreverse $members]
+
+  set entries $flops
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 3]
     }
-    lappend order {*}[lmap member $members {lindex $member 2}]
-    set forward [expr {!$forward}]
+    set count [llength $members]
+    lappend entries [list [expr {$sum_y / $count / $band}] [expr {$sum_x / $count}] "gate $gate"]
+  }
+  set order {}
+  foreach item [serpentine $entries $from_top] {
+    if {[lindex $item 0] eq "gate"} {
+      lappend order {*}[serpentine [dict get $groups [lindex $item 1]] $from_top]
+    } else {
+      lappend order $item
+    }
   }
 
   # stitch
