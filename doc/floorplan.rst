@@ -286,13 +286,15 @@ serpentine over 5 um bands, starting at the edge nearer its ``scan_in``. ``SI`` 
 each flop takes ``QN`` of the one before, so every chain inverts at each
 stage. The chain's old ``scan_out`` driver (a tie cell) is removed.
 
-The flops behind one clock gate are chained as a serpentine of their own,
+In the lane, the flops behind one clock gate are chained as a serpentine of their own,
 entered where the main serpentine reaches their centre. A hop between a
 gated branch and another branch is a hold path with the skew of the two
 branches and no logic. Chained by place alone, the lane's context store,
 whose ten entries lie interleaved bit by bit, took 1,694 hold buffers on its
 entries' scan inputs at the clock tree stage, and the stage as a whole 5,350,
 against 2,052 in release 1.0.1's lane. Chained by gate, the stage took 1,238.
+Staging and the top keep the chains of release 1.0.1, since their layouts are
+not reopened by the context store.
 
 .. list-table::
    :header-rows: 1

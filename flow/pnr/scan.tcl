@@ -67,7 +67,10 @@ proc serpentine {entries from_top} {
 # where the chain reaches their centre, because a hop between a gated branch
 # and another branch is a hold path with the skew of the two branches and no
 # logic (the context store's entries, interleaved bit by bit, took about 1,300
-# hold buffers on their scan inputs when chained by place alone).
+# hold buffers on their scan inputs when chained by place alone). Staging and
+# the top keep the chains of release 1.0.1, whose layouts this rule would
+# reopen without a need.
+set by_gate [expr {$::env(PNR_LEVEL) eq "qrd_lane"}]
 foreach {clock bit} $::env(PNR_SCAN_CHAINS) {
   set flops {}
   set groups {}
@@ -75,7 +78,7 @@ foreach {clock bit} $::env(PNR_SCAN_CHAINS) {
     set inst [sta::sta_to_db_inst $register]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
-      set gate [clock_gate_of $inst]
+      set gate [expr {$by_gate ? [clock_gate_of $inst] : ""}]
       if {$gate eq ""} {
         lappend flops [list [expr {$y / $band}] $x $inst]
       } else {
