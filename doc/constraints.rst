@@ -53,6 +53,19 @@ behind clock gates would be untimed in shift and would get no hold repair.
 With ``scan_en`` free the shift paths are timed at the 1,250 ps period of
 ``clk``, which is pessimistic for setup and exact for hold.
 
+Sign-off times the registers behind clock gates in ``shift`` as well. On the
+routed partitions of release 1.0.1 (run m1, the layouts of commit ``96a0dd0``
+built again), ``signoff run --only slack,clocks,constrained`` gave every
+register clock pin a clock arrival in both modes (9,204 in the lane, 2,353 in
+staging). The registers reached from an ``ICGx1_ASAP7_75t_R`` output through
+clock buffers were traced on the same databases (2,830 in the lane, 1,636 in
+staging), and 5,628 and 3,271 of the run's ``shift`` hold endpoints are on
+them. The worst of those endpoints has 6.4 ps of slack in the lane and 9.9 ps
+in staging, both at FF. A plain OpenSTA session with the kit's Liberty and the
+``shift`` constraints leaves every one of these registers without a clock
+arrival, although ``check_setup -no_clock`` reports none, so a ``shift``
+result from outside sign-off does not cover them.
+
 ``scan_en`` has one input delay, on ``clk``, of half the ``clk`` period in
 every mode (625 ps in ``func`` and ``flow``, 5,000 ps in ``shift``). Both
 sign-off modes hold it by case analysis, so only the flow times its paths.
