@@ -559,6 +559,20 @@ each store gate from higher in the tree until its entries' mean arrival is no
 later than ``ctx[1]``'s, rather than leaving the hop to hold repair (floorplan
 document, Clock tree and routing).
 
+Generator operands
+~~~~~~~~~~~~~~~~~~
+
+The rotation generator is used by the slots that carry a rotation or a
+reciprocal, 12,256 of the 67,033 cycles of the workload's steady state in lane
+0. Its operand registers ``generator_op_1``, ``generator_a_1`` and
+``generator_b_1`` load only in those slots and hold their value otherwise, so
+the generator's twelve stages see no new data between them. The generator's
+valid bit ``generator_valid_1`` still loads every cycle. Its outputs are read
+only in the slots that used it (``rotation_13``, ``reciprocal_13``, the write
+of r and the layer flag), so the port traces are unchanged. The stage
+registers inside the generator are clocked every cycle, as before, because the
+ECO's floor reads the normalize stage's registers as next-state registers.
+
 Lane schedule
 -------------
 

@@ -36,7 +36,7 @@
      input  [159:0] row_head,
      output         row_pop,
      output reg         fb_rd_en,
-@@ -364,6 +365,7 @@
+@@ -371,6 +372,7 @@
          .in_a          (generator_a_1),
          .in_b_re       (generator_b_1[15:0]),
          .in_b_im       (generator_b_1[31:16]),

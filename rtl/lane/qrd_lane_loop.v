@@ -289,11 +289,18 @@ module qrd_lane_loop #(
 
     assign row_pop = row_load;
 
+    // The generator's operands change only in the slots that use it, about
+    // one in six under traffic, so that its pipeline does not work on the
+    // other slots' data. Its outputs are read only in those slots.
+    wire generator_used = micro_1[M_ROTATION] | micro_1[M_RECIPROCAL];
+
     always @(posedge clk) begin
-        generator_valid_1 <= micro_1[M_ROTATION] | micro_1[M_RECIPROCAL];
-        generator_op_1 <= micro_1[M_RECIPROCAL];
-        generator_a_1 <= row0_now ? 16'd0 : pivot_16;
-        generator_b_1 <= micro_1[M_RECIPROCAL] ? 32'd0 : generator_b;
+        generator_valid_1 <= generator_used;
+        if (generator_used) begin
+            generator_op_1 <= micro_1[M_RECIPROCAL];
+            generator_a_1 <= row0_now ? 16'd0 : pivot_16;
+            generator_b_1 <= micro_1[M_RECIPROCAL] ? 32'd0 : generator_b;
+        end
     end
 
     always @(posedge clk) begin
