@@ -573,6 +573,73 @@ stimulus:
    * - ``qrd_result_presenter`` line 118, reset of ``fetch1`` lost in lane 0
      - The partition's reset register is high for at least two ``clk`` edges, and ``full`` is cleared at the first, so ``fetch1`` is low after the second edge in either case.
 
+Power measures
+~~~~~~~~~~~~~~
+
+The context store and the held generator operands (specification, Context
+store and Generator operands) were judged with ``signoff run ... --only
+design,bench,coverage,mutants`` on their RTL before placement, for
+``qrd_lane``, ``qrd_top`` and ``qrd_lane_eco``, each with its own output
+folder. The locked bench was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and configuration
+     - Mutants, all modules
+     - Mutants, control logic
+     - Lines
+     - Branches
+   * - store, ``qrd_lane``
+     - 27 of 30
+     - 18 of 20
+     - 685 of 685
+     - 338 of 338
+   * - store, ``qrd_top``
+     - 29 of 30
+     - 19 of 20
+     - 911 of 914
+     - 466 of 467
+   * - store, ``qrd_lane_eco``
+     - 27 of 30
+     - 18 of 20
+     - 691 of 691
+     - 350 of 350
+   * - store and operands, ``qrd_lane``
+     - 27 of 30
+     - 18 of 20
+     - 686 of 686
+     - 339 of 340
+   * - store and operands, ``qrd_top``
+     - 30 of 30
+     - 18 of 20
+     - 912 of 915
+     - 467 of 469
+   * - store and operands, ``qrd_lane_eco``
+     - 27 of 30
+     - 18 of 20
+     - 692 of 692
+     - 352 of 352
+
+The store's turn bits are its only enables and choose the entry that is
+read, so a turn bit stuck at either level corrupts the context. The one
+mutant drawn in the store (a bit of the select stuck at 0) was caught by
+``numeric``, and a mutant on the operands' load condition inverted was
+caught by ``numeric`` too. The survivors of the lane's and the ECO lane's
+draws are those of release 1.0.1.
+
+Two results are new and are listed as misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Why
+   * - ``qrd_top`` mutant: ``qrd_lane_loop`` line 299, ``generator_used`` stuck at 1 as the load condition of ``generator_op_1`` in lane 0 (control draw)
+     - Stuck at 1 is the old behaviour, in which the operands load in every cycle. The generator's outputs are read only in the slots that used it, so no port shows the difference, and the proof that would replace the mutant stopped undecided after its time limit. The draw no longer holds the survivor on ``generator_valid_1``, which is not thereby caught.
+   * - ``qrd_lane`` and ``qrd_top`` branch: ``qrd_rotgen`` line 577, the saturation of the radius (``root_rounded[16]``)
+     - Only the data of slots that do not use the generator reached it. No case of the locked bench drives a rotation whose radius saturates.
+
 ECO cases
 ---------
 
