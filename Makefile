@@ -139,6 +139,25 @@ report-routed: $(foreach level,$(LEVELS),build/$(level)/pnr/final.odb)
 	UTILIZATION_DBS="$^" openroad -no_splash -no_init -exit scripts/utilization.tcl
 	for level in $(LEVELS); do python3 scripts/slvt_share.py build/$$level/pnr/final.odb --max 28 || exit 1; done
 
+# lane power of a sign-off power run by group, unit and cell class
+# No prerequisites, so that a table of another clone's run never starts a layout here.
+POWER_RUN ?= build/signoff/qrd_lane
+POWER_NETLIST ?= build/qrd_lane/pnr/final.v
+POWER_CONFIG ?= signoff/qrd_lane.toml
+.PHONY: power-table power-table-bad
+power-table:
+	python3 scripts/power_table.py $(POWER_RUN) $(POWER_NETLIST) --config $(POWER_CONFIG) --registers 20
+
+# a power table from an instances.tsv that ends mid-line must fail
+power-table-bad:
+	@mkdir -p build; \
+	python3 scripts/power_table.py tests/cases/power_truncated tests/cases/power_truncated/final.v \
+	  > build/power_table_bad.log 2>&1; status=$$?; \
+	line=$$(grep -m1 '^FAIL power table' build/power_table_bad.log); echo "truncated: $$line"; \
+	if [ $$status -ne 1 ] || ! echo "$$line" | grep -q 'line 9 has 1 fields'; then \
+	  echo "power-table-bad: expected a FAIL on line 9"; exit 1; fi; \
+	echo "power-table-bad: failed as expected"
+
 # worst setup slack of each rotation-loop stage of the routed lane at SS,
 # base and ECO revision; fails on a stage not found or negative
 LOOP_SDC ?= flow/constraints/qrd_lane_func.sdc

@@ -30,6 +30,8 @@ step "model quotients" python3 tests/unit/model/check_quotients.py
 # the DEF filter ahead of the GDS stream
 step "short wire ends" python3 tests/unit/stream/check_short_ends.py
 
+step "power table, truncated input" make power-table-bad
+
 # no unknown control output after reset, four-state
 step "four-state simulation" tests/fourstate/run.sh
 
