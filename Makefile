@@ -158,6 +158,43 @@ power-table-bad:
 	  echo "power-table-bad: expected a FAIL on line 9"; exit 1; fi; \
 	echo "power-table-bad: failed as expected"
 
+# lane power at TT over the workload's window, before routing. The bench runs
+# without delays with the database's netlist in place of lane 0, and every net
+# takes its toggles from that run. ESTIMATE_FROM=rtl runs the RTL instead and
+# propagates the registers' activity, which overstates the logic several times
+# over. Parasitics are estimated from placement unless ESTIMATE_SPEF names a
+# file. ESTIMATE_SOURCES is the clone whose RTL was laid out. No
+# prerequisites, so that an estimate of another clone's database never starts
+# a layout here.
+ESTIMATE_DB ?= build/qrd_lane/pnr/8_cts.odb
+ESTIMATE_SPEF ?=
+ESTIMATE_SOURCES ?= .
+ESTIMATE_FROM ?= gates
+ESTIMATE_OUT ?= build/estimate/lane
+ESTIMATE_SIGNOFF ?=
+.PHONY: power-estimate-lane power-estimate-lane-bad
+power-estimate-lane:
+	python3 scripts/power_estimate.py --db $(ESTIMATE_DB) $(if $(ESTIMATE_SPEF),--spef $(ESTIMATE_SPEF)) \
+	  --sources $(ESTIMATE_SOURCES) --from $(ESTIMATE_FROM) --out $(ESTIMATE_OUT) \
+	  $(if $(ESTIMATE_SIGNOFF),--signoff $(ESTIMATE_SIGNOFF))
+
+# a missing database, and an activity file that lost every other net, must
+# both fail
+power-estimate-lane-bad:
+	@test -f $(ESTIMATE_OUT)/activity.tsv || { echo "power-estimate-lane-bad: run make power-estimate-lane first"; exit 1; }
+	@mkdir -p build/estimate/bad; \
+	awk 'NR == 1 || NR % 2' $(ESTIMATE_OUT)/activity.tsv > build/estimate/bad/activity.tsv; \
+	for case in missing_db partial_activity; do \
+	  case $$case in \
+	    missing_db) options="--db build/estimate/bad/none.odb"; expected='no database';; \
+	    *) options="--db $(ESTIMATE_DB) --activity build/estimate/bad/activity.tsv"; expected='below 95.0%';; \
+	  esac; \
+	  python3 scripts/power_estimate.py $$options --out build/estimate/bad/$$case > build/estimate/bad/$$case.log 2>&1; \
+	  status=$$?; line=$$(grep -m1 '^FAIL power estimate' build/estimate/bad/$$case.log); echo "$$case: $$line"; \
+	  if [ $$status -eq 0 ] || ! echo "$$line" | grep -q "$$expected"; then \
+	    echo "power-estimate-lane-bad $$case: expected a FAIL with '$$expected'"; exit 1; fi; \
+	done; echo "power-estimate-lane-bad: both cases failed as expected"
+
 # worst setup slack of each rotation-loop stage of the routed lane at SS,
 # base and ECO revision; fails on a stage not found or negative
 LOOP_SDC ?= flow/constraints/qrd_lane_func.sdc
