@@ -163,3 +163,47 @@ Second reading
      - serious
      - The field is compared with the exponent of R[j][j] squared, and the substituted value is defined on that scale.
      - the ECO's numeric run (not yet built)
+
+Power recovery
+--------------
+
+The plan for recovering the lane's power under sustained traffic was
+reviewed against the budgets in the same way. Run m1 is release 1.0.1's
+layout built again from commit ``96a0dd0`` and measured in the new window,
+run r17 the first whole build with the context store, and m2 the lane with
+the store and the held generator operands (run record, Power recovery).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Power was judged over the whole workload run: about 28,900 cycles of seed load before the reset pulse and a quarter of the run in which lane 0 has no batch. Gating that acts only while a lane is idle lowers that figure and saves nothing under traffic.
+     - serious
+     - Power is judged between the 256th and the 1,024th result, the window of ``cycles_per_matrix``, which the cycle-exact trace fixes (70,325.625 to 154,115.625 ns), in every configuration. The whole-run figure is reported beside it.
+     - ``[power]`` window in each configuration; m1 against w16 for the whole run
+   * - P2
+     - A measure judged on the synthesized netlist misses the clock tree and the hold buffers, which come after placement and are exactly what a measure that moves registers behind gates or removes a hop's inverter changes.
+     - serious
+     - Each measure is judged after the clock tree stage and its hold repair, with the workload's activity on estimated wires, calibrated against sign-off's routed figure, and its hold buffers are counted there.
+     - ``make power-estimate-lane`` on m1's clock tree stage and routed lane against m1's sign-off run (within 0.2%), and on m2's clock tree stage
+   * - P3
+     - The context store's entries sit behind clock gates, whose branches the tree builder clocked 4 to 33 ps ahead of the ungated leaves, and the store's write hop and the scan chains through its interleaved entries have no logic. Chained by place, the clock tree stage added 5,350 hold buffers, against 2,052 in 1.0.1, and level with ``ctx[1]`` the write hop alone took 1,585.
+     - serious
+     - The entries hold the complement, so no inverter sits on the hop in either direction. The lane's chains take each gate's flops as a serpentine of their own, and the store's gates hang from one tree net aimed 10 ps ahead of ``ctx[1]``.
+     - ``reports/store_gates.rpt`` and the hold buffers of the clock tree stage (1,238 with the store, 665 with the held operands, 2,052 in 1.0.1); 2,646 in r17's routed lane against 3,558
+   * - P4
+     - ``eco_floor.tcl`` finds the normalize, reset, register block and ring stop registers by name and reads some by QN as their complement, and the lane's crossings name the ring stop's registers. A measure that renamed, inverted or held one of them would break the ECO stage only at the end.
+     - serious
+     - The store renames and inverts only loop context registers, which nothing in the ECO stage or the crossings names. ``eco/rtl.patch`` applies to the new base without offset, and the ECO lane is laid onto the new base lane in the same build.
+     - ECO lane function sign-off on the new RTL (27 of 30, 18 of 20), ``make eco-bench``; the ECO stage on a whole build of the new lane is still to run
+   * - P5
+     - A power-saving enable stuck at 1 changes no output, and the locked bench cannot be given a better test in this work, so such a measure would leave ``mutants`` failing.
+     - serious
+     - The store's turn bits are its only enables and choose what is read, so a turn bit stuck at either level corrupts the context. Function sign-off runs on each measure's RTL before placement.
+     - ``--only coverage,mutants`` on each measure's RTL for ``qrd_lane``, ``qrd_lane_eco`` and ``qrd_top``: the store adds no survivor; the held operands add one in the top's draw, their load condition stuck at 1, which no port shows and whose proof stopped undecided (verification document, Power measures)

@@ -98,3 +98,10 @@ v3,8092879,qrd_lane,SIGNOFF PASS (--release),43.2,0,6.4,,0,,,r16-release.rst
 v3,8092879,qrd_lane_eco,SIGNOFF PASS (--release),40.6,0,7.2,,0,,,r16-release.rst
 v3,8092879,qrd_top,SIGNOFF PASS (--release),25.4,0,9.6,,0,,,r16-release.rst
 v3,8092879,qrd_top_eco,SIGNOFF PASS (--release),25.4,0,9.6,,0,,,r16-release.rst
+m1,96a0dd0,qrd_lane,GDS,43.2,0,6.4,,,74697,,p1-power-recovery.rst
+m1,96a0dd0,qrd_staging,GDS,6.5,0,6.2,,,21190,,p1-power-recovery.rst
+m1,96a0dd0,qrd_top,GDS,25.7,0,9.6,,,2810,,p1-power-recovery.rst
+c1,c225da5,qrd_lane,clock tree,10.4,0,5.5,,,71919,,p1-power-recovery.rst
+r17,3ebf835,qrd_lane,GDS,34.4,0,4.7,,,73325,,p1-power-recovery.rst
+r17,3ebf835,qrd_staging,GDS,6.5,0,6.2,,,21190,,p1-power-recovery.rst
+m2,a6731a8,qrd_lane,clock tree,10.4,0,6.0,,,70467,,p1-power-recovery.rst

@@ -34,9 +34,45 @@ widths and the clock insertion delays. `make release` then ran whole on
 r16's build (release runs v3): `signoff run --release` ended in SIGNOFF
 PASS at all five configurations, with every `record` item equal to w16's.
 
+## Work towards release 1.1
+
+Release 1.1 recovers the lane's power under sustained traffic, to at least
+10% below release 1.0.1 in the steady-state window of the workload. Main
+carries the RTL and flow changes for it, and **has not yet been through a
+whole `make signoff`**, so the signed-off release is still 1.0.1
+(`8092879`), and the targets below are 1.0.1's. Run record
+`runs/p1-power-recovery.rst` gives the figures of this work.
+
+- Power is judged between the 256th and the 1,024th result of
+  `test=workload` (70,325.625 to 154,115.625 ns) in every configuration.
+  Release 1.0.1 built again (run m1) draws 55.79 mW in the lane there
+  (51.14 mW over the whole run, w16), 55.84 mW in the ECO lane, 136.21 mW in
+  staging and 360.11 mW in the top with its partitions (sum of the level
+  runs). The target is 50.21 mW in the lane (estimates, typical-only SRAM
+  views).
+- The lane's context waits in a store of ten entries behind clock gates
+  instead of ten shift stages, and the generator's operands load only in
+  the slots that use it (specification, Context store and Generator
+  operands). The lane's scan chains take each clock gate's flops together,
+  and the tree stage hangs the store's gates level with `ctx[1]`.
+- The clock tree stage's estimate, calibrated on m1 to within 0.2% of
+  sign-off's routed figure (`make power-estimate-lane`), reads 44.69 mW for
+  the lane with both measures, 19.8% below m1's 55.72 mW at the same stage,
+  with 665 hold buffers against 2,052. This is an estimate; no sign-off run
+  has measured a routed lane with both measures yet.
+- Sign-off times the registers behind clock gates in `shift` (constraints
+  document), so no own shift check is added.
+
+Open for release 1.1: one whole `make signoff` of main from a clean
+checkout, the routed power of both revisions in the window, the top's
+power with its partitions, the ECO stage on the new lane, `make release`,
+and the record of the new figures. The function sign-off of the new RTL
+adds one listed survivor in the top's draw and one branch that the bench no
+longer reaches (verification document, Power measures).
+
 ## Targets
 
-The figures come from the clean run r16 and its sign-off runs w16 (commit
+These are release 1.0.1's figures. They come from the clean run r16 and its sign-off runs w16 (commit
 `8092879`): `make signoff` in a fresh clone with an empty build folder,
 which built both revisions to GDS, ran `signoff run` on each configuration
 and ran the own checks. Figures marked as estimates rest on the
@@ -146,14 +182,16 @@ it passed at all three, and the integration notes' table comes from it.
 
 Open:
 
+- Release 1.1 (see Work towards release 1.1): main's RTL and lane flow have
+  changed since 1.0.1 and have not been through a whole `make signoff`.
 - The top's views and `make check-views` now time the same flat netlists
   and parasitics, so the check at the top shows that the views were written
   and read back without loss, not that two different analyses agree. The
   views of the partitions are still compared with their own layouts only.
 
-CI aims at 20 minutes: `.ci/run` at `8913282` passed in 17 minutes, and a dry
-run at `9fe0a32` in a clean clone with an empty HOME passed 16 of 16 in 16
-minutes.
+CI aims at 20 minutes: `.ci/run` at `8913282` passed in 17 minutes. A dry
+run at `6b8dc57` in a clean clone with an empty HOME passed 17 of 17 in 36
+minutes, on a machine that was running two layouts beside it.
 
 ## Using it
 
@@ -188,6 +226,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make fourstate-eco`, `scan-sim-eco`, `flat-timing-eco` | the own checks on the ECO revision |
 | `make eco-top-frozen`, `eco-top-frozen-bad` | the ECO top's lane abstract, DEF and database against the base's, byte for byte, beside signoff's `frozen`, and its failing case |
 | `make loop-slack`, `loop-slack-eco`, `loop-slack-bad` | worst setup slack of each rotation-loop stage of the routed lane at SS on its SPEF, base and ECO, failing on a stage that is negative or not found; the bad cases show it failing |
+| `make power-table`, `power-table-bad` | a sign-off power run of the lane by signoff's groups, by unit and by cell class (`POWER_RUN`, `POWER_NETLIST`), and its failing case |
+| `make power-estimate-lane`, `power-estimate-lane-bad` | the lane's power at TT in the workload window from a stage database (`ESTIMATE_DB`, the clock tree stage by default), simulated as lane 0 of the bench on estimated wires, and its failing cases |
 | `make worst-paths`, `worst-paths-bad` | the worst setup and hold path of every mode and corner, read from the reports of the sign-off runs and of flat timing into `build/paths/worst_paths.txt` (`PATHS_SIGNOFF=build/signoff-release` for the release runs), which `scripts/worst_paths_rst.py` turns into a run record's table; the bad cases show the reader failing |
 
 `build/` holds every result and can be a link to a cache folder. `make`
