@@ -272,7 +272,15 @@ Staging came out cell for cell as m1's (21,190 cells, the same design area
 and final slack), since its chains and layout rules are unchanged. The lane
 routed with 73,325 cells against 74,697, 2,646 hold buffers against 3,558,
 and the flow's final slack at +34.4 ps setup and +4.7 ps hold (m1: +43.2 and
-+6.4 ps). The run had not ended when this record was written.
++6.4 ps). Its lane sign-off run had passed design, size, structure,
+crossings, grid, equiv, coverage, lvs, placement, electrical, parasitics,
+slack (36 of 36), corners, bench, rtl, exceptions, constrained, clocks, sdc
+and power when this record was written, and the run had not ended. Its
+``report.json`` was not yet written, so the lane's power is read here from the
+run's ``power/instances.tsv``: 39.35 mW over 300,610 instances, plus 13.0 mW
+of ``macro_mw``, 52.36 mW. The store alone is therefore 6.2% below m1's
+55.79 mW, short of the 10% target, which is why the held generator operands
+followed.
 
 Not run
 -------
@@ -282,5 +290,5 @@ Not run
   estimate.
 - Nothing has run on the top with the new lane, nor the ECO stage on it, nor
   ``make release``.
-- The estimate was not run on r17's clock tree stage, so the store's share
-  of the saving alone is not measured.
+- The estimate was not run on r17's clock tree stage, and r17's figure is
+  the sum of its instance file, read before the run wrote its report.

@@ -55,6 +55,10 @@ whole `make signoff`**, so the signed-off release is still 1.0.1
   the slots that use it (specification, Context store and Generator
   operands). The lane's scan chains take each clock gate's flops together,
   and the tree stage hangs the store's gates level with `ctx[1]`.
+- The store alone (run r17, make signoff at `3ebf835`, still running at this
+  commit) routed with 73,325 lane cells against 74,697, passed the lane's
+  sign-off `slack` and drew 52.36 mW in the window (read from the run's
+  instance file), 6.2% below m1, short of the target.
 - The clock tree stage's estimate, calibrated on m1 to within 0.2% of
   sign-off's routed figure (`make power-estimate-lane`), reads 44.69 mW for
   the lane with both measures, 19.8% below m1's 55.72 mW at the same stage,
