@@ -168,6 +168,10 @@ build/qrd_top/pnr/4_grid.gds: build/qrd_top/pnr/4_pdn.odb $(PNR_SCRIPTS)/grid.tc
 grid-drc-top: build/qrd_top/pnr/4_grid.gds
 	signoff run signoff/qrd_top.toml -D stage=4_grid --only drc --out build/signoff/qrd_top-grid -j $(or $(SIGNOFF_JOBS),4)
 
+# levels whose routed logic cells with slack to spare take RVT before the
+# final stage (flow/pnr/vt_recover.tcl), for leakage
+PNR_VT_LEVELS ?= qrd_lane
+
 # $(call pnr_route,level,short name)
 define pnr_route
 $(call pnr_stage,$(1),$(or $($(1)_CTS_IN),build/$(1)/pnr/7_place.odb),8_cts,cts,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc $($(1)_CTS_EXTRA))
@@ -175,7 +179,8 @@ $(call pnr_stage,$(1),build/$(1)/pnr/8_cts.odb,9_groute,route_global,$(PNR_SCRIP
 $(call pnr_stage,$(1),build/$(1)/pnr/9_groute.odb,10_route,route_detail,$(PNR_SCRIPTS)/corners.tcl)
 $(call pnr_stage,$(1),build/$(1)/pnr/10_route.odb,11_eco,eco,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $(PNR_SCRIPTS)/eco_nets.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 $(call pnr_stage,$(1),build/$(1)/pnr/11_eco.odb,12_eco,eco_round2,$(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/eco_nets.tcl $(PNR_SCRIPTS)/clock_leaves.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
-$(call pnr_stage,$(1),build/$(1)/pnr/12_eco.odb,final,finish,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
+$(if $(filter $(1),$(PNR_VT_LEVELS)),$(call pnr_stage,$(1),build/$(1)/pnr/12_eco.odb,13_vt,vt_recover,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc))
+$(call pnr_stage,$(1),build/$(1)/pnr/$(if $(filter $(1),$(PNR_VT_LEVELS)),13_vt,12_eco).odb,final,finish,$(PNR_SCRIPTS)/corners.tcl $$($(1)_FLOW_SDC) flow/constraints/$(1).sdc)
 
 # the fake SRAMs have no layout and stay empty cells in the GDS
 build/$(1)/pnr/final.gds: build/$(1)/pnr/final.odb scripts/def_short_ends.py $(addsuffix .gds,$($(1)_BLOCKS))
