@@ -504,7 +504,7 @@ The pictures show each level after detailed placement (M1 and M2 hidden).
 Clock tree and routing
 ----------------------
 
-The partitions continue from the placed checkpoint through five more stages.
+The partitions continue from the placed checkpoint through six more stages, the lane through seven.
 Each stage reads both corners: SS for setup and FF for hold, with the
 typical SRAM views in both. A partition's own views for the top are read from
 ``NAME_slow.lib`` and ``NAME_fast.lib`` where they exist. ``make cts-lane``,
@@ -536,6 +536,14 @@ the other levels) stop after each stage, and ``final-LEVEL`` ends with the GDS.
      - ``11_eco.odb``
      - repair on extracted parasitics, incremental route of the touched nets
    * - 12
+     - ``eco_round2.tcl``
+     - ``12_eco.odb``
+     - the repairs again on the wires extracted after stage 11, where they find work
+   * - 13, the lane only
+     - ``vt_recover.tcl``
+     - ``13_vt.odb``
+     - RVT masters for logic cells with setup slack to spare, for leakage
+   * - final
      - ``finish.tcl``
      - ``final.odb``
      - filler, DEF and netlist, extraction and routed timing
@@ -582,6 +590,21 @@ partition. The global router therefore guides the touched nets (it routes
 only those while the old wires are present), every signal wire is then
 removed, the other nets keep the guides of stage 9 (their cells did not
 move), and the block is routed again in full.
+
+The lane's leakage stage (``PNR_VT_LEVELS``) reads the routed block on
+extracted wires and gives a logic cell in LVT or SLVT the RVT master of the
+same function and size, which has the same footprint and pins, so no wire
+changes. It swaps in two passes, at 300 and at 200 ps of setup slack at SS
+through the cell, and only where every cell that drives it or that it drives
+keeps 120 ps, and each driver 20 ps of hold: a driver sees the new cell's
+input capacitance, and a load's output edge is the worst of all its
+inputs', so a slower cell also slows paths that only pass its neighbours.
+Swaps that no longer fit are undone in rounds. Clock tree cells, clock gates
+and flops keep their masters. The stage fails if the worst setup or hold
+slack or the slew and capacitance violations come out worse than before it
+(``reports/vt.rpt``; the swapped cells in ``reports/vt_cells.txt``). The
+floor of 100 ps lies above the 80 ps that the normalize stage reserves for
+the ECO revision.
 
 After the tree, ``clock_tree_built`` is set and the flow SDC is read again,
 so that port delays count from the mean register arrival, and clocks are

@@ -24,12 +24,12 @@ if {[info exists ::env(PNR_VT_FLOOR)]} {
   set floor $::env(PNR_VT_FLOOR)
 }
 
-# extracted wires, as in the final stage
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/12_eco.spef
-read_spef -corner slow $out/12_eco.spef
-read_spef -corner fast $out/12_eco.spef
+# the wires that stage 12 extracted after writing its database; extracting
+# them again here would drop the detailed router's patches from the database
+# written below (a trial that did lost 15 M2 patches, which signoff's
+# gds/wires found missing)
+read_spef -corner slow $out/logs/12_eco.spef
+read_spef -corner fast $out/logs/12_eco.spef
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
@@ -244,5 +244,4 @@ foreach entry $swapped {
   puts $list "[$inst getName] [$lvt getName] [$rvt getName]"
 }
 close $list
-file delete $out/12_eco.spef
 write_db $out/13_vt.odb
