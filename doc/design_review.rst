@@ -191,17 +191,17 @@ the store and the held generator operands (run record, Power recovery).
      - A measure judged on the synthesized netlist misses the clock tree and the hold buffers, which come after placement and are exactly what a measure that moves registers behind gates or removes a hop's inverter changes.
      - serious
      - Each measure is judged after the clock tree stage and its hold repair, with the workload's activity on estimated wires, calibrated against sign-off's routed figure, and its hold buffers are counted there.
-     - ``make power-estimate-lane`` on m1's clock tree stage and routed lane against m1's sign-off run (within 0.2%), and on m2's clock tree stage
+     - ``make power-estimate-lane`` on m1's clock tree stage and routed lane against m1's sign-off run (within 0.2%), and on m2's clock tree stage: 44.69 mW against 44.85 mW in sign-off of r18's routed lane, the same design (within 0.4%)
    * - P3
      - The context store's entries sit behind clock gates, whose branches the tree builder clocked 4 to 33 ps ahead of the ungated leaves, and the store's write hop and the scan chains through its interleaved entries have no logic. Chained by place, the clock tree stage added 5,350 hold buffers, against 2,052 in 1.0.1, and level with ``ctx[1]`` the write hop alone took 1,585.
      - serious
      - The entries hold the complement, so no inverter sits on the hop in either direction. The lane's chains take each gate's flops as a serpentine of their own, and the store's gates hang from one tree net aimed 10 ps ahead of ``ctx[1]``.
-     - ``reports/store_gates.rpt`` and the hold buffers of the clock tree stage (1,238 with the store, 665 with the held operands, 2,052 in 1.0.1); 2,646 in r17's routed lane against 3,558
+     - ``reports/store_gates.rpt`` and the hold buffers of the clock tree stage (1,238 with the store, 665 with the held operands, 2,052 in 1.0.1); routed, 2,646 in r17's lane and 1,710 in r18's against 3,558
    * - P4
      - ``eco_floor.tcl`` finds the normalize, reset, register block and ring stop registers by name and reads some by QN as their complement, and the lane's crossings name the ring stop's registers. A measure that renamed, inverted or held one of them would break the ECO stage only at the end.
      - serious
      - The store renames and inverts only loop context registers, which nothing in the ECO stage or the crossings names. ``eco/rtl.patch`` applies to the new base without offset, and the ECO lane is laid onto the new base lane in the same build.
-     - ECO lane function sign-off on the new RTL (27 of 30, 18 of 20), ``make eco-bench``; the ECO stage on a whole build of the new lane is still to run
+     - ECO lane function sign-off on the new RTL (27 of 30, 18 of 20), ``make eco-bench``; in r18 the ECO stage on the new lane added 179 cells and moved none, with the normalize stage at +391.2 ps, and the ECO lane's flat timing, scan shift and loop slack passed; its sign-off run in r18 was stopped by the kernel for memory and is still to run
    * - P5
      - A power-saving enable stuck at 1 changes no output, and the locked bench cannot be given a better test in this work, so such a measure would leave ``mutants`` failing.
      - serious

@@ -282,13 +282,317 @@ of ``macro_mw``, 52.36 mW. The store alone is therefore 6.2% below m1's
 55.79 mW, short of the 10% target, which is why the held generator operands
 followed.
 
+Run r18
+-------
+
+Run r18 is ``make signoff`` with ``SIGNOFF_RECORD=1`` in a fresh clone at
+``f114097`` (the context store and the held generator operands) with an
+empty build folder, started at 01:14; sign-off runs w18. Its lane is m2's:
+the placed and tree databases have the same checksums.
+
+.. list-table:: step times of r18 (``build/signoff.log``)
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - End
+   * - synthesis, lane floorplan
+     - 01:14
+     - 01:18
+   * - staging to GDS and its views
+     - 01:19
+     - 02:21
+   * - lane to GDS and its views
+     - 01:18
+     - 03:10
+   * - top to GDS; ECO lane to GDS
+     - 03:10
+     - 03:48; 04:03
+   * - sign-off runs: staging; lane; ECO lane
+     - 03:10; 03:10; 04:03
+     - 03:37; 04:03; 04:32 (stopped, see below)
+   * - own checks of both revisions
+     - 03:48
+     - 04:46
+   * - both tops' sign-off runs, side by side
+     - 04:46
+     - still running at 06:55 (``drc``)
+
+The lane took 1 hour 52 minutes to GDS against r16's 48: detailed routing
+31 minutes, and the ECO stage's routing about 50 minutes beside staging's
+layout. Two release runs were started outside ``make signoff``, beside r18, to gain time:
+``signoff run --release`` of staging (release run v4), which ended in
+SIGNOFF PASS, and of the lane, which was stopped after 27 minutes. At
+04:31 the machine ran out of memory with the ECO lane's sign-off run,
+flat timing's two sessions, the lane's release run and a leakage stage
+trial side by side, and the kernel stopped the ECO lane's sign-off run
+(``signoff qrd_lane_eco FAILED``, its log ending after three lines). That
+failure is this record's and not the design's; the run is therefore not a
+clean ``make signoff``.
+
+Results of w18 at the lane (``signoff run``, SIGNOFF PASS, 27 passed):
+power in the window 44.85 mW, **19.6% below m1's 55.79 mW**, setup +41.0
+ps at SS and hold +6.1 ps at FF, IR drop 0.83 / 1.19%, leakage 0.473 mW.
+Staging: SIGNOFF PASS, 136.21 mW, the same as m1 (its layout is m1's cell
+for cell).
+
+At 06:55 both tops' sign-off runs had passed every check but ``drc``,
+which was still running: design, bench, coverage, mutants, equiv, lvs,
+slack (36 of 36, the partitions by their views), corners, clocks, grid, ir,
+power and the rest. The top's run counts each lane with the 44.85 mW of the
+lane's own run; its own cells draw 0.749 mW (its ``power/instances.tsv``),
+so the top with its partitions comes to 0.749 + 4 x 44.85 + 136.21 = 316.35
+mW, against m1's 360.11 mW summed the same way, 12.2% less. The ECO lane's
+sign-off run was not repeated in r18.
+
+Before and after
+----------------
+
+Before is m1 (release 1.0.1 built again, its sign-off runs in the window);
+after is r18. Power is at TT in the window, from each run's
+``power/instances.tsv`` by ``make power-table``; the SRAM rows rest on the
+typical-only views and ``macro_mw``, so every power figure is an estimate.
+
+.. list-table:: lane power by signoff's groups (mW)
+   :header-rows: 1
+
+   * - Group
+     - m1
+     - r18
+     - Change
+   * - clock
+     - 6.483
+     - 5.260
+     - -18.9%
+   * - sequential
+     - 10.306
+     - 6.815
+     - -33.9%
+   * - combinational
+     - 14.829
+     - 8.604
+     - -42.0%
+   * - macro
+     - 24.171
+     - 24.170
+     - 0.0%
+   * - internal
+     - 29.978
+     - 23.495
+     - -21.6%
+   * - switching
+     - 12.344
+     - 7.881
+     - -36.2%
+   * - leakage
+     - 0.468
+     - 0.473
+     - +1.1%
+   * - total
+     - 55.789
+     - 44.849
+     - -19.6%
+
+.. list-table:: lane power by unit, flops and other cells (mW)
+   :header-rows: 1
+
+   * - Unit
+     - m1
+     - r18
+   * - ``u_loop`` outside the generator and the array (context, store, control)
+     - 8.062
+     - 5.187
+   * - ``u_loop.u_rotgen`` (the generator)
+     - 9.708
+     - 3.288
+   * - ``u_loop.u_array``
+     - 6.173
+     - 5.888
+   * - clock buffers
+     - 6.472
+     - 5.242
+   * - SRAMs
+     - 24.171
+     - 24.170
+   * - top level of the lane
+     - 0.478
+     - 0.381
+   * - row buffer
+     - 0.312
+     - 0.305
+   * - presenter, factor RAMs, registers, ring stop, schedule, ports, clock gates
+     - 0.413
+     - 0.388
+
+.. list-table:: lane cells by class
+   :header-rows: 1
+
+   * - Class
+     - m1 cells
+     - m1 mW
+     - r18 cells
+     - r18 mW
+   * - flops
+     - 9,201
+     - 10.307
+     - 9,211
+     - 6.815
+   * - clock gates
+     - 44
+     - 0.012
+     - 55
+     - 0.018
+   * - clock buffers
+     - 2,096
+     - 6.472
+     - 2,416
+     - 5.242
+   * - inverters on a flop's QN
+     - 6,689
+     - 0.661
+     - 4,733
+     - 0.285
+   * - hold buffers
+     - 3,558
+     - 0.322
+     - 1,710
+     - 0.252
+   * - repair buffers
+     - 5,027
+     - 2.514
+     - 5,317
+     - 1.830
+   * - port buffers
+     - 265
+     - 0.010
+     - 265
+     - 0.009
+   * - logic of the generator (of it multipliers)
+     - 23,406 (19,317)
+     - 5.821 (4.927)
+     - 23,395 (19,296)
+     - 1.128 (0.965)
+   * - logic of the array (of it multipliers)
+     - 16,341 (12,858)
+     - 4.268 (3.526)
+     - 15,565 (12,178)
+     - 4.080 (3.359)
+   * - other logic (ports, lane top level, ``u_loop`` outside both, presenter, factor RAMs, registers, ring stop, row buffer, schedule)
+     - 8,061
+     - 1.232
+     - 8,833
+     - 1.019
+
+.. list-table:: the lane's layout and timing
+   :header-rows: 1
+
+   * - Figure
+     - m1 (release 1.0.1)
+     - r18
+     - Source
+   * - routed cells (SRAMs apart)
+     - 74,697
+     - 71,509
+     - ``make report-routed``
+   * - cell area, routed
+     - 9,679.8 um2
+     - 9,600.7 um2
+     - sign-off ``cell_area_um2``
+   * - utilization at floorplan / routed
+     - 55.4% / 60.9%
+     - 55.4% / 60.5%
+     - ``make report-floor``
+   * - SLVT share, routed
+     - 1.0%
+     - 1.4%
+     - ``make report-routed``
+   * - setup at SS / hold at FF, sign-off
+     - +43.2 / +6.4 ps
+     - +41.0 / +6.1 ps
+     - sign-off ``slack``
+   * - worst loop stage; normalize stage (generator stage 4)
+     - +43.2 ps (array); +509.6 ps
+     - +41.0 ps (loop control); +461.5 ps
+     - ``make loop-slack``
+   * - IR drop VDD / VSS
+     - 0.83 / 1.19%
+     - 0.83 / 1.19%
+     - sign-off ``ir``
+   * - leakage at TT
+     - 0.468 mW
+     - 0.473 mW
+     - sign-off ``leakage_power_mw``
+   * - ECO lane: cells added and moved; normalize stage
+     - 179 and 0; +447.7 ps
+     - 179 and 0; +391.2 ps
+     - ``eco_floor.rpt``, ``make loop-slack-eco``
+   * - flat timing, ``func`` setup at SS / hold at FF; ``shift`` hold at FF
+     - +26.1 / +6.2 ps; +8.8 ps
+     - +21.6 / +6.1 ps; +9.2 ps
+     - ``make flat-timing``
+   * - flat timing of the ECO revision
+     - +25.7 / +6.2 ps; +7.3 ps
+     - +24.9 / +6.2 ps; +9.3 ps
+     - ``make flat-timing-eco``
+
+The lane's power fell in every group but leakage. The sequential group
+gave 3.5 mW, the generator's logic 4.7 mW (its operands no longer move in
+slots that do not use it), the clock tree 1.2 mW though it has 320 more
+buffers (the store's entries are clocked one in ten cycles), and the QN
+inverters and hold buffers 0.45 mW between them. Leakage rose by 0.005 mW:
+the clock tree's extra buffers add 0.0024 mW, the flops 0.0008 mW (the same
+count, in other states), and the logic 0.0014 mW, with SLVT cells at 3,966
+against 2,709 (fill included). That misses the target of no more leakage
+than 1.0.1 by 1.1%.
+
+Leakage recovery
+----------------
+
+``flow/pnr/vt_recover.tcl`` (stage ``13_vt``, ``0472320``) takes RVT
+masters, which share footprint and pins with LVT and SLVT, for routed logic
+cells whose paths keep at least 300 ps and then 200 ps of setup slack at
+SS, where every cell that drives them or that they drive keeps 120 ps,
+and drivers keep 20 ps of hold; clock tree cells, clock gates and flops
+keep their masters. The first trial on r18's ``12_eco.odb`` checked only
+the cells' own slack and took the worst setup slack from +41.0 to +38.1 ps
+through a path that passes no swapped cell: a cell's output edge is the
+worst of all its inputs' edges, so a slower neighbour slows a path through
+another input. With the neighbours' rule the stage swapped 7,940 cells with
+setup and hold unchanged at +41.0 / +6.1 ps (``reports/vt.rpt``). A third
+pass at 150 ps swapped 7,233 more but undid 8,581 in its first round, 6,592
+in all, so the stage stops at 200 ps. The swapped cells drew 0.0066 mW of
+leakage in r18's sign-off run; as RVT they are expected to draw about
+0.0008 mW, which would put the lane at about 0.467 mW against 1.0.1's
+0.468 mW. That is a reading of r18's instance file, not a sign-off run of
+the recovered lane.
+
+Trial t1 ran the stage (``0472320``) on a copy of r18's build: ``make
+final-lane abstract-lane`` reran only stages 13 and final and the views,
+and ``signoff run`` of the lane then drew **44.81 mW with 0.4668 mW of
+leakage** (from its ``power/instances.tsv`` plus ``macro_mw``), 0.2% below
+1.0.1's 0.4679 mW, with the flow's routed setup and hold unchanged at
++41.0 / +6.1 ps. That run failed ``gds/wires``: 15 M2 wires of the
+database were missing from the GDS, because the stage extracted the wires
+again before writing its database, and extraction drops the detailed
+router's patches (the second repair round writes its database before
+extracting for that reason). ``5146db0`` reads stage 12's SPEF instead; run
+on r18's ``12_eco.odb`` it swapped the same 7,940 cells, and the NETS
+section of a DEF written from its database has the same checksum as
+``12_eco.odb``'s and r18's final DEF. That fixed stage has not been through
+``signoff run``. The stage's own check was seen to fail once: the trial
+without the neighbours' rule ended with setup at +38.1 ps against +41.0 ps
+before it, and the stage exited with an error and wrote no database.
+
 Not run
 -------
 
-- m2's lane was still in its ECO stage, so no sign-off run has measured a
-  routed lane with both measures, and its figures are the clock tree stage's
-  estimate.
-- Nothing has run on the top with the new lane, nor the ECO stage on it, nor
-  ``make release``.
+- No whole ``make signoff`` with the leakage stage, and no ``make release``
+  on the new design: release 1.1 is not out. Staging's release run (v4)
+  passed; the lane's was stopped.
+- The ECO lane's sign-off run of r18 was stopped by the kernel and not run
+  again; its power in the window is therefore not measured. Its flow
+  figures, flat timing, scan shift and loop slack are above.
+- r18's ``runs/signoff.csv`` figures were recorded in its clone and are not
+  committed, since r18 is not the release run; the file still holds 1.0.1's.
 - The estimate was not run on r17's clock tree stage, and r17's figure is
   the sum of its instance file, read before the run wrote its report.

@@ -105,3 +105,7 @@ c1,c225da5,qrd_lane,clock tree,10.4,0,5.5,,,71919,,p1-power-recovery.rst
 r17,3ebf835,qrd_lane,GDS,34.4,0,4.7,,,73325,,p1-power-recovery.rst
 r17,3ebf835,qrd_staging,GDS,6.5,0,6.2,,,21190,,p1-power-recovery.rst
 m2,a6731a8,qrd_lane,clock tree,10.4,0,6.0,,,70467,,p1-power-recovery.rst
+r18,f114097,qrd_lane,GDS,41.0,0,6.1,,,71509,,p1-power-recovery.rst
+r18,f114097,qrd_staging,GDS,6.5,0,6.2,,,21190,,p1-power-recovery.rst
+r18,f114097,qrd_top,GDS,33.6,0,9.7,,,2809,,p1-power-recovery.rst
+t1,0472320,qrd_lane,GDS,41.0,0,6.1,,,71509,,p1-power-recovery.rst
