@@ -316,7 +316,7 @@ the placed and tree databases have the same checksums.
      - 04:46
    * - both tops' sign-off runs, side by side
      - 04:46
-     - still running at 06:55 (``drc``)
+     - 06:59 (``qrd_top``); 07:00 (``qrd_top_eco``)
 
 The lane took 1 hour 52 minutes to GDS against r16's 48: detailed routing
 31 minutes, and the ECO stage's routing about 50 minutes beside staging's
@@ -336,13 +336,16 @@ ps at SS and hold +6.1 ps at FF, IR drop 0.83 / 1.19%, leakage 0.473 mW.
 Staging: SIGNOFF PASS, 136.21 mW, the same as m1 (its layout is m1's cell
 for cell).
 
-At 06:55 both tops' sign-off runs had passed every check but ``drc``,
-which was still running: design, bench, coverage, mutants, equiv, lvs,
-slack (36 of 36, the partitions by their views), corners, clocks, grid, ir,
-power and the rest. The top's run counts each lane with the 44.85 mW of the
-lane's own run; its own cells draw 0.749 mW (its ``power/instances.tsv``),
-so the top with its partitions comes to 0.749 + 4 x 44.85 + 136.21 = 316.35
-mW, against m1's 360.11 mW summed the same way, 12.2% less. The ECO lane's
+``qrd_top``: SIGNOFF PASS (28 passed), setup +29.0 ps at SS and hold
++10.1 ps at FF with the partitions by their views, IR drop 0.91%, and
+**316.35 mW with its partitions** in the window (the run counts each lane
+with the 44.85 mW of the lane's own run; its own cells draw 0.749 mW),
+against m1's 360.11 mW summed from the level runs, 12.2% less.
+``qrd_top_eco``: SIGNOFF FAIL, 26 passed and ``power``, ``ir`` and
+``levels`` in error, each with "there is no file
+build/signoff/qrd_lane_eco/report.json": they read the ECO lane's sign-off
+report, which the stopped run never wrote. The step ``worst paths`` failed
+for the same missing report. The ECO lane's
 sign-off run was not repeated in r18.
 
 Before and after
@@ -571,11 +574,13 @@ final-lane abstract-lane`` reran only stages 13 and final and the views,
 and ``signoff run`` of the lane then drew **44.81 mW with 0.4668 mW of
 leakage** (from its ``power/instances.tsv`` plus ``macro_mw``), 0.2% below
 1.0.1's 0.4679 mW, with the flow's routed setup and hold unchanged at
-+41.0 / +6.1 ps. That run failed ``gds/wires``: 15 M2 wires of the
-database were missing from the GDS, because the stage extracted the wires
-again before writing its database, and extraction drops the detailed
-router's patches (the second repair round writes its database before
-extracting for that reason). ``5146db0`` reads stage 12's SPEF instead; run
++41.0 / +6.1 ps. That run ended in SIGNOFF FAIL on ``lvs`` (``gds/wires``:
+15 M2 wires of the database missing from the GDS), ``routing`` (4,884
+corner-spacing findings on M2 to M5 and 5 on one M3 net) and ``drc``: the
+stage extracted the wires again before writing its database, and the
+database came out with its wires changed, the detailed router's patches
+lost and the NETS section of its DEF different from stage 12's (the second
+repair round writes its database before extracting for that reason). ``5146db0`` reads stage 12's SPEF instead; run
 on r18's ``12_eco.odb`` it swapped the same 7,940 cells, and the NETS
 section of a DEF written from its database has the same checksum as
 ``12_eco.odb``'s and r18's final DEF. That fixed stage has not been through

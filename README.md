@@ -57,23 +57,25 @@ and after tables.
   w18): the lane signs off (SIGNOFF PASS) at **44.85 mW, 19.6% below
   m1**, with 71,509 routed cells, setup +41.0 ps and hold +6.1 ps, IR drop
   0.83 / 1.19% and utilization 55.4% at floorplan. Staging signs off
-  unchanged. Both tops had passed every sign-off check but `drc`, still
-  running when this was written; the top with its partitions comes to
-  316.35 mW against m1's 360.11 mW (sums of the level runs; power figures
-  are estimates on the typical-only SRAM views).
+  unchanged. The base top signs off (SIGNOFF PASS, setup +29.0 ps, hold
+  +10.1 ps) at 316.35 mW with its partitions, against m1's 360.11 mW
+  (summed from m1's level runs); power figures are estimates on the
+  typical-only SRAM views.
 - Open: the lane's leakage is 0.473 mW against 1.0.1's 0.468 mW (+1.1%),
   from 320 more clock buffers and more SLVT cells. A leakage recovery stage
   (`flow/pnr/vt_recover.tcl`, `0472320`) gives routed logic cells with
   slack to spare RVT masters of the same footprint; on r18's lane it kept
   setup and hold at +41.0 / +6.1 ps and is expected to bring leakage to
   0.467 mW (trial t1: the lane's sign-off run on the recovered lane read 0.4668 mW
-  and 44.81 mW; that trial's database had lost 15 router patches, fixed in
-  `5146db0`, and the fixed stage has not been signed off).
+  and 44.81 mW; that trial failed `lvs`, `routing` and `drc` because the stage
+  rewrote the router's wires, fixed in `5146db0`, and the fixed stage has not been signed off).
   Release 1.1 needs one more whole `make signoff` with that stage, then
   `make release` and the record of the figures.
 - The ECO lane's sign-off run in r18 was stopped by the kernel when the
   machine ran out of memory with release runs started outside `make signoff` beside it,
   so r18 is not a clean `make signoff`, and that run was not repeated. The
+  ECO top's run then failed `power`, `ir` and `levels`, which read the ECO
+  lane's report; its other 26 checks passed. The
   ECO stage on the new lane added 179 cells and moved none, with the
   normalize stage at +391.2 ps; the ECO revision's flat timing, scan shift
   and loop slack passed.
