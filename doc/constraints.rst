@@ -412,10 +412,12 @@ a Kogge-Stone prefix tree. Against the default ripple carries this cut the
 lane's failing register endpoints (ideal clocks, before buffering) from 773
 to 466 for 7% more cell area. The
 script maps no full-adder cells, runs no early ABC pass, and maps logic once
-with a delay-driven ABC script over the LVT, RVT and SLVT libraries with a
-1,250 ps target. Flops are ``DFFHQN`` (``DFFHQx4`` has no scan twin), and the
-flow swaps them to ``SDFH`` after floorplan. Flops keep their RTL names with a
-suffix for the inferred type.
+with a delay-driven ABC script over the LVT libraries with a 950 ps target
+(``SYNTH_VTS`` and ``SYNTH_ABC_PS`` in the Makefile), 300 ps inside the
+1,250 ps period; SLVT is left to the repair after placement. Flops are
+``DFFHQN`` (``DFFHQx4`` has no scan twin), and the flow swaps them to
+``SDFH`` after floorplan. Flops keep their RTL names with a suffix for the
+inferred type.
 
 Clock gates (``ICGx1_ASAP7_75t_R``) are inferred for every enable shared by at
 least eight flops. Synchronous resets are kept out of the flops until then,

@@ -154,7 +154,9 @@ Stream protocol
 
 A record is 40 beats. The writer counts beats itself. ``est_sop`` on a beat
 other than beat 0, or ``est_last`` on a beat other than beat 39, sets the
-staging partition's ``PROTOCOL`` error bit and is otherwise ignored.
+staging partition's ``PROTOCOL`` error bit and is otherwise ignored. A beat 0
+without ``est_sop`` is not an error, and ``est_exp`` is always taken from
+beat 0.
 
 ``est_ready`` is low when the writer has no region to fill, when the next beat
 is the first beat of a batch whose lane is not enabled, and while the staging
@@ -198,8 +200,9 @@ A stop that sees a read or write header with its own stop number takes the
 message off the ring, performs the access, and sends a response with op 2 or
 3, the same stop and address, and the data given below. A message with stop 7
 is applied by every lane stop. Lanes 0 to 2 forward it unchanged, and lane 3
-takes it off and responds with its own status. A message for stop 6, and a
-message that already carries op 2 or 3, pass every stop unchanged.
+takes it off and responds with stop 7 and the address as sent, with the op and
+data of its own access. A message for stop 6, and a message that already
+carries op 2 or 3, pass every stop unchanged.
 
 The host sends a message only when ``ring_in_ready`` is high and no earlier
 message is outstanding, that is, after the response (or the unchanged message)
@@ -561,9 +564,13 @@ cycle e0 + c. ``lane_ready`` is low from cycle 0 to cycle L-1 and is high from
 cycle L on while the lane is enabled and at most one factor buffer holds
 results not yet taken. Reads follow `Lane schedule` in the specification, and
 the data of a request made in cycle c arrives in cycle c+3. A batch's first
-result is shown from cycle L+3, and after a transfer in cycle t the next
+result is shown from cycle L+3. A transfer in cycle t has ``res_valid`` and
+``res_ready`` both high in cycle t and happens at edge t+1, and the next
 result of the lane is shown from cycle t+3. A batch's results are shown only
-after the previous batch's last result has been taken.
+after the previous batch's last result has been taken. ``lane_ready`` after
+edge e combines the ``CTRL`` enable as it was before e with the batch and
+factor buffer state after e, and a buffer whose last result is transferred at
+e counts as free.
 
 ``qrd_staging``
 
@@ -681,13 +688,12 @@ Ring stops
 A stop's output flops are loaded at each ring edge and gated by its ring reset
 register. A forwarded flit sampled at ring edge m leaves the stop in cycle m.
 A stop that takes a message off the ring has its three flits at edge m+2. It
-then toggles its request after that edge. At the ``clk`` edge at which the
-second synchronizer stage shows the new request, the ``clk`` side raises its
-one-cycle register request, and the access is applied (and read data taken)
-at the next ``clk`` edge, where the acknowledge toggles. The ring side
-launches the response in the ring cycle after the edge at which its second
-acknowledge stage shows the new toggle: flit 0 in that cycle and flits 1 and
-2 in the next two.
+then toggles its request after that edge. The ``clk`` side's second
+synchronizer stage takes the new toggle at ``clk`` edge k, the one-cycle
+register request is high in cycle k, and the access is applied (and read data
+taken) at edge k+1, where the acknowledge toggles. The ring side's second
+acknowledge stage takes the new toggle at ring edge r, and flit 0 of the
+response leaves the stop in ring cycle r+1, flits 1 and 2 in the next two.
 
 While the stop's ring side sees the ``clk`` domain in reset (through its
 two-stage synchronizer) it answers at once with an error response whose flit
@@ -700,9 +706,13 @@ Register side effects
 
 A register write applied at ``clk`` edge k is visible in cycle k.
 ``lane_enabled`` is the ``CTRL`` enable bit itself. ``lane_ready`` is
-registered and, in cycle k+1 and later, reflects the enable written at k.
+registered and, in cycle k+1 and later, reflects the enable written at k; it
+combines that enable with the batch and buffer state as the lane boundary
+timing in `Partition ports`_ gives.
 A lane is idle when its enable is clear, no batch is running and none of its
-results is waiting, each as before the edge that applies an access.
+results is waiting, each as before the edge that applies an access. A result
+stops waiting when the collector takes it from the lane, even while it is
+still in the output queue.
 ``STATUS`` counts a finished batch at the edge that ends batch cycle L-1.
 ``RECORDS_IN`` counts at the edge that accepts beat 39, ``RECORDS_OUT`` at
 each ``dm_*`` transfer, and ``STARTS`` at each edge that sets a start

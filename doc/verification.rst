@@ -180,27 +180,8 @@ and it takes that answer over an acknowledge seen at the same edge.
 Ring timing
 ~~~~~~~~~~~
 
-For a message whose header reaches its stop at ring edge m:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Event
-     - Time
-   * - request toggles, with flit 2
-     - ring edge m+2
-   * - second request stage takes the new toggle
-     - ``clk`` edge k
-   * - register request high
-     - ``clk`` cycle k
-   * - access applied, acknowledge toggles
-     - ``clk`` edge k+1
-   * - second acknowledge stage takes the new toggle
-     - ring edge r
-   * - flit 0 of the response leaves the stop
-     - ring cycle r+1
-   * - flit 0 of an error answer while the ``clk`` side is held
-     - ring cycle m+3
+The edges of a ring access are those of Bitterroot-QRD interface, section
+Cycle rules, Ring stops.
 
 With the clock phases of this plan, the response to a message whose flit 0
 the host drives in ring cycle c is on ``ring_out`` in ring cycles c+11 to c+13
@@ -221,15 +202,9 @@ sent to its end.
 Lanes and staging
 ~~~~~~~~~~~~~~~~~
 
-A transfer "in cycle t" of the lane boundary timing means that ``res_valid``
-and ``res_ready`` are both high in cycle t. It happens at edge t+1, and the
-next result of the lane is shown from cycle t+3.
-
-``lane_ready`` after edge e combines the ``CTRL`` enable as it was before e
-with the batch and factor buffer state after e. A buffer whose last result is
-transferred at e counts as free.
-
-A lane round therefore takes L+2 cycles. ``lane_ready`` rises in batch cycle
+A transfer, ``lane_ready`` and the buffer that counts as free are those of
+Bitterroot-QRD interface, section Partition ports, lane boundary timing. A
+lane round therefore takes L+2 cycles. ``lane_ready`` rises in batch cycle
 L, the scheduler sets its start register at the next edge, and the lane
 samples it one edge later. The steady state is 5,586 / 64 = 87.28 cycles per
 record, not the 87.25 that L alone gives.
@@ -243,8 +218,8 @@ Staging ``STATUS`` bit 8 is set whenever the writer holds no region, which
 includes the cycle after every batch closes. Bit 9 is set when the writer
 holds a region without an accepted beat and the lane of its batch is not
 enabled. A ``PROTOCOL`` error and a write of 1 to ``ERROR`` at the same edge
-leave the bit set. A beat 0 without ``est_sop`` is not an error, and
-``est_exp`` is always taken from beat 0.
+leave the bit set. Beat 0 without ``est_sop`` follows Bitterroot-QRD
+interface, section Stream protocol.
 
 Runs
 ~~~~
@@ -361,11 +336,6 @@ generator instead of silently weakening the case.
      - 400 more records and a second ``dm_ready`` stall of 13,000 cycles, placed while the collector serves lane 3. Lane 3 then holds results in both factor buffers while its next batch waits at the rotation pointer. The first stall does the same for lane 1.
    * - ``tb_smoke``
      - One ``ID`` read, written by the generator like the other cases.
-
-The staging ``STATUS`` register reads 0x0000_0204 out of reset, not the 0 of
-its reset column in the register map. Bits 2:0 count the free regions, the
-writer takes one region at the first edge out of reset, and it then waits for
-the enable of lane 0 (bit 9). The model and the RTL agree on this value.
 
 Run lengths
 ~~~~~~~~~~~
