@@ -13,13 +13,22 @@ gds = "build/eco/qrd_lane/pnr/final.gds"
 [frozen]
 start = "build/qrd_lane/pnr/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.floor*", "u_ring_stop.read_data_held*"]
-reason = "the 18 flops of the floor, its batch copy and the CTRL read-back join existing clock leaves"
+except = ["u_regs.floor*",
+  "u_ring_stop.read_data_held[8]$_DFF_P_", "u_ring_stop.read_data_held[9]$_DFF_P_", "u_ring_stop.read_data_held[10]$_DFF_P_",
+  "u_ring_stop.read_data_held[11]$_DFF_P_", "u_ring_stop.read_data_held[12]$_DFF_P_", "u_ring_stop.read_data_held[13]$_DFF_P_"]
+reason = "the 12 flops of the floor field and its batch copy, and the 6 new bits 13:8 of the CTRL read-back, join existing clock leaves"
 
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
+
+# The ECO stage routes only the nets that the change touches (296 on the
+# lane of f114097 and later, reports/eco_floor.rpt "nets touched by the
+# change"); every other wire of the base, the clock trees' included, stays.
+[[goal]]
+figure = "nets_rerouted"
+max = 296
 
 
 # Power is judged over the steady state of test=workload, the window of the

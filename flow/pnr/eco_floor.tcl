@@ -180,8 +180,12 @@ set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 
+# The global router follows every change from here on, so that its end
+# gives guides to the nets that the change touches and keeps the others.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-$::env(PNR_TOP_LAYER) 0.25
+global_route -start_incremental
+
 
 # register leaves of the free-running clk tree, each taking at most two new flops
 set clock_root [tree_root [[[register core_rst_q] findITerm CLK] getNet]]
@@ -519,27 +523,26 @@ foreach endpoint $endpoints {
 }
 note "repair: $hold_buffers hold buffers"
 
-# a new global route, then every signal wire goes
-# The base's wires lost the router's patches to the extraction ahead of its
-# last write_db, and the detailed router rips them up on untouched nets even
-# when only the touched nets keep a guide (1.5 million violations after the
-# first pass on the rebuilt lane), then exits on their broken connectivity
-# (6,755 nets), which no catch can take. So the whole block is routed again
-# from fresh guides, as in eco.tcl.
+# only the nets that the change touches are routed again
+# The base database keeps the detailed router's patches, since every stage
+# writes it before extracting, so the touched nets lose their wires and get
+# new guides, and the detailed router routes them among the base's wires,
+# the clock tree's included.
 legalize
-note "nets touched by the change [llength [touched_nets]]"
-global_route -congestion_report_file $out/reports/congestion_eco_floor.rpt -verbose
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+set touched [touched_nets]
+note "nets touched by the change [llength $touched]"
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route \
-  -output_drc $out/reports/eco_floor_drc.rpt \
-  -output_maze $out/logs/eco_floor_maze.log \
-  -droute_end_iter 64 \
-  -drc_report_iter_step 5 \
-  -verbose 1
+global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_floor.rpt
+
+source [file dirname [info script]]/eco_route.tcl
+set freed [eco_detailed_route $block $out/reports/eco_floor_drc.rpt $out/logs/eco_floor_maze.log]
+note "nets freed for pin access [llength $freed]"
+lappend touched {*}$freed
+note "nets routed again [llength $touched]"
 check_antennas -report_file $out/reports/eco_floor_antennas.rpt
 
 # cells added and moved against the base

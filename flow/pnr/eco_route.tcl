@@ -1,0 +1,50 @@
+# detailed route of the nets that lost their wires, among the others' wires
+# A pin without an access point (DRT-1231) stops the router when it rips up a
+# net whose pins it found routed, since it computes no access for those. The
+# nets of the pins that the message names then lose their wires too, and the
+# route runs again, at most three times. Returns the nets freed that way; a
+# fourth stop, or one that names no pin, is an error for the caller.
+proc eco_detailed_route {block drc maze} {
+  set freed {}
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $drc \
+        -output_maze $maze \
+        -droute_end_iter 64 \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return $freed
+    }
+    set nets {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+    puts "eco: routing stopped ($message), attempt $attempt, nets named: [join [lmap net $nets {$net getName}] {, }]"
+    if {$attempt >= 4 || [llength $nets] == 0} {
+      error "eco: detailed routing stopped ($message) after $attempt attempts"
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend freed $net
+    }
+  }
+}
