@@ -198,37 +198,51 @@ Channels between lanes and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane data pins face staging across a channel of at most 12 um, and every
-output on either side of it is registered. The driving side keeps 315 ps for
-clock-to-output and its own route to the pin, and its output delay is
-therefore 1,215 - 315 = 900 ps. The pins of a bus are spread along both
-outlines, so the top's wires run along the channel and are longer than its
-width, and none of them is buffered. The channel allowance covers the largest
-wire delay seen in each direction and a difference of up to 30 ps between the
-mean clock arrivals of the two partitions, which the top's clock tree must
-hold, with at least 10 ps to spare. The receiving side's input delay is 315 ps
-plus the allowance.
+output on either side of it is registered. The pins of a bus are spread
+along both outlines, so the top's wires run along the channel and are longer
+than its width, and none of them is buffered.
+
+The top's clock stage puts the mean register clock of staging 50 ps after
+that of the lanes (Bitterroot-QRD floorplan, section Clock tree and
+routing), and the budgets allow 10 ps to spare on top of that, so the top's
+clock tree must hold staging between 0 and 60 ps after the lanes. Staging
+takes the difference on its side of the channel. A lane keeps 315 ps for
+clock-to-output and its own route to the pin, so its output delay is
+1,215 - 315 = 900 ps. Staging, whose data leaves up to 60 ps later, keeps
+310 ps (output delay 905 ps). The allowance of a direction covers its largest
+wire delay and the clock difference against it, and the receiving side's
+input delay is the sender's 315 or 310 ps plus the allowance.
 
 .. list-table::
    :header-rows: 1
 
    * - Direction
      - Largest wire delay
-     - Clock difference
+     - Clock difference, against setup
      - Allowance
      - Receiver input delay
      - Left to receiver
    * - lane to staging
      - 122
-     - 30
+     - 0
      - 170
      - 485
      - 730
    * - staging to lane
      - 15
-     - 30
-     - 70
+     - 60
+     - 75
      - 385
      - 830
+
+For hold, data that staging sends changes no earlier than the lanes' clock,
+so staging's channel outputs and the lanes' channel inputs keep a minimum
+delay of 0. Data that a lane sends may change up to 60 ps before staging's
+clock, so staging's channel inputs have a minimum input delay of -60 ps,
+which staging's own hold repair covers, while the lanes' channel outputs keep
+a minimum output delay of 0. Each partition's sign-off thus covers setup and
+hold of its side of the channel as the top clocks it, and flat timing of the
+top checks the whole paths again.
 
 The longest channel wire carries ``lane_enabled`` (122 ps). It reaches staging
 with a slew of about 430 ps, which the staging constraints, with their
@@ -326,7 +340,10 @@ place-top``) without timing repair, at SS with placement parasitics, the
 from the same placement. A path between staging and a top port has an end-to-end
 slack equal to the staging slack plus the part of the allowance that its
 route leaves. A channel path has the slacks of both partitions plus the part
-of the allowance that the wire and the 30 ps clock difference leave.
+of the allowance that the wire and the clock difference leave. This check
+predates the top's clock stage: it took a clock difference of 30 ps either
+way and staging's channel output delay of 900 ps, and was not repeated with
+the budgets above.
 
 .. list-table::
    :header-rows: 1
