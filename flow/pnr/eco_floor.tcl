@@ -538,11 +538,33 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_floor.rpt
 
+# If the touched nets cannot be routed among the others' wires, the lane is
+# routed again whole from fresh guides, as the report then says, and the
+# frozen check's nets_rerouted goal shows it.
 source [file dirname [info script]]/eco_route.tcl
-set freed [eco_detailed_route $block $out/reports/eco_floor_drc.rpt $out/logs/eco_floor_maze.log]
-note "nets freed for pin access [llength $freed]"
-lappend touched {*}$freed
-note "nets routed again [llength $touched]"
+if {[catch {eco_detailed_route $block $out/reports/eco_floor_drc.rpt $out/logs/eco_floor_maze.log} freed]} {
+  note "incremental route failed ($freed), every signal net routed again"
+  global_route -congestion_report_file $out/reports/congestion_eco_floor.rpt -verbose
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route \
+    -output_drc $out/reports/eco_floor_drc.rpt \
+    -output_maze $out/logs/eco_floor_maze.log \
+    -droute_end_iter 64 \
+    -drc_report_iter_step 5 \
+    -verbose 1
+} else {
+  note "nets freed for pin access or routing violations [llength $freed]"
+  foreach net $freed {
+    if {[lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+  note "nets routed again [llength $touched]"
+}
 check_antennas -report_file $out/reports/eco_floor_antennas.rpt
 
 # cells added and moved against the base

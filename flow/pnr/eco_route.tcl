@@ -2,11 +2,32 @@
 # A pin without an access point (DRT-1231) stops the router when it rips up a
 # net whose pins it found routed, since it computes no access for those. The
 # nets of the pins that the message names then lose their wires too, and the
-# route runs again, at most three times. Returns the nets freed that way; a
-# fourth stop, or one that names no pin, is an error for the caller.
+# route runs again. Nets in the violations of a finished route are freed the
+# same way. Returns the nets freed; a fourth attempt that stops or leaves
+# violations, or a stop that names no pin, is an error for the caller.
+
+# the signal nets that the detailed router's violation report names
+proc violation_nets {block report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 proc eco_detailed_route {block drc maze} {
   set freed {}
   for {set attempt 1} {1} {incr attempt} {
+    file delete $drc
     utl::teeStringBegin
     set failed [catch {
       detailed_route \
@@ -18,7 +39,27 @@ proc eco_detailed_route {block drc maze} {
     } message]
     set text [utl::teeStringEnd]
     if {!$failed} {
-      return $freed
+      # Wires of untouched nets that run over a new cell's pins are left
+      # shorted to them: the router does not rip those nets up. The nets
+      # that the violation report names lose their wires, and the route runs
+      # again, at most three times.
+      set nets [violation_nets $block $drc]
+      if {[llength $nets] == 0} {
+        return $freed
+      }
+      puts "eco: [llength $nets] nets in routing violations, attempt $attempt: [join [lmap net $nets {$net getName}] {, }]"
+      if {$attempt >= 4} {
+        error "eco: routing violations remain after $attempt attempts"
+      }
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        if {[lsearch -exact $freed $net] < 0} {
+          lappend freed $net
+        }
+      }
+      continue
     }
     set nets {}
     foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
@@ -44,7 +85,9 @@ proc eco_detailed_route {block drc maze} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      lappend freed $net
+      if {[lsearch -exact $freed $net] < 0} {
+        lappend freed $net
+      }
     }
   }
 }
