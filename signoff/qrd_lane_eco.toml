@@ -23,12 +23,16 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
 
-# The ECO stage routes only the nets that the change touches (296 on the
-# lane of f114097 and later, reports/eco_floor.rpt "nets touched by the
-# change"); every other wire of the base, the clock trees' included, stays.
+# The ECO stage routes only the nets that the change touches, and every other
+# wire of the base, the clock trees' included, stays. On the lane of f114097
+# and later the change alters the pins of 296 nets (reports/eco_floor.rpt,
+# "nets touched by the change"), and its new cells' pins block the wires of
+# about a hundred more, which must be routed again too (103 in the stage's
+# trial on r20's lane); the bound leaves room for the few that the second
+# route frees ("nets routed again" in the same report).
 [[goal]]
 figure = "nets_rerouted"
-max = 296
+max = 450
 
 
 # Power is judged over the steady state of test=workload, the window of the
