@@ -192,6 +192,31 @@ if {[llength $through]} {
 
 step "crossings found"
 
+# channel paths between the lanes and staging, through staging's pins each way
+set channels {}
+foreach {name direction} {"lanes to staging" input "staging to lanes" output} {
+  set pins {}
+  foreach pin [get_pins -quiet u_staging/lane_*] {
+    if {[get_property $pin direction] eq $direction} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  set line "channel $name:"
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      fail "no $check path on the channel $name"
+    }
+    append line " $check [ps [[lindex $ends 0] slack]] ps"
+  }
+  lappend channels $line
+}
+
+step "channel paths found"
+
 # report
 set out [open $report w]
 puts $out "flat timing of $top, mode $mode, corner $process"
@@ -209,6 +234,9 @@ foreach check {setup hold} {
   puts $out [format "%-6s wns %s ps  tns %s ps  violating endpoints %s  worst crossing %s ps" $check \
     [dict get $figures $check wns] [dict get $figures $check tns] [dict get $figures $check violations] \
     [dict get $figures $check crossing]]
+}
+foreach line $channels {
+  puts $out $line
 }
 set in [open $paths]
 puts -nonewline $out [read $in]
