@@ -534,7 +534,7 @@ the other levels) stop after each stage, and ``final-LEVEL`` ends with the GDS.
    * - 11
      - ``eco.tcl``
      - ``11_eco.odb``
-     - repair on extracted parasitics, incremental route of the touched nets
+     - repair on extracted parasitics, then the whole block routed again
    * - 12
      - ``eco_round2.tcl``
      - ``12_eco.odb``
@@ -583,13 +583,37 @@ both corners. A register clock pin whose edge is slower than 60 ps at SS
 beside the nearest register leaf of its tree. ``repair_design``, hold repair
 with a margin of 10 ps and setup repair follow. The cells that were placed
 before are locked during legalization, so only new and resized cells move.
-The detailed router of this OpenROAD treats the guides of untouched nets as
-work to do and their old wires as obstacles, so removing the wires of the
-touched nets only left 882,227 violations after the first pass on the staging
-partition. The global router therefore guides the touched nets (it routes
-only those while the old wires are present), every signal wire is then
-removed, the other nets keep the guides of stage 9 (their cells did not
-move), and the block is routed again in full.
+The stage extracts the routed block at its start, and extraction drops the
+detailed router's patches from the wires in that session. Removing only the
+wires of the touched nets then left 882,227 violations after the first pass
+on the staging partition. The global router therefore guides the touched
+nets (it routes only those while the old wires are present), every signal
+wire is then removed, the other nets keep the guides of stage 9 (their cells
+did not move), and the block is routed again in full. Stage 12 and the ECO
+revision's stage read SPEF files written after the database and route only
+the nets that they touch.
+
+The ECO revision's lane is laid onto the base's routed database by
+``eco_floor.tcl`` (``make eco-layout-lane``). It adds the floor's cells, hangs
+the new flops on existing register leaves of the ``clk`` tree and in the scan
+chain beside their neighbours, buffers hold on the pins of new cells only,
+and legalizes with every base cell locked, so no base cell moves. The global
+router follows these edits incrementally. The nets whose pins the change
+alters lose their wires and get new guides, and the detailed router routes
+them among the base's wires, which stay, the clock trees' included. The base
+database holds the router's patches, because every stage writes it before
+extracting, and the stage reads the base's SPEF instead of extracting. Where
+a new cell's pins lie under a wire of an untouched net, the router leaves the
+two shorted, so the nets that its violation report names lose their wires
+too and the route runs again; a pin that the router finds without an access
+point (DRT-1231) frees its net the same way. ``reports/eco_floor.rpt`` counts
+the nets touched and the nets routed again, and the ECO configuration bounds
+sign-off's ``nets_rerouted`` figure. If three such rounds do not end clean,
+the stage routes every signal net of the lane again, clock tree nets
+included, and says so in its report. On the lane so far the incremental
+route has ended with 127 violations between untouched wires and the new
+cells' pins, also after their nets were freed, so the ECO lane is routed
+again whole and its ``nets_rerouted`` bound is on ``signoff/pending``.
 
 The lane's leakage stage (``PNR_VT_LEVELS``) reads the routed block on
 extracted wires and gives a logic cell in LVT or SLVT the RVT master of the

@@ -23,13 +23,14 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
 
-# The ECO stage routes only the nets that the change touches, and every other
-# wire of the base, the clock trees' included, stays. On the lane of f114097
-# and later the change alters the pins of 296 nets (reports/eco_floor.rpt,
-# "nets touched by the change"), and its new cells' pins block the wires of
-# about a hundred more, which must be routed again too (103 in the stage's
-# trial on r20's lane); the bound leaves room for the few that the second
-# route frees ("nets routed again" in the same report).
+# The ECO stage should route only the nets that the change touches and keep
+# every other wire of the base, the clock trees' included. On the lane of
+# f114097 and later the change alters the pins of 296 nets
+# (reports/eco_floor.rpt, "nets touched by the change"), and its new cells'
+# pins block the wires of about a hundred more (103 in run r28); the bound
+# leaves room for the few that a second route frees. The stage's incremental
+# route has not ended clean on this lane, so it routes every signal net of
+# the lane again, clock nets included, and this goal is on signoff/pending.
 [[goal]]
 figure = "nets_rerouted"
 max = 450
