@@ -716,8 +716,11 @@ within half a stage of the target.
 Staging's ``clk`` pin is padded 50 ps past the common target. The registers
 that take the estimator stream are clocked about 60 ps ahead of staging's
 mean, and the estimator ports missed setup by 52 ps at the staging pins
-without the offset (run r6). The paths between staging and the lanes keep
-at least 295 ps of setup and 28 ps of hold at the top with it.
+without the offset (run r6). The channel budgets allow for the offset with
+10 ps to spare (constraints document, Channels between lanes and staging).
+In flat timing of run r20 the channel paths kept at least 228.8 ps of setup
+at SS and 37.5 ps of hold at FF with it, and the clock stage put staging's
+registers 40.2 to 49.7 ps after the lanes' on estimated wires.
 
 Each lane's two ``scan_in`` and two ``scan_out`` ports stand at the foot of
 the channel beside its column. ``ports.tcl`` replaces the buffers that

@@ -109,3 +109,8 @@ r18,f114097,qrd_lane,GDS,41.0,0,6.1,,,71509,,p1-power-recovery.rst
 r18,f114097,qrd_staging,GDS,6.5,0,6.2,,,21190,,p1-power-recovery.rst
 r18,f114097,qrd_top,GDS,33.6,0,9.7,,,2809,,p1-power-recovery.rst
 t1,0472320,qrd_lane,GDS,41.0,0,6.1,,,71509,,p1-power-recovery.rst
+r20,d2275a3,qrd_lane,GDS,41.0,0,6.1,,,71509,,r28-eco-route-channels.rst
+r20,d2275a3,qrd_staging,GDS,4.3,0,6.2,,,21190,,r28-eco-route-channels.rst
+r20,d2275a3,qrd_lane_eco,GDS,39.9,0,7.3,,,71688,,r28-eco-route-channels.rst
+r28,b2d1a6f,qrd_lane,GDS,41.0,0,6.1,,,71509,,r28-eco-route-channels.rst
+r28,b2d1a6f,qrd_staging,global route (stage 9 did not end),,,,,,,,r28-eco-route-channels.rst

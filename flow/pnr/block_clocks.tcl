@@ -118,8 +118,8 @@ dict for {clock net} $roots {
 # the partitions
 # Staging's clk comes 50 ps after the common target. The registers that take
 # the estimator stream are clocked about 60 ps ahead of staging's mean (run
-# r6, est_data into u_staging at -52 ps), and the paths between staging and
-# the lanes keep at least 295 ps of setup and 28 ps of hold at the top.
+# r6, est_data into u_staging at -52 ps). The channel budgets between staging
+# and the lanes allow for the offset with 10 ps to spare.
 set late [dict create u_staging/clk 50.0]
 foreach chain $chains {
   lassign $chain iterm prefix length count

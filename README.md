@@ -39,8 +39,10 @@ PASS at all five configurations, with every `record` item equal to w16's.
 Release 1.1 recovers the lane's power under sustained traffic, to at least
 10% below release 1.0.1 in the steady-state window of the workload, without
 giving up margin: among its targets, routed cells not above 74,697 and
-leakage not above 1.0.1's. **It is not released yet**: the signed-off
-release is still 1.0.1 (`8092879`), and the target table below is 1.0.1's.
+leakage not above 1.0.1's. **It is not released yet, and is on hold** until
+the ECO stage's route and the channel budgets below are mended: the
+signed-off release is still 1.0.1 (`8092879`), and the target table below is
+1.0.1's.
 Run record `runs/p1-power-recovery.rst` gives the figures and the before
 and after tables.
 
@@ -61,26 +63,42 @@ and after tables.
   +10.1 ps) at 316.35 mW with its partitions, against m1's 360.11 mW
   (summed from m1's level runs); power figures are estimates on the
   typical-only SRAM views.
-- Open: the lane's leakage is 0.473 mW against 1.0.1's 0.468 mW (+1.1%),
-  from 320 more clock buffers and more SLVT cells. A leakage recovery stage
-  (`flow/pnr/vt_recover.tcl`, `0472320`) gives routed logic cells with
-  slack to spare RVT masters of the same footprint; on r18's lane it kept
-  setup and hold at +41.0 / +6.1 ps and is expected to bring leakage to
-  0.467 mW (trial t1: the lane's sign-off run on the recovered lane read 0.4668 mW
-  and 44.81 mW; that trial failed `lvs`, `routing` and `drc` because the stage
-  rewrote the router's wires, fixed in `5146db0`, and the fixed stage has not been signed off).
-  Release 1.1 needs one more whole `make signoff` with that stage, then
-  `make release` and the record of the figures.
-- The ECO lane's sign-off run in r18 was stopped by the kernel when the
-  machine ran out of memory with release runs started outside `make signoff` beside it,
-  so r18 is not a clean `make signoff`, and that run was not repeated. The
-  ECO top's run then failed `power`, `ir` and `levels`, which read the ECO
-  lane's report; its other 26 checks passed. The
-  ECO stage on the new lane added 179 cells and moved none, with the
-  normalize stage at +391.2 ps; the ECO revision's flat timing, scan shift
-  and loop slack passed.
+- Run r20, `make signoff` of `d2275a3` in a fresh clone with the leakage
+  stage (`flow/pnr/vt_recover.tcl`, 7,940 cells to RVT): the lane signs off
+  at 44.81 mW with leakage 0.4667 mW, under 1.0.1's 0.4679 mW, setup +41.0 ps
+  and hold +6.1 ps; staging and the ECO lane (44.84 mW) sign off too, and
+  every own check that ran passed. The run was stopped before the two tops'
+  sign-off runs, to free the machine for r28, so it is not a whole
+  `make signoff`, and no `make release` ran (`runs/r28-eco-route-channels.rst`).
+  r18's ECO lane sign-off run, which the kernel had stopped for memory, is
+  thereby replaced.
 - Sign-off times the registers behind clock gates in `shift` (constraints
   document), so no own shift check is added.
+
+## ECO route and channel budgets (not laid out yet)
+
+Main's head differs from r20's `d2275a3` in two places that change layouts
+and have not been through a whole run (`runs/r28-eco-route-channels.rst`):
+
+- The ECO stage (`flow/pnr/eco_floor.tcl`, `eco_route.tcl`) routes only
+  the 296 nets that the change touches among the base lane's wires, freeing
+  the nets that a pin-access stop or a routing violation names, and routes
+  the whole lane again if three such rounds do not end clean. In run r28
+  they ended with the same 127 violations between untouched wires and the
+  new cells' pins, so the ECO lane is still routed whole, clock tree nets
+  included: `signoff/pending` holds `qrd_lane_eco:goals:nets_rerouted`
+  (r20's ECO lane: 29,660 nets rerouted against the bound of 450). The
+  integration notes give the ECO lane's clock insertion and skew beside the
+  base lane's (within 0.8 ps of mean `clk` insertion at SS, TT and FF). The
+  ECO configuration's `[frozen]` exception names the six new read-back flops
+  instead of all 32.
+- Staging takes the 50 ps by which the top clocks it after the lanes, with
+  10 ps to spare, into its channel budgets: minimum input delay -60 ps,
+  output delay 905 ps (constraints document, Channels between lanes and
+  staging). In run r28 staging's stage 9 did not end: its last incremental
+  global route ran for over an hour after the hold repair that the new
+  bound asks for, and the run was stopped. So `make signoff` at main's head
+  is not known to finish; r20's figures (`d2275a3`) are the latest.
 
 ## Targets
 
@@ -143,8 +161,12 @@ sum of squares of a back-substitution diagonal whose exponent lies below it
 base; `eco/` holds the patches of the RTL, the model and the testbench, which
 `make` applies to copies. The ECO lane is a scripted stage on the base's
 routed lane database: new scan flops on existing clock leaves, stitched into
-the lane's chain next to their neighbours, incremental placement and
-routing, and hold, slew and capacitance repair. The ECO top is the base
+the lane's chain next to their neighbours, incremental placement, and hold,
+slew and capacitance repair. The stage first routes only the nets that the
+change touches; that route has not ended clean on the lane (127 violations,
+run r28), so it then routes every signal net of the lane again, clock tree
+nets included (`signoff/pending`, floorplan document, Clock tree and
+routing). The ECO top is the base
 top's database with the ECO lanes in it, and staging is one database in both.
 
 | Run r16 / w16 | Base | ECO |
@@ -190,15 +212,24 @@ revisions. `make release` ran whole on r16's build (release runs v3, partitions
 side by side, then both tops): SIGNOFF PASS at all five configurations.
 `make clock-report` runs at SS, TT and FF (`eb1fb76`); on r16's databases
 it passed at all three, and the integration notes' table comes from it.
-`signoff/pending` is empty.
+`signoff/pending` holds one row, the ECO lane's `nets_rerouted` bound.
 
 Open:
 
-- Release 1.1 (see Work towards release 1.1): main's RTL and lane flow have
-  changed since 1.0.1. Run r18 built and signed off the RTL of `f114097`,
-  but the lane's leakage is 1.1% over 1.0.1's, the leakage stage that
-  followed has not been through a whole `make signoff`, and no `make
-  release` has run on the new design.
+- The ECO stage routes every signal net of the lane again, clock tree nets
+  included, since its route of only the touched nets left 127 violations in
+  three attempts (see ECO route and channel budgets); pending row
+  `qrd_lane_eco:goals:nets_rerouted`.
+- The channel budgets with staging 50 ps late are in the constraints but not
+  laid out: staging's stage 9 did not end with them in r28.
+- Stage 11 of the base flow (`eco.tcl`) extracts the block before its
+  repairs and routes the whole block again afterwards; an incremental route
+  there stopped on the same pin-access error as the ECO stage (trial x1).
+- Release 1.1 (see Work towards release 1.1), on hold: main's RTL and lane
+  flow have changed since 1.0.1. Run r20 signed off the lane, staging and
+  the ECO lane of `d2275a3`, the lane's leakage under 1.0.1's, but it was
+  stopped before the tops' sign-off runs, and no `make release` has run on
+  the new design.
 - The top's views and `make check-views` now time the same flat netlists
   and parasitics, so the check at the top shows that the views were written
   and read back without loss, not that two different analyses agree. The
