@@ -206,7 +206,8 @@ The top's clock stage puts the mean register clock of staging 50 ps after
 that of the lanes (Bitterroot-QRD floorplan, section Clock tree and
 routing), and the budgets allow 10 ps to spare on top of that, so the top's
 clock tree must hold staging between 0 and 60 ps after the lanes. Staging
-takes the difference on its side of the channel. A lane keeps 315 ps for
+takes the difference for setup, and shares it with the lanes for hold. A
+lane keeps 315 ps for
 clock-to-output and its own route to the pin, so its output delay is
 1,215 - 315 = 900 ps. Staging, whose data leaves up to 60 ps later, keeps
 310 ps (output delay 905 ps). The allowance of a direction covers its largest
@@ -237,12 +238,15 @@ input delay is the sender's 315 or 310 ps plus the allowance.
 
 For hold, data that staging sends changes no earlier than the lanes' clock,
 so staging's channel outputs and the lanes' channel inputs keep a minimum
-delay of 0. Data that a lane sends may change up to 60 ps before staging's
-clock, so staging's channel inputs have a minimum input delay of -60 ps,
-which staging's own hold repair covers, while the lanes' channel outputs keep
-a minimum output delay of 0. Each partition's sign-off thus covers setup and
-hold of its side of the channel as the top clocks it, and flat timing of the
-top checks the whole paths again.
+delay of 0. Data that a lane sends is taken by staging up to 60 ps after the
+lane's clock. The lanes' channel outputs have a minimum output delay of
+-40 ps, so each holds its value until 40 ps after the lane's mean clock
+arrival, and staging's channel inputs a minimum input delay of -20 ps. The
+split follows the routed partitions of run r20 timed with these bounds and
+nothing repaired: the lane's outputs met -40 ps with none short, and 39 of
+staging's inputs missed -20 ps, the worst by 5.1 ps at FF. Each partition's
+sign-off thus covers setup and hold of its side of the channel as the top
+clocks it, and flat timing of the top checks the whole paths again.
 
 The longest channel wire carries ``lane_enabled`` (122 ps). It reaches staging
 with a slew of about 430 ps, which the staging constraints, with their

@@ -164,9 +164,36 @@ of flat timing); no layout script changed.
    * - everything after
      - not reached; the run was stopped when the session ended
 
-The new channel budgets are therefore not laid out, and staging's stage 9
-with them is the first thing to resolve. Why the global router slows there
-was not found; the extra hold buffers at staging's channel inputs are the
-change that the run points to, not a cause shown. Splitting the 60 ps
-between the lanes' channel outputs and staging's channel inputs, which the
-flat paths above would leave room for, is a candidate.
+The new channel budgets were therefore not laid out. Why the global router
+slows there was not found; the extra hold buffers at staging's channel
+inputs are the change that the run points to, not a cause shown.
+
+The 60 ps of hold into staging were then split between the two sides, after
+timing r20's routed partitions with other bounds and nothing repaired
+(``func`` flow constraints, FF):
+
+.. list-table:: channel hold bounds on r20's routed partitions
+   :header-rows: 1
+
+   * - Bound
+     - Ends short
+     - Worst (ps)
+   * - staging inputs, -60 ps
+     - 382
+     - -45.1
+   * - staging inputs, -30 ps
+     - 218
+     - -15.1
+   * - staging inputs, -20 ps
+     - 39
+     - -5.1
+   * - lane outputs, -30 ps
+     - 0
+     -
+   * - lane outputs, -40 ps
+     - 0
+     -
+
+Main's head takes -40 ps at the lanes' channel outputs and -20 ps at
+staging's channel inputs (constraints document). That split has not been
+laid out either.

@@ -71,11 +71,12 @@ set_output_delay {*}$clk_edge -min 0 $demapper_outputs
 
 # clk ports facing the lane channels
 # The top clocks staging up to 60 ps after the lanes (constraints document,
-# Channels between lanes and staging). A lane's data may therefore change up
-# to 60 ps before staging's clock, and staging's outputs keep 310 ps for
-# clock-to-output instead of a lane's 315, so that the lanes' 385 ps input
-# delay holds the 60 ps as well as the 15 ps wire.
-set lanes_early 60
+# Channels between lanes and staging). The lanes hold their channel outputs
+# for 40 ps after their clock, so a lane's data may change up to 20 ps before
+# staging's clock; and staging's outputs keep 310 ps for clock-to-output
+# instead of a lane's 315, so that the lanes' 385 ps input delay holds the
+# 60 ps as well as the 15 ps wire.
+set lanes_early 20
 if {$mode eq "shift"} {
     set channel_in [expr {$clk_period / 2}]
     set channel_out [expr {$clk_period / 2}]

@@ -92,13 +92,17 @@ and have not been through a whole run (`runs/r28-eco-route-channels.rst`):
   base lane's (within 0.8 ps of mean `clk` insertion at SS, TT and FF). The
   ECO configuration's `[frozen]` exception names the six new read-back flops
   instead of all 32.
-- Staging takes the 50 ps by which the top clocks it after the lanes, with
-  10 ps to spare, into its channel budgets: minimum input delay -60 ps,
-  output delay 905 ps (constraints document, Channels between lanes and
-  staging). In run r28 staging's stage 9 did not end: its last incremental
-  global route ran for over an hour after the hold repair that the new
-  bound asks for, and the run was stopped. So `make signoff` at main's head
-  is not known to finish; r20's figures (`d2275a3`) are the latest.
+- The channel budgets take the 50 ps by which the top clocks staging after
+  the lanes, with 10 ps to spare: staging's channel outputs an output delay
+  of 905 ps, and for hold the lanes' channel outputs a minimum output delay
+  of -40 ps and staging's channel inputs a minimum input delay of -20 ps
+  (constraints document, Channels between lanes and staging). Run r28 had
+  all 60 ps at staging's inputs, and staging's stage 9 did not end: its last
+  incremental global route ran for over an hour after the hold repair, and
+  the run was stopped. The split at main's head needs no repair on r20's
+  lanes and 39 small ones on its staging, timed without a layout run; it has
+  not been laid out. So `make signoff` at main's head has not run, and r20's
+  figures (`d2275a3`) are the latest.
 
 ## Targets
 
@@ -221,7 +225,8 @@ Open:
   three attempts (see ECO route and channel budgets); pending row
   `qrd_lane_eco:goals:nets_rerouted`.
 - The channel budgets with staging 50 ps late are in the constraints but not
-  laid out: staging's stage 9 did not end with them in r28.
+  laid out: staging's stage 9 did not end with r28's form of them, and the
+  split at main's head has not been run.
 - Stage 11 of the base flow (`eco.tcl`) extracts the block before its
   repairs and routes the whole block again afterwards; an incremental route
   there stopped on the same pin-access error as the ECO stage (trial x1).
