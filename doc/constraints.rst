@@ -198,55 +198,47 @@ Channels between lanes and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane data pins face staging across a channel of at most 12 um, and every
-output on either side of it is registered. The pins of a bus are spread
-along both outlines, so the top's wires run along the channel and are longer
-than its width, and none of them is buffered.
-
-The top's clock stage puts the mean register clock of staging 50 ps after
-that of the lanes (Bitterroot-QRD floorplan, section Clock tree and
-routing), and the budgets allow 10 ps to spare on top of that, so the top's
-clock tree must hold staging between 0 and 60 ps after the lanes. Staging
-takes the difference for setup, and shares it with the lanes for hold. A
-lane keeps 315 ps for
-clock-to-output and its own route to the pin, so its output delay is
-1,215 - 315 = 900 ps. Staging, whose data leaves up to 60 ps later, keeps
-310 ps (output delay 905 ps). The allowance of a direction covers its largest
-wire delay and the clock difference against it, and the receiving side's
-input delay is the sender's 315 or 310 ps plus the allowance.
+output on either side of it is registered. The driving side keeps 315 ps for
+clock-to-output and its own route to the pin, and its output delay is
+therefore 1,215 - 315 = 900 ps. The pins of a bus are spread along both
+outlines, so the top's wires run along the channel and are longer than its
+width, and none of them is buffered. The channel allowance covers the largest
+wire delay seen in each direction and a difference of up to 30 ps between the
+mean clock arrivals of the two partitions, which the top's clock tree must
+hold, with at least 10 ps to spare. The receiving side's input delay is 315 ps
+plus the allowance.
 
 .. list-table::
    :header-rows: 1
 
    * - Direction
      - Largest wire delay
-     - Clock difference, against setup
+     - Clock difference
      - Allowance
      - Receiver input delay
      - Left to receiver
    * - lane to staging
      - 122
-     - 0
+     - 30
      - 170
      - 485
      - 730
    * - staging to lane
      - 15
-     - 60
-     - 75
+     - 30
+     - 70
      - 385
      - 830
 
-For hold, data that staging sends changes no earlier than the lanes' clock,
-so staging's channel outputs and the lanes' channel inputs keep a minimum
-delay of 0. Data that a lane sends is taken by staging up to 60 ps after the
-lane's clock. The lanes' channel outputs have a minimum output delay of
--40 ps, so each holds its value until 40 ps after the lane's mean clock
-arrival, and staging's channel inputs a minimum input delay of -20 ps. The
-split follows the routed partitions of run r20 timed with these bounds and
-nothing repaired: the lane's outputs met -40 ps with none short, and 39 of
-staging's inputs missed -20 ps, the worst by 5.1 ps at FF. Each partition's
-sign-off thus covers setup and hold of its side of the channel as the top
-clocks it, and flat timing of the top checks the whole paths again.
+The top's clock stage puts staging's mean register clock 50 ps after the
+lanes' (Bitterroot-QRD floorplan, section Clock tree and routing), more than
+the 30 ps that these allowances hold, so a partition signed off against them
+is not known to close its channel paths in the top. Staging to lane, the
+70 ps allowance holds the 15 ps wire and 50 ps with 5 ps to spare; lane to
+staging, the minimum delays of 0 assume data that changes no earlier than the
+receiver's clock, while a lane launches up to 50 ps before staging's. Only
+flat timing of the top shows these paths closed (run r20: at least 228.8 ps
+of setup at SS and 37.5 ps of hold at FF).
 
 The longest channel wire carries ``lane_enabled`` (122 ps). It reaches staging
 with a slew of about 430 ps, which the staging constraints, with their
@@ -344,10 +336,7 @@ place-top``) without timing repair, at SS with placement parasitics, the
 from the same placement. A path between staging and a top port has an end-to-end
 slack equal to the staging slack plus the part of the allowance that its
 route leaves. A channel path has the slacks of both partitions plus the part
-of the allowance that the wire and the clock difference leave. This check
-predates the top's clock stage: it took a clock difference of 30 ps either
-way and staging's channel output delay of 900 ps, and was not repeated with
-the budgets above.
+of the allowance that the wire and the 30 ps clock difference leave.
 
 .. list-table::
    :header-rows: 1

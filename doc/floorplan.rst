@@ -589,31 +589,22 @@ wires of the touched nets then left 882,227 violations after the first pass
 on the staging partition. The global router therefore guides the touched
 nets (it routes only those while the old wires are present), every signal
 wire is then removed, the other nets keep the guides of stage 9 (their cells
-did not move), and the block is routed again in full. Stage 12 and the ECO
-revision's stage read SPEF files written after the database and route only
-the nets that they touch.
+did not move), and the block is routed again in full. Stage 12 reads the
+SPEF that stage 11 wrote after its database, and routes only the nets that
+its repairs touch.
 
 The ECO revision's lane is laid onto the base's routed database by
 ``eco_floor.tcl`` (``make eco-layout-lane``). It adds the floor's cells, hangs
 the new flops on existing register leaves of the ``clk`` tree and in the scan
 chain beside their neighbours, buffers hold on the pins of new cells only,
-and legalizes with every base cell locked, so no base cell moves. The global
-router follows these edits incrementally. The nets whose pins the change
-alters lose their wires and get new guides, and the detailed router routes
-them among the base's wires, which stay, the clock trees' included. The base
-database holds the router's patches, because every stage writes it before
-extracting, and the stage reads the base's SPEF instead of extracting. Where
-a new cell's pins lie under a wire of an untouched net, the router leaves the
-two shorted, so the nets that its violation report names lose their wires
-too and the route runs again; a pin that the router finds without an access
-point (DRT-1231) frees its net the same way. ``reports/eco_floor.rpt`` counts
-the nets touched and the nets routed again, and the ECO configuration bounds
-sign-off's ``nets_rerouted`` figure. If three such rounds do not end clean,
-the stage routes every signal net of the lane again, clock tree nets
-included, and says so in its report. On the lane so far the incremental
-route has ended with 127 violations between untouched wires and the new
-cells' pins, also after their nets were freed, so the ECO lane is routed
-again whole and its ``nets_rerouted`` bound is on ``signoff/pending``.
+and legalizes with every base cell locked, so no base cell moves. It then
+routes the lane again: a new global route, every signal wire removed, and a
+detailed route of the whole lane, clock tree nets included. The tree's cells,
+places and sinks stay the base's, but not its wires (the integration notes,
+Clocks, compare the ECO lane's insertion and skew with the base's). A route
+of only the nets that the change touches, among the base's wires, left 127
+violations between untouched wires and the new cells' pins in three attempts
+(run r28), so sign-off's ``nets_rerouted`` bound is on ``signoff/pending``.
 
 The lane's leakage stage (``PNR_VT_LEVELS``) reads the routed block on
 extracted wires and gives a logic cell in LVT or SLVT the RVT master of the
@@ -716,11 +707,11 @@ within half a stage of the target.
 Staging's ``clk`` pin is padded 50 ps past the common target. The registers
 that take the estimator stream are clocked about 60 ps ahead of staging's
 mean, and the estimator ports missed setup by 52 ps at the staging pins
-without the offset (run r6). The channel budgets allow for the offset with
-10 ps to spare (constraints document, Channels between lanes and staging).
-In flat timing of run r20 the channel paths kept at least 228.8 ps of setup
-at SS and 37.5 ps of hold at FF with it, and the clock stage put staging's
-registers 40.2 to 49.7 ps after the lanes' on estimated wires.
+without the offset (run r6). The channel budgets allow for 30 ps only
+(constraints document, Channels between lanes and staging). In flat timing of
+run r20 the channel paths kept at least 228.8 ps of setup at SS and 37.5 ps
+of hold at FF with the offset, and the clock stage put staging's registers
+40.2 to 49.7 ps after the lanes' on estimated wires.
 
 Each lane's two ``scan_in`` and two ``scan_out`` ports stand at the foot of
 the channel beside its column. ``ports.tcl`` replaces the buffers that

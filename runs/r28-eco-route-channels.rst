@@ -162,9 +162,9 @@ of flat timing); no layout script changed.
        process showed ``FastRouteCore::mazeRouteMSMD`` under
        ``GlobalRouter::endIncremental``); r20's stage 9 took two minutes
    * - everything after
-     - not reached; the run was stopped when the session ended
+     - not reached; the run was stopped at 22:05
 
-The new channel budgets were therefore not laid out. Why the global router
+All 60 ps at staging were therefore not laid out. Why the global router
 slows there was not found; the extra hold buffers at staging's channel
 inputs are the change that the run points to, not a cause shown.
 
@@ -194,6 +194,31 @@ timing r20's routed partitions with other bounds and nothing repaired
      - 0
      -
 
-Main's head takes -40 ps at the lanes' channel outputs and -20 ps at
-staging's channel inputs (constraints document). That split has not been
-laid out either.
+At ``0d7b997`` the lanes' channel outputs took -40 ps and staging's channel
+inputs -20 ps. Staging was laid out with that split in r28's build folder
+(``make final-staging``, 8 threads, from 22:05, after r28's own staging
+step was stopped): stage 9 ended in minutes this time (5,987 hold buffers at
+the tree stage, 15 at stage 9), but setup read -157.6 ps at global route
+(``lane_rd_data[191]``, an output) and -101.4 ps entering stage 11, and stage
+11's whole global route ended with congestion (GRT-0116) after its repairs
+added 434 cells. The lane was not laid out with the split.
+
+Both derivations are taken back on main (the constraints, the partitions'
+configurations and the ECO stage are again those of ``d2275a3``), and the
+constraints document states the gap between the 30 ps that the budgets hold
+and the 50 ps of the top's clock stage.
+
+ECO lane sign-off of r28
+------------------------
+
+``signoff run -j 4 signoff/qrd_lane_eco.toml`` on r28's ECO lane (the whole
+route that the stage fell back to, at ``b2d1a6f``; configuration at
+``86878ea``, then ``0d7b997`` from 22:05 while it ran) ended in SIGNOFF FAIL:
+``goals`` was open on the pending row (``nets_rerouted`` 29,865 against 450),
+``record`` failed on figures that differ from release 1.0.1's, as expected
+without ``--record``, and ``exceptions`` read a reason at line 99 of the
+lane's constraints, which had changed under the run. ``drc`` and ``lvs``
+failed on ``gds/wires``: 462,635 wires, vias or pins of the database were
+missing from the GDS. r20's ECO lane, routed whole by the stage of
+``d2275a3``, passed both; the cause in r28's was not found, and the stage is
+back in that form.

@@ -114,3 +114,4 @@ r20,d2275a3,qrd_staging,GDS,4.3,0,6.2,,,21190,,r28-eco-route-channels.rst
 r20,d2275a3,qrd_lane_eco,GDS,39.9,0,7.3,,,71688,,r28-eco-route-channels.rst
 r28,b2d1a6f,qrd_lane,GDS,41.0,0,6.1,,,71509,,r28-eco-route-channels.rst
 r28,b2d1a6f,qrd_staging,global route (stage 9 did not end),,,,,,,,r28-eco-route-channels.rst
+r28s,0d7b997,qrd_staging,stage 11 (global route congestion),-101.4,,-7.4,,,,,r28-eco-route-channels.rst

@@ -33,13 +33,12 @@ modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.7]
 
-# ports facing the staging channel; the top clocks staging up to 60 ps after
-# the lanes, and the lanes hold their channel outputs 40 ps of that
+# ports facing the staging channel
 [[timing.port]]
 name = ["rd_*", "res_*", "lane_enabled"]
 modes = ["func"]
 input_ns = [0.0, 0.385]
-output_ns = [-0.04, 0.9]
+output_ns = [0.0, 0.9]
 
 # ring, one stop to the next
 [[timing.port]]

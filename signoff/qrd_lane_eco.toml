@@ -23,14 +23,13 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
 
-# The ECO stage should route only the nets that the change touches and keep
-# every other wire of the base, the clock trees' included. On the lane of
-# f114097 and later the change alters the pins of 296 nets
-# (reports/eco_floor.rpt, "nets touched by the change"), and its new cells'
-# pins block the wires of about a hundred more (103 in run r28); the bound
-# leaves room for the few that a second route frees. The stage's incremental
-# route has not ended clean on this lane, so it routes every signal net of
-# the lane again, clock nets included, and this goal is on signoff/pending.
+# The ECO stage routes every signal net of the lane again, clock tree nets
+# included (29,660 nets rerouted in run r20): three attempts at routing only
+# the nets that the change touches left 127 routing violations on the lane
+# (run r28), so this goal, bounded by those nets, is on signoff/pending. The
+# change alters the pins of 296 nets (reports/eco_floor.rpt, "nets touched by
+# the change"), and its new cells' pins block the wires of about a hundred
+# more (103 in r28), which must be routed again too.
 [[goal]]
 figure = "nets_rerouted"
 max = 450
@@ -62,13 +61,12 @@ modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.7]
 
-# ports facing the staging channel; the top clocks staging up to 60 ps after
-# the lanes, and the lanes hold their channel outputs 40 ps of that
+# ports facing the staging channel
 [[timing.port]]
 name = ["rd_*", "res_*", "lane_enabled"]
 modes = ["func"]
 input_ns = [0.0, 0.385]
-output_ns = [-0.04, 0.9]
+output_ns = [0.0, 0.9]
 
 # ring, one stop to the next
 [[timing.port]]

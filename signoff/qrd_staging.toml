@@ -54,14 +54,12 @@ modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.7]
 
-# ports facing the lane channels; the top clocks staging up to 60 ps after
-# the lanes, which hold their outputs 40 ps, so inputs may change 20 ps
-# before staging's clock, and outputs keep 5 ps more for the lanes' setup
+# ports facing the lane channels
 [[timing.port]]
 name = ["lane_*"]
 modes = ["func"]
-input_ns = [-0.02, 0.485]
-output_ns = [0.0, 0.905]
+input_ns = [0.0, 0.485]
+output_ns = [0.0, 0.9]
 
 # ring, one stop to the next
 [[timing.port]]

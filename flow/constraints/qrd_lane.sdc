@@ -37,11 +37,6 @@ set clk_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
 # clk ports facing the staging channel
-# The top clocks staging up to 60 ps after the lanes (constraints document,
-# Channels between lanes and staging). Of those 60 ps of hold on the paths
-# into staging, the lane holds its channel outputs for 40 ps after its own
-# clock, and staging takes the other 20 ps at its inputs.
-set staging_late_here 40
 if {$mode eq "shift"} {
     set channel_in [expr {$clk_period / 2}]
     set channel_out [expr {$clk_period / 2}]
@@ -54,7 +49,7 @@ set channel_outputs [get_ports {lane_enabled rd_valid rd_bank* rd_record* rd_wor
 set_input_delay {*}$clk_edge -max $channel_in $channel_inputs
 set_input_delay {*}$clk_edge -min 0 $channel_inputs
 set_output_delay {*}$clk_edge -max $channel_out $channel_outputs
-set_output_delay {*}$clk_edge -min [expr {-$staging_late_here}] $channel_outputs
+set_output_delay {*}$clk_edge -min 0 $channel_outputs
 
 # clk ports facing the top strip
 if {$mode eq "shift"} {

@@ -70,24 +70,17 @@ set_output_delay {*}$clk_edge -max $demapper_out $demapper_outputs
 set_output_delay {*}$clk_edge -min 0 $demapper_outputs
 
 # clk ports facing the lane channels
-# The top clocks staging up to 60 ps after the lanes (constraints document,
-# Channels between lanes and staging). The lanes hold their channel outputs
-# for 40 ps after their clock, so a lane's data may change up to 20 ps before
-# staging's clock; and staging's outputs keep 310 ps for clock-to-output
-# instead of a lane's 315, so that the lanes' 385 ps input delay holds the
-# 60 ps as well as the 15 ps wire.
-set lanes_early 20
 if {$mode eq "shift"} {
     set channel_in [expr {$clk_period / 2}]
     set channel_out [expr {$clk_period / 2}]
 } else {
     set channel_in 485
-    set channel_out 905
+    set channel_out 900
 }
 set channel_inputs [get_ports {lane_enabled* lane_rd_valid* lane_rd_bank* lane_rd_record* lane_rd_word* lane_res_valid* lane_res_last* lane_res_data* lane_res_exp* lane_res_flags*}]
 set channel_outputs [get_ports {lane_rd_data* lane_res_ready*}]
 set_input_delay {*}$clk_edge -max $channel_in $channel_inputs
-set_input_delay {*}$clk_edge -min [expr {-$lanes_early}] $channel_inputs
+set_input_delay {*}$clk_edge -min 0 $channel_inputs
 set_output_delay {*}$clk_edge -max $channel_out $channel_outputs
 set_output_delay {*}$clk_edge -min 0 $channel_outputs
 

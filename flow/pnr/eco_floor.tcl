@@ -180,12 +180,8 @@ set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 
-# The global router follows every change from here on, so that its end
-# gives guides to the nets that the change touches and keeps the others.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-$::env(PNR_TOP_LAYER) 0.25
-global_route -start_incremental
-
 
 # register leaves of the free-running clk tree, each taking at most two new flops
 set clock_root [tree_root [[[register core_rst_q] findITerm CLK] getNet]]
@@ -523,48 +519,27 @@ foreach endpoint $endpoints {
 }
 note "repair: $hold_buffers hold buffers"
 
-# only the nets that the change touches are routed again
-# The base database keeps the detailed router's patches, since every stage
-# writes it before extracting, so the touched nets lose their wires and get
-# new guides, and the detailed router routes them among the base's wires,
-# the clock tree's included.
+# a new global route, then every signal wire goes
+# The base's wires lost the router's patches to the extraction ahead of its
+# last write_db, and the detailed router rips them up on untouched nets even
+# when only the touched nets keep a guide (1.5 million violations after the
+# first pass on the rebuilt lane), then exits on their broken connectivity
+# (6,755 nets), which no catch can take. So the whole block is routed again
+# from fresh guides, as in eco.tcl.
 legalize
-set touched [touched_nets]
-note "nets touched by the change [llength $touched]"
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
+note "nets touched by the change [llength [touched_nets]]"
+global_route -congestion_report_file $out/reports/congestion_eco_floor.rpt -verbose
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_floor.rpt
-
-# If the touched nets cannot be routed among the others' wires, the lane is
-# routed again whole from fresh guides, as the report then says, and the
-# frozen check's nets_rerouted goal shows it.
-source [file dirname [info script]]/eco_route.tcl
-if {[catch {eco_detailed_route $block $out/reports/eco_floor_drc.rpt $out/logs/eco_floor_maze.log} freed]} {
-  note "incremental route failed ($freed), every signal net routed again"
-  global_route -congestion_report_file $out/reports/congestion_eco_floor.rpt -verbose
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route \
-    -output_drc $out/reports/eco_floor_drc.rpt \
-    -output_maze $out/logs/eco_floor_maze.log \
-    -droute_end_iter 64 \
-    -drc_report_iter_step 5 \
-    -verbose 1
-} else {
-  note "nets freed for pin access or routing violations [llength $freed]"
-  foreach net $freed {
-    if {[lsearch -exact $touched $net] < 0} {
-      lappend touched $net
-    }
-  }
-  note "nets routed again [llength $touched]"
-}
+detailed_route \
+  -output_drc $out/reports/eco_floor_drc.rpt \
+  -output_maze $out/logs/eco_floor_maze.log \
+  -droute_end_iter 64 \
+  -drc_report_iter_step 5 \
+  -verbose 1
 check_antennas -report_file $out/reports/eco_floor_antennas.rpt
 
 # cells added and moved against the base

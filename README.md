@@ -75,34 +75,34 @@ and after tables.
 - Sign-off times the registers behind clock gates in `shift` (constraints
   document), so no own shift check is added.
 
-## ECO route and channel budgets (not laid out yet)
+## ECO route and channel budgets
 
-Main's head differs from r20's `d2275a3` in two places that change layouts
-and have not been through a whole run (`runs/r28-eco-route-channels.rst`):
+Main's head lays out what r20's `d2275a3` did; since then
+(`runs/r28-eco-route-channels.rst`):
 
-- The ECO stage (`flow/pnr/eco_floor.tcl`, `eco_route.tcl`) routes only
-  the 296 nets that the change touches among the base lane's wires, freeing
-  the nets that a pin-access stop or a routing violation names, and routes
-  the whole lane again if three such rounds do not end clean. In run r28
-  they ended with the same 127 violations between untouched wires and the
-  new cells' pins, so the ECO lane is still routed whole, clock tree nets
-  included: `signoff/pending` holds `qrd_lane_eco:goals:nets_rerouted`
-  (r20's ECO lane: 29,660 nets rerouted against the bound of 450). The
+- The ECO stage routes every signal net of the lane again, clock tree nets
+  included. A route of only the 296 touched nets among the base lane's wires
+  (`flow/pnr/eco_route.tcl`, which the stage sourced at `b2d1a6f`) ended
+  with 127 violations between untouched wires and the new cells' pins in
+  three attempts in run r28, also after freeing the nets that they name. The
+  ECO configuration bounds `nets_rerouted` by the touched nets (450), and
+  `signoff/pending` holds that goal (29,660 nets rerouted in r20). The
   integration notes give the ECO lane's clock insertion and skew beside the
-  base lane's (within 0.8 ps of mean `clk` insertion at SS, TT and FF). The
-  ECO configuration's `[frozen]` exception names the six new read-back flops
-  instead of all 32.
-- The channel budgets take the 50 ps by which the top clocks staging after
-  the lanes, with 10 ps to spare: staging's channel outputs an output delay
-  of 905 ps, and for hold the lanes' channel outputs a minimum output delay
-  of -40 ps and staging's channel inputs a minimum input delay of -20 ps
-  (constraints document, Channels between lanes and staging). Run r28 had
-  all 60 ps at staging's inputs, and staging's stage 9 did not end: its last
-  incremental global route ran for over an hour after the hold repair, and
-  the run was stopped. The split at main's head needs no repair on r20's
-  lanes and 39 small ones on its staging, timed without a layout run; it has
-  not been laid out. So `make signoff` at main's head has not run, and r20's
-  figures (`d2275a3`) are the latest.
+  base lane's: mean `clk` insertion within 0.8 ps at SS, TT and FF. The
+  stage's fallback route in r28, after the failed attempts, gave an ECO lane
+  whose GDS lacked 462,635 of its database's shapes (`gds/wires` in `drc`
+  and `lvs`); the cause was not found, and the stage was set back to the
+  form of `d2275a3`, whose ECO lane signed off in r20.
+- The ECO configuration's `[frozen]` exception names the six new read-back
+  flops instead of all 32 (checked with `--only frozen` on r20's ECO lane).
+- The channel budgets still allow for 30 ps between the partitions' clocks,
+  while the top's clock stage puts staging 50 ps after the lanes; only flat
+  timing shows the channel paths closed (r20: +228.8 ps setup, +37.5 ps
+  hold). Two derivations with the offset were laid out for staging and
+  failed: all 60 ps of hold at staging's inputs (stage 9's global route did
+  not end in an hour, r28), and 40 ps at the lanes' outputs with 20 ps at
+  staging's inputs (stage 11's global route ended with congestion, GRT-0116).
+  Both are taken back; the constraints document states the gap.
 
 ## Targets
 
@@ -166,10 +166,9 @@ base; `eco/` holds the patches of the RTL, the model and the testbench, which
 `make` applies to copies. The ECO lane is a scripted stage on the base's
 routed lane database: new scan flops on existing clock leaves, stitched into
 the lane's chain next to their neighbours, incremental placement, and hold,
-slew and capacitance repair. The stage first routes only the nets that the
-change touches; that route has not ended clean on the lane (127 violations,
-run r28), so it then routes every signal net of the lane again, clock tree
-nets included (`signoff/pending`, floorplan document, Clock tree and
+slew and capacitance repair; it then routes every signal net of the lane
+again, clock tree nets included, since a route of only the touched nets has
+not ended clean (`signoff/pending`, floorplan document, Clock tree and
 routing). The ECO top is the base
 top's database with the ECO lanes in it, and staging is one database in both.
 
@@ -221,12 +220,12 @@ it passed at all three, and the integration notes' table comes from it.
 Open:
 
 - The ECO stage routes every signal net of the lane again, clock tree nets
-  included, since its route of only the touched nets left 127 violations in
-  three attempts (see ECO route and channel budgets); pending row
+  included; its route of only the touched nets left 127 violations in three
+  attempts (see ECO route and channel budgets). Pending row
   `qrd_lane_eco:goals:nets_rerouted`.
-- The channel budgets with staging 50 ps late are in the constraints but not
-  laid out: staging's stage 9 did not end with r28's form of them, and the
-  split at main's head has not been run.
+- The channel budgets allow for 30 ps between the partitions' clocks, and
+  the top puts staging 50 ps late; two derivations with the offset failed in
+  staging's layout (see ECO route and channel budgets).
 - Stage 11 of the base flow (`eco.tcl`) extracts the block before its
   repairs and routes the whole block again afterwards; an incremental route
   there stopped on the same pin-access error as the ECO stage (trial x1).
