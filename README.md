@@ -240,8 +240,8 @@ Open:
   views of the partitions are still compared with their own layouts only.
 
 CI aims at 20 minutes: `.ci/run` at `8913282` passed in 17 minutes. A dry
-run at `6b8dc57` in a clean clone with an empty HOME passed 17 of 17 in 36
-minutes, on a machine that was running two layouts beside it.
+run at `8bedd30` in a clean clone with an empty HOME passed 17 of 17 in 18
+minutes on an otherwise idle machine.
 
 ## Using it
 
