@@ -65,8 +65,8 @@ output_ns = [0.0, 0.7]
 [[timing.port]]
 name = ["rd_*", "res_*", "lane_enabled"]
 modes = ["func"]
-input_ns = [0.0, 0.385]
-output_ns = [0.0, 0.9]
+input_ns = [0.0, 0.39]
+output_ns = [-0.06, 0.9]
 
 # ring, one stop to the next
 [[timing.port]]

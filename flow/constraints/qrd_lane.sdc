@@ -36,20 +36,24 @@ source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
-# clk ports facing the staging channel
+# clk ports facing the staging channel (constraints document, Channels
+# between lanes and staging). The top clocks staging up to 50 ps after the
+# lanes, so a channel output holds its data 60 ps past the lane's clock in
+# every mode: staging's inputs assume none that changes before its own clock.
 if {$mode eq "shift"} {
     set channel_in [expr {$clk_period / 2}]
     set channel_out [expr {$clk_period / 2}]
 } else {
-    set channel_in 385
+    set channel_in 390
     set channel_out 900
 }
+set channel_out_min -60
 set channel_inputs [get_ports {rd_data* res_ready}]
 set channel_outputs [get_ports {lane_enabled rd_valid rd_bank* rd_record* rd_word* res_valid res_last res_data* res_exp* res_flags*}]
 set_input_delay {*}$clk_edge -max $channel_in $channel_inputs
 set_input_delay {*}$clk_edge -min 0 $channel_inputs
 set_output_delay {*}$clk_edge -max $channel_out $channel_outputs
-set_output_delay {*}$clk_edge -min 0 $channel_outputs
+set_output_delay {*}$clk_edge -min $channel_out_min $channel_outputs
 
 # clk ports facing the top strip
 if {$mode eq "shift"} {
