@@ -119,8 +119,8 @@ dict for {clock net} $roots {
 # Staging's clk comes 50 ps after the common target. The registers that take
 # the estimator stream are clocked about 60 ps ahead of staging's mean (run
 # r6, est_data into u_staging at -52 ps). The channel budgets between staging
-# and the lanes allow for 30 ps only; in flat timing of run r20 the channel
-# paths kept at least 228.8 ps of setup and 37.5 ps of hold with the offset.
+# and the lanes hold staging 10 to 50 ps after the lanes with 10 ps to spare
+# (constraints document, Channels between lanes and staging).
 set late [dict create u_staging/clk 50.0]
 foreach chain $chains {
   lassign $chain iterm prefix length count
