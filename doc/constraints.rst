@@ -177,12 +177,14 @@ plus the allowance. The routes below are those of the placement described in
      - 740
      - 475
 
-Minimum delays are 0 at every partition port but the estimator inputs of
-staging. Their top route runs through a chain of four repeaters, which takes
-91 to 96 ps at FF on the placed top (run r10, at its global route, with
-placement parasitics). Staging counts 40 ps of it as the minimum input delay
-in both modes, and the top's own sign-off checks hold at the staging pins
-against the partition's view, so the rest of the route is checked there. With
+Of staging's ports facing the top, only the estimator inputs have a minimum
+delay other than 0. Their top route runs through a chain of four repeaters,
+which takes 91 to 96 ps at FF on the placed top (run r10, at its global
+route, with placement parasitics). Staging counts 40 ps of it as the minimum
+input delay in both modes. Since staging is clocked 50 ps after the top's
+registers, 41 ps of the chain's 91 remain past staging's clock, 1 ps more
+than counted; the top's own sign-off checks hold at the staging pins against
+the partition's view, so the route is checked there. With
 a minimum of 0, staging padded every estimator input with four or five hold
 buffers, which left only 6 to 11 ps between the setup and hold limits of
 these paths after layout (run r10), and its setup missed by 17.9 ps.
@@ -202,43 +204,69 @@ output on either side of it is registered. The driving side keeps 315 ps for
 clock-to-output and its own route to the pin, and its output delay is
 therefore 1,215 - 315 = 900 ps. The pins of a bus are spread along both
 outlines, so the top's wires run along the channel and are longer than its
-width, and none of them is buffered. The channel allowance covers the largest
-wire delay seen in each direction and a difference of up to 30 ps between the
-mean clock arrivals of the two partitions, which the top's clock tree must
-hold, with at least 10 ps to spare. The receiving side's input delay is 315 ps
-plus the allowance.
+width, and none of them is buffered.
+
+The top's clock stage clocks staging's registers 50 ps after the lanes'
+(Bitterroot-QRD floorplan, section Clock tree and routing). The channel
+budgets hold any offset from 10 to 50 ps with at least 10 ps to spare on each
+of the four checks, so each partition's own sign-off covers its channel paths
+as the top clocks them. The setup allowance covers the largest wire delay seen
+in each direction, the offset where it shortens the path (staging to lane)
+and 10 ps to spare. The receiving side's input delay is 315 ps plus the
+allowance.
 
 .. list-table::
    :header-rows: 1
 
    * - Direction
      - Largest wire delay
-     - Clock difference
+     - Offset against setup
      - Allowance
      - Receiver input delay
      - Left to receiver
    * - lane to staging
      - 122
-     - 30
+     - 0
      - 170
      - 485
      - 730
    * - staging to lane
      - 15
-     - 30
-     - 70
-     - 385
-     - 830
+     - 50
+     - 75
+     - 390
+     - 825
 
-The top's clock stage puts staging's mean register clock 50 ps after the
-lanes' (Bitterroot-QRD floorplan, section Clock tree and routing), more than
-the 30 ps that these allowances hold, so a partition signed off against them
-is not known to close its channel paths in the top. Staging to lane, the
-70 ps allowance holds the 15 ps wire and 50 ps with 5 ps to spare; lane to
-staging, the minimum delays of 0 assume data that changes no earlier than the
-receiver's clock, while a lane launches up to 50 ps before staging's. Only
-flat timing of the top shows these paths closed (run r20: at least 228.8 ps
-of setup at SS and 37.5 ps of hold at FF).
+Lane to staging, the 170 ps allowance leaves 48 ps to spare at an offset of
+0, and more as staging's clock comes later. For hold, the minimum delays count
+no wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Driver's minimum output delay
+     - Receiver's minimum input delay
+     - Hold to spare at an offset of 10 / 50 ps
+   * - lane to staging
+     - -60 (lane)
+     - 0 (staging)
+     - 50 / 10
+   * - staging to lane
+     - 0 (staging)
+     - 0 (lane)
+     - 10 / 50
+
+Lane to staging, a lane launches up to 50 ps before staging's registers
+capture, so each lane holds its channel outputs 60 ps past its own mean clock
+arrival (a minimum output delay of -60 ps, in every mode) and staging's
+channel inputs assume data that changes no earlier than its own clock. The
+lane takes the hold because each of its channel outputs leaves one register,
+while staging's channel inputs fan out widely: hold buffers at staging's
+inputs broke its slew limit and setup in a trial layout (run r28). Staging to
+lane, staging launches after the lane's clock, and that offset is the hold
+to spare. Flat timing of the top reports the channel paths each way as the
+cross-check.
 
 The longest channel wire carries ``lane_enabled`` (122 ps). It reaches staging
 with a slew of about 430 ps, which the staging constraints, with their
@@ -254,6 +282,13 @@ The scheduler and the registered resets stand in the top strips, up to about
 to its first register. Outputs to the strip (``lane_ready``, ``batch_ready``,
 ``batch_count``) have 700 ps, which leaves the partition 515 ps from its
 register and the top 700 ps for route, scheduler logic and setup.
+
+Staging's budgets toward the top's own logic (estimator, demapper and strip
+ports) count from staging's clock, which comes 50 ps after the top's
+registers. On those paths the top therefore has 50 ps less than its budget
+for setup from a staging output and 50 ps more into a staging input, and must
+hold its data 50 ps longer at staging's inputs. The top's sign-off times these
+paths against staging's views with the offset.
 
 Ring
 ~~~~
@@ -281,7 +316,7 @@ chain's clock, as at the top. ``scan_in[0]`` and ``scan_out[0]`` belong to
      - Out
    * - ``qrd_lane``
      - ``rd_data``, ``res_ready``
-     - 385
+     - 390
      -
    * - ``qrd_lane``
      - ``lane_enabled``, ``rd_*``, ``res_*`` outputs
@@ -324,8 +359,10 @@ chain's clock, as at the top. ``scan_in[0]`` and ``scan_out[0]`` belong to
      - 5,000
      - 6,000
 
-The sign-off configurations of the partitions hold these budgets as their
-``[[timing.port]]`` entries.
+Minimum delays are 0 but at the lanes' channel outputs (-60 ps, `Channels
+between lanes and staging`_) and staging's estimator inputs (40 ps, `Top
+routes`_). The sign-off configurations of the partitions hold these budgets,
+minimum and maximum, as their ``[[timing.port]]`` entries.
 
 Placed check
 ~~~~~~~~~~~~
@@ -336,7 +373,10 @@ place-top``) without timing repair, at SS with placement parasitics, the
 from the same placement. A path between staging and a top port has an end-to-end
 slack equal to the staging slack plus the part of the allowance that its
 route leaves. A channel path has the slacks of both partitions plus the part
-of the allowance that the wire and the 30 ps clock difference leave.
+of the allowance that the wire and a 30 ps clock difference leave. The check
+ran with the channel budgets of its time (a clock difference of 30 ps, lane
+channel inputs at 385 ps and outputs with a minimum of 0) and was not run
+again with the present ones.
 
 .. list-table::
    :header-rows: 1

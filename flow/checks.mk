@@ -205,3 +205,18 @@ clock-table-bad:
 	  || ! grep -q 'FAIL clock table: unparsed line' build/clock_table_bad.log; then \
 	  echo "clock-table-bad: expected a FAIL on the unparsed line"; cat build/clock_table_bad.log; exit 1; fi; \
 	  cat build/clock_table_bad.log; echo "clock-table-bad: failed as expected"
+
+# worst setup (SS) and hold (FF) slack of each partition's channel ports under
+# its own func constraints; a report for the run records, not a check
+CHANNEL_OUT ?= build/channel
+CHANNEL_LEVELS ?= qrd_lane qrd_staging
+CHANNEL_BUILD ?= build
+.PHONY: channel-slack
+channel-slack:
+	@mkdir -p $(CHANNEL_OUT)
+	@status=0; for level in $(CHANNEL_LEVELS); do \
+	  FLOW_HOME=$(FLOW_HOME) CHANNEL_LEVEL=$$level CHANNEL_DB=$(CHANNEL_BUILD)/$$level/pnr/final.odb \
+	    CHANNEL_SPEF=$(CHANNEL_BUILD)/$$level/pnr/final.spef CHANNEL_SDC=flow/constraints/$${level}_func.sdc \
+	    openroad -no_splash -no_init -exit scripts/channel_slack.tcl > $(CHANNEL_OUT)/$$level.log 2>&1 || status=1; \
+	  grep '^qrd_.* channel ' $(CHANNEL_OUT)/$$level.log || { tail -3 $(CHANNEL_OUT)/$$level.log; status=1; }; \
+	done; exit $$status
