@@ -261,9 +261,9 @@ Lane to staging, a lane launches up to 50 ps before staging's registers
 capture, so each lane holds its channel outputs 60 ps past its own mean clock
 arrival (a minimum output delay of -60 ps, in every mode) and staging's
 channel inputs assume data that changes no earlier than its own clock. The
-lane takes the hold because each of its channel outputs leaves one register,
-while staging's channel inputs fan out widely: hold buffers at staging's
-inputs broke its slew limit and setup in a trial layout (run r28). Staging to
+lane takes the hold, since each of its channel outputs leaves one register;
+staging laid out with 20 ps of it at its channel inputs missed setup at
+global route, for a cause not found (run r28). Staging to
 lane, staging launches after the lane's clock, and that offset is the hold
 to spare. Flat timing of the top reports the channel paths each way as the
 cross-check.
