@@ -217,6 +217,40 @@ foreach {name direction} {"lanes to staging" input "staging to lanes" output} {
 
 step "channel paths found"
 
+# mean clk arrival at the registers of the top and of each partition, late
+# and rising, from which the channel budgets count (constraints document,
+# Channels between lanes and staging): staging should come 10 to 50 ps after
+# the lanes at SS
+set sums [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![regexp {^(u_lane[0-9]+|u_staging)/} [get_full_name $pin] -> level]} {
+    set level top
+  }
+  dict lappend sums $level [sta::time_ui_sta [get_property $pin arrival_max_rise]]
+}
+foreach level [concat top [dict keys $block_spefs]] {
+  if {![dict exists $sums $level]} {
+    fail "no clk registers in $level"
+  }
+  set arrivals [dict get $sums $level]
+  dict set means $level [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set clock_line "clk mean register arrival:"
+set lanes {}
+dict for {level mean} $means {
+  append clock_line " $level [ps $mean] ps"
+  if {[string match u_lane* $level]} {
+    lappend lanes $mean
+  }
+}
+if {[dict exists $means u_staging] && [llength $lanes]} {
+  set staging [dict get $means u_staging]
+  append clock_line "; staging after the lanes [ps [expr {$staging - [tcl::mathfunc::max {*}$lanes]}]]\
+ to [ps [expr {$staging - [tcl::mathfunc::min {*}$lanes]}]] ps"
+}
+
+step "clock arrivals found"
+
 # report
 set out [open $report w]
 puts $out "flat timing of $top, mode $mode, corner $process"
@@ -238,6 +272,7 @@ foreach check {setup hold} {
 foreach line $channels {
   puts $out $line
 }
+puts $out $clock_line
 set in [open $paths]
 puts -nonewline $out [read $in]
 close $in

@@ -58,8 +58,8 @@ output_ns = [0.0, 0.7]
 [[timing.port]]
 name = ["lane_*"]
 modes = ["func"]
-input_ns = [0.0, 0.485]
-output_ns = [0.0, 0.9]
+input_ns = [-0.01, 0.485]
+output_ns = [-0.045, 0.91]
 
 # ring, one stop to the next
 [[timing.port]]

@@ -69,20 +69,25 @@ set_input_delay {*}$clk_edge -min 0 [get_ports dm_ready]
 set_output_delay {*}$clk_edge -max $demapper_out $demapper_outputs
 set_output_delay {*}$clk_edge -min 0 $demapper_outputs
 
-# clk ports facing the lane channels
+# clk ports facing the lane channels (constraints document, Channels between
+# lanes and staging). Staging's registers come 35 ps before to 60 ps after a
+# lane's, so in every mode staging takes data at its channel inputs up to
+# 10 ps before its clock, and holds its channel outputs 45 ps past it.
 if {$mode eq "shift"} {
     set channel_in [expr {$clk_period / 2}]
     set channel_out [expr {$clk_period / 2}]
 } else {
     set channel_in 485
-    set channel_out 900
+    set channel_out 910
 }
+set channel_in_min -10
+set channel_out_min -45
 set channel_inputs [get_ports {lane_enabled* lane_rd_valid* lane_rd_bank* lane_rd_record* lane_rd_word* lane_res_valid* lane_res_last* lane_res_data* lane_res_exp* lane_res_flags*}]
 set channel_outputs [get_ports {lane_rd_data* lane_res_ready*}]
 set_input_delay {*}$clk_edge -max $channel_in $channel_inputs
-set_input_delay {*}$clk_edge -min 0 $channel_inputs
+set_input_delay {*}$clk_edge -min $channel_in_min $channel_inputs
 set_output_delay {*}$clk_edge -max $channel_out $channel_outputs
-set_output_delay {*}$clk_edge -min 0 $channel_outputs
+set_output_delay {*}$clk_edge -min $channel_out_min $channel_outputs
 
 # clk ports facing the top strip
 if {$mode eq "shift"} {
