@@ -118,9 +118,11 @@ dict for {clock net} $roots {
 # the partitions
 # Staging's clk comes 50 ps after the common target. The registers that take
 # the estimator stream are clocked about 60 ps ahead of staging's mean (run
-# r6, est_data into u_staging at -52 ps). The channel budgets between staging
-# and the lanes hold staging 10 to 50 ps after the lanes with 10 ps to spare
-# (constraints document, Channels between lanes and staging).
+# r6, est_data into u_staging at -52 ps). These are estimated wires: on the
+# routed top the lanes' own arrivals spread by up to 57 ps (run r30). The
+# channel budgets hold staging from 35 ps before to 60 ps after each lane
+# (constraints document, Channels between lanes and staging), and flat timing
+# reports the offsets.
 set late [dict create u_staging/clk 50.0]
 foreach chain $chains {
   lassign $chain iterm prefix length count
