@@ -181,9 +181,10 @@ Of staging's ports facing the top, only the estimator inputs have a minimum
 delay other than 0. Their top route runs through a chain of four repeaters,
 which takes 91 to 96 ps at FF on the placed top (run r10, at its global
 route, with placement parasitics). Staging counts 40 ps of it as the minimum
-input delay in both modes. Since staging is clocked 50 ps after the top's
-registers, 41 ps of the chain's 91 remain past staging's clock, 1 ps more
-than counted; the top's own sign-off checks hold at the staging pins against
+input delay in both modes. With staging clocked 50 ps after the top's
+registers, which the top's clock stage aims at (26.2 ps at SS and 36.2 ps at
+FF on the routed top of run r30), 41 ps of the chain's 91 remain past
+staging's clock, 1 ps more than counted; the top's own sign-off checks hold at the staging pins against
 the partition's view, so the route is checked there. With
 a minimum of 0, staging padded every estimator input with four or five hold
 buffers, which left only 6 to 11 ps between the setup and hold limits of
@@ -200,73 +201,78 @@ Channels between lanes and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane data pins face staging across a channel of at most 12 um, and every
-output on either side of it is registered. The driving side keeps 315 ps for
-clock-to-output and its own route to the pin, and its output delay is
-therefore 1,215 - 315 = 900 ps. The pins of a bus are spread along both
-outlines, so the top's wires run along the channel and are longer than its
-width, and none of them is buffered.
+output on either side of it is registered. The pins of a bus are spread along
+both outlines, so the top's wires run along the channel and are longer than
+its width, and none of them is buffered.
 
-The top's clock stage clocks staging's registers 50 ps after the lanes'
-(Bitterroot-QRD floorplan, section Clock tree and routing). The channel
-budgets hold any offset from 10 to 50 ps with at least 10 ps to spare on each
-of the four checks, so each partition's own sign-off covers its channel paths
-as the top clocks them. The setup allowance covers the largest wire delay seen
-in each direction, the offset where it shortens the path (staging to lane)
-and 10 ps to spare. The receiving side's input delay is 315 ps plus the
-allowance.
+The offset below is staging's mean register clock arrival less a lane's. The
+top's clock stage aims at 50 ps on estimated wires (Bitterroot-QRD floorplan,
+section Clock tree and routing), but on the routed top the lanes' own mean
+arrivals differ by up to 57 ps, and flat timing of run r30 put staging 3.2 ps
+before to 53.4 ps after the lanes at SS and 29.8 ps before to 21.6 ps after
+them at FF. The channel budgets hold any offset from -35 to +60 ps with at
+least 10 ps to spare on each of the four checks, so that each partition's own
+sign-off covers its channel paths as the top clocks them. Flat timing reports
+the offsets of each run (``clk mean register arrival``) beside the channel
+paths each way, as the cross-check.
+
+For setup, the driver keeps a share of the 1,215 ps for clock-to-output and
+its own route to the pin, the top's wire and the offset against the path take
+theirs, and the receiver's input delay is the rest less the spare:
 
 .. list-table::
    :header-rows: 1
 
    * - Direction
+     - Driver keeps (output delay)
      - Largest wire delay
      - Offset against setup
-     - Allowance
+     - Spare
      - Receiver input delay
      - Left to receiver
    * - lane to staging
+     - 315 (900)
      - 122
-     - 0
-     - 170
+     - 35, staging early
+     - 13
      - 485
      - 730
    * - staging to lane
+     - 305 (910)
      - 15
-     - 50
-     - 75
+     - 60, staging late
+     - 10
      - 390
      - 825
 
-Lane to staging, the 170 ps allowance leaves 48 ps to spare at an offset of
-0, and more as staging's clock comes later. For hold, the minimum delays count
-no wire:
+For hold, the minimum delays count no wire. The driver holds its outputs past
+its own clock (a negative minimum output delay), the receiver takes data
+before its own (a negative minimum input delay), and together they cover the
+offset against the path and the spare:
 
 .. list-table::
    :header-rows: 1
 
    * - Direction
-     - Driver's minimum output delay
-     - Receiver's minimum input delay
-     - Hold to spare at an offset of 10 / 50 ps
+     - Driver holds (minimum output delay)
+     - Receiver takes early (minimum input delay)
+     - Offset against hold
+     - Spare
    * - lane to staging
-     - -60 (lane)
-     - 0 (staging)
-     - 50 / 10
+     - 60 (-60, lane)
+     - 10 (-10, staging)
+     - 60, staging late
+     - 10
    * - staging to lane
-     - 0 (staging)
-     - 0 (lane)
-     - 10 / 50
+     - 45 (-45, staging)
+     - 0 (0, lane)
+     - 35, staging early
+     - 10
 
-Lane to staging, a lane launches up to 50 ps before staging's registers
-capture, so each lane holds its channel outputs 60 ps past its own mean clock
-arrival (a minimum output delay of -60 ps, in every mode) and staging's
-channel inputs assume data that changes no earlier than its own clock. The
-lane takes the hold, since each of its channel outputs leaves one register;
-staging laid out with 20 ps of it at its channel inputs missed setup at
-global route, for a cause not found (run r28). Staging to
-lane, staging launches after the lane's clock, and that offset is the hold
-to spare. Flat timing of the top reports the channel paths each way as the
-cross-check.
+The minimum delays apply in every mode. Lane to staging, most of the hold is
+the lane's, since each of its channel outputs leaves one register; staging
+laid out with 20 ps at its channel inputs missed setup at global route, for a
+cause not found (run r28), and takes 10 ps.
 
 The longest channel wire carries ``lane_enabled`` (122 ps). It reaches staging
 with a slew of about 430 ps, which the staging constraints, with their
@@ -284,10 +290,11 @@ to its first register. Outputs to the strip (``lane_ready``, ``batch_ready``,
 register and the top 700 ps for route, scheduler logic and setup.
 
 Staging's budgets toward the top's own logic (estimator, demapper and strip
-ports) count from staging's clock, which comes 50 ps after the top's
-registers. On those paths the top therefore has 50 ps less than its budget
-for setup from a staging output and 50 ps more into a staging input, and must
-hold its data 50 ps longer at staging's inputs. The top's sign-off times these
+ports) count from staging's clock, which the top's clock stage aims 50 ps
+after the top's registers (26.2 ps at SS and 36.2 ps at FF on the routed top
+of run r30). On those paths the top therefore has up to 50 ps less than its
+budget for setup from a staging output and more into a staging input, and
+must hold its data up to 50 ps longer at staging's inputs. The top's sign-off times these
 paths against staging's views with the offset.
 
 Ring
@@ -345,7 +352,7 @@ chain's clock, as at the top. ``scan_in[0]`` and ``scan_out[0]`` belong to
    * - ``qrd_staging``
      - ``lane_rd_data``, ``lane_res_ready``
      -
-     - 900
+     - 910
    * - ``qrd_staging``
      - ``core_rst``, ``start``
      - 600
@@ -359,8 +366,9 @@ chain's clock, as at the top. ``scan_in[0]`` and ``scan_out[0]`` belong to
      - 5,000
      - 6,000
 
-Minimum delays are 0 but at the lanes' channel outputs (-60 ps, `Channels
-between lanes and staging`_) and staging's estimator inputs (40 ps, `Top
+Minimum delays are 0 but at the channel ports (`Channels between lanes and
+staging`_: -60 ps at the lanes' outputs, -10 ps at staging's inputs, -45 ps
+at staging's outputs) and at staging's estimator inputs (40 ps, `Top
 routes`_). The sign-off configurations of the partitions hold these budgets,
 minimum and maximum, as their ``[[timing.port]]`` entries.
 
@@ -375,8 +383,8 @@ slack equal to the staging slack plus the part of the allowance that its
 route leaves. A channel path has the slacks of both partitions plus the part
 of the allowance that the wire and a 30 ps clock difference leave. The check
 ran with the channel budgets of its time (a clock difference of 30 ps, lane
-channel inputs at 385 ps and outputs with a minimum of 0) and was not run
-again with the present ones.
+channel inputs at 385 ps, staging channel outputs at 900 ps and minimum
+delays of 0) and was not run again with the present ones.
 
 .. list-table::
    :header-rows: 1

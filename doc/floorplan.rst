@@ -698,8 +698,8 @@ Every register of the hierarchy should then see the same clock, because the
 port budgets count from the mean clock arrival of the registers timed, and a
 flat analysis takes that mean over the whole hierarchy. Each partition's
 view session at the slow corner writes the mean register clock arrival
-behind its clock ports (``qrd_lane_clock.txt``: 350.6 ps of ``clk`` in the
-lane, 299.0 ps in staging). The stage adds it to each pin's arrival, takes
+behind its clock ports (``qrd_lane_clock.txt``; in run r30, 353.1 ps of
+``clk`` in the lane and 302.1 ps in staging). The stage adds it to each pin's arrival, takes
 the latest result as the target, and pads the top's own tree at its root and
 each early chain at its head with ``BUFx4`` stages until its registers are
 within half a stage of the target.
@@ -707,11 +707,15 @@ within half a stage of the target.
 Staging's ``clk`` pin is padded 50 ps past the common target. The registers
 that take the estimator stream are clocked about 60 ps ahead of staging's
 mean, and the estimator ports missed setup by 52 ps at the staging pins
-without the offset (run r6). The channel budgets allow for 30 ps only
-(constraints document, Channels between lanes and staging). In flat timing of
-run r20 the channel paths kept at least 228.8 ps of setup at SS and 37.5 ps
-of hold at FF with the offset, and the clock stage put staging's registers
-40.2 to 49.7 ps after the lanes' on estimated wires.
+without the offset (run r6). In run r30 the clock stage put staging's
+registers at 780.7 ps and the lanes' at 731.5 to 741.0 ps on estimated wires
+at SS, 39.7 to 49.2 ps apart. On the routed top the lanes' own mean arrivals
+differ by up to 57 ps, the southern lanes' (1 and 3, with the longest chains)
+latest: flat timing of r30 put staging 3.2 ps before to 53.4 ps after the
+lanes at SS and 29.8 ps before to 21.6 ps after them at FF. The channel
+budgets hold staging from 35 ps before to 60 ps after each lane with at least
+10 ps to spare (constraints document, Channels between lanes and staging), and
+flat timing reports the offsets of each run.
 
 Each lane's two ``scan_in`` and two ``scan_out`` ports stand at the foot of
 the channel beside its column. ``ports.tcl`` replaces the buffers that
