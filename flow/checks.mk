@@ -13,12 +13,16 @@ FLAT_CORNERS ?= ss tt ff
 FLAT_JOBS ?= 4
 FLAT_UNANNOTATED_MAX ?= 10
 FLAT_OUT ?= build/flat
+# the offsets of staging's mean clk register arrival from each lane's that
+# the channel budgets hold, in ps (constraints document, Channels between
+# lanes and staging)
+FLAT_STAGING_OFFSET ?= -35 60
 
 FLAT_ENV = FLAT_TOP=qrd_top FLAT_NETLISTS="$(FLAT_TOP_V) $(FLAT_LANE_V) $(FLAT_STAGING_V)" \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_BLOCK_SPEFS="$(foreach lane,0 1 2 3,u_lane$(lane)=$(FLAT_LANE_SPEF)) u_staging=$(FLAT_STAGING_SPEF)" \
   FLAT_SDC=$(FLAT_SDC) FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_JOBS=$(FLAT_JOBS) \
-  FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX)
+  FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_STAGING_OFFSET="$(FLAT_STAGING_OFFSET)"
 
 flat-timing:
 	@$(FLAT_ENV) FLAT_OUT=$(FLAT_OUT) scripts/flat_timing.sh
@@ -45,6 +49,7 @@ $(eval $(call flat_bad,missing,FAIL missing input tests/cases/flat_missing.spef,
 $(eval $(call flat_bad,unannotated,unannotated nets,FLAT_TOP_SPEF=tests/cases/flat_clock_net_only.spef))
 $(eval $(call flat_bad,black_box,FAIL .* black-box instances,FLAT_STAGING_V=))
 $(eval $(call flat_bad,broken,FAIL Error,FLAT_LANE_V=tests/cases/flat_broken.v))
+$(eval $(call flat_bad,offset,lies outside the channel budgets,FLAT_STAGING_OFFSET="0 10"))
 
 # clock tree of each routed level
 CLOCK_LEVELS ?= qrd_lane qrd_staging qrd_top

@@ -243,10 +243,23 @@ dict for {level mean} $means {
     lappend lanes $mean
   }
 }
+# FLAT_STAGING_OFFSET: the least and most offset in ps that the channel budgets hold
+set offset_fail ""
 if {[dict exists $means u_staging] && [llength $lanes]} {
   set staging [dict get $means u_staging]
-  append clock_line "; staging after the lanes [ps [expr {$staging - [tcl::mathfunc::max {*}$lanes]}]]\
- to [ps [expr {$staging - [tcl::mathfunc::min {*}$lanes]}]] ps"
+  set earliest [ps [expr {$staging - [tcl::mathfunc::max {*}$lanes]}]]
+  set latest [ps [expr {$staging - [tcl::mathfunc::min {*}$lanes]}]]
+  append clock_line "; staging after the lanes $earliest to $latest ps"
+  if {[info exists ::env(FLAT_STAGING_OFFSET)]} {
+    lassign $::env(FLAT_STAGING_OFFSET) least most
+    if {![string is double -strict $least] || ![string is double -strict $most]} {
+      fail "cannot read FLAT_STAGING_OFFSET '$::env(FLAT_STAGING_OFFSET)'"
+    }
+    if {$earliest < $least || $latest > $most} {
+      set offset_fail "staging's clk offset from the lanes, $earliest to $latest ps, lies outside the\
+ channel budgets' $least to $most ps"
+    }
+  }
 }
 
 step "clock arrivals found"
@@ -290,3 +303,6 @@ foreach check {setup hold} {
 }
 append line " unannotated $unannotated_count"
 puts "SUMMARY $line"
+if {$offset_fail ne ""} {
+  fail $offset_fail
+}
