@@ -76,7 +76,11 @@ if {$violations > 0 || [sta::worst_slack_cmd max] < $setup_margin * 1e-12 || [st
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $out/reports/congestion_eco2.rpt
+  # The incremental route keeps the routed block's own wires, so the global
+  # router counts congestion that the detailed router has already resolved:
+  # staging's round two in run r31 stopped on GRT-0116 after 9 hold buffers.
+  # Its guides go to the detailed router, whose violations the stage reports.
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_eco2.rpt
   set report [open $rpt a]
   puts $report "round two: cells added [expr {[llength [$block getInsts]] - $cells_before}], nets routed again [llength $nets]"
   close $report
