@@ -221,12 +221,20 @@ step "channel paths found"
 # and rising, from which the channel budgets count (constraints document,
 # Channels between lanes and staging): staging should come 10 to 50 ps after
 # the lanes at SS
+# A clock pin that no clk edge reaches (one behind a gate that the mode's case
+# analysis closes) has no finite arrival, and is counted apart.
 set sums [dict create]
+set unclocked 0
 foreach pin [all_registers -clock clk -clock_pins] {
   if {![regexp {^(u_lane[0-9]+|u_staging)/} [get_full_name $pin] -> level]} {
     set level top
   }
-  dict lappend sums $level [sta::time_ui_sta [get_property $pin arrival_max_rise]]
+  set arrival [sta::time_ui_sta [get_property $pin arrival_max_rise]]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e-6} {
+    incr unclocked
+    continue
+  }
+  dict lappend sums $level $arrival
 }
 foreach level [concat top [dict keys $block_spefs]] {
   if {![dict exists $sums $level]} {
@@ -235,7 +243,7 @@ foreach level [concat top [dict keys $block_spefs]] {
   set arrivals [dict get $sums $level]
   dict set means $level [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-set clock_line "clk mean register arrival:"
+set clock_line "clk mean register arrival ($unclocked clock pins without an arrival left out):"
 set lanes {}
 dict for {level mean} $means {
   append clock_line " $level [ps $mean] ps"
