@@ -230,7 +230,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
     set level top
   }
   set arrival [sta::time_ui_sta [get_property $pin arrival_max_rise]]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e-6} {
+  if {![string is double -strict $arrival] || [catch {expr {abs($arrival) > 1e-6}} far] || $far} {
     incr unclocked
     continue
   }
