@@ -115,3 +115,8 @@ r20,d2275a3,qrd_lane_eco,GDS,39.9,0,7.3,,,71688,,r28-eco-route-channels.rst
 r28,b2d1a6f,qrd_lane,GDS,41.0,0,6.1,,,71509,,r28-eco-route-channels.rst
 r28,b2d1a6f,qrd_staging,global route (stage 9 did not end),,,,,,,,r28-eco-route-channels.rst
 r28s,0d7b997,qrd_staging,stage 11 (global route congestion),-101.4,,-7.4,,,,,r28-eco-route-channels.rst
+r30,0f59231,qrd_lane,GDS,39.0,0,6.9,,,71973,9634.6,r31-channel-budgets.rst
+r30,0f59231,qrd_staging,GDS,4.3,0,6.2,,,21190,2512.7,r31-channel-budgets.rst
+r30,0f59231,qrd_lane_eco,GDS,37.7,0,8.3,,,72152,9656.5,r31-channel-budgets.rst
+r31a,6e00d49,qrd_staging,stage 12 (GRT-0116 in round two),3.0,,0.5,,,,,r31-channel-budgets.rst
+r31,513849c,qrd_staging,GDS,3.1,0,10.0,,,21836,2564.0,r31-channel-budgets.rst

@@ -12,7 +12,7 @@ adds a regularization floor to each lane's back-substitution reciprocals.
 
 ![qrd_top routed, run r18](doc/images/qrd_top.png)
 
-Both revisions are **signed off at every level** from one `make signoff`
+Release 1.0.1 is **signed off at every level** from one `make signoff`
 in a fresh clone with an empty build folder (run r16 and its sign-off runs
 w16, commit `8092879`): `qrd_lane`, `qrd_staging` and `qrd_top` in the
 base, and the lane and the top in the ECO revision, end in SIGNOFF PASS, and
@@ -21,6 +21,10 @@ four-state simulations, the clock tree report, the routed-cell, SLVT,
 utilization and channel checks, the rotation loop's stage slack, the worst
 path report, and the hand-off views against the routed layouts. The RTL is
 frozen (see the specification, RTL freeze).
+
+Main's head is laid out by run r31 (commit `513849c`, see ECO route and
+channel budgets): `qrd_lane` and `qrd_staging` end in SIGNOFF PASS, the ECO
+lane in SIGNOFF OPEN on its one pending row, and the tops as given there.
 
 Release 1.0.1 is commit `8092879`, run r16 (`runs/r16-release.rst`). It
 changes no RTL and no routed database of release 1.0 (commit `ccaf67d`, run
@@ -39,10 +43,9 @@ PASS at all five configurations, with every `record` item equal to w16's.
 Release 1.1 recovers the lane's power under sustained traffic, to at least
 10% below release 1.0.1 in the steady-state window of the workload, without
 giving up margin: among its targets, routed cells not above 74,697 and
-leakage not above 1.0.1's. **It is not released yet, and is on hold** until
-the ECO stage's route and the channel budgets below are mended: the
-signed-off release is still 1.0.1 (`8092879`), and the target table below is
-1.0.1's.
+leakage not above 1.0.1's. **It is not released yet, and is on hold** while
+the ECO stage's route stays open (below): the signed-off release is still
+1.0.1 (`8092879`), and the target table below is 1.0.1's.
 Run record `runs/p1-power-recovery.rst` gives the figures and the before
 and after tables.
 
@@ -77,32 +80,44 @@ and after tables.
 
 ## ECO route and channel budgets
 
-Main's head lays out what r20's `d2275a3` did; since then
-(`runs/r28-eco-route-channels.rst`):
+Main's head is laid out and signed off by run r31 (`make signoff` with
+`SIGNOFF_RECORD=1` in a clone at `513849c`, on r30's build, so that only the
+stages whose inputs changed ran again; run record
+`runs/r31-channel-budgets.rst`):
 
-- The ECO stage routes every signal net of the lane again, clock tree nets
-  included. A route of only the 296 touched nets among the base lane's wires
-  (`flow/pnr/eco_route.tcl`, which the stage sourced at `b2d1a6f`) ended
-  with 127 violations between untouched wires and the new cells' pins in
-  three attempts in run r28, also after freeing the nets that they name. The
-  ECO configuration bounds `nets_rerouted` by the touched nets (450), and
-  `signoff/pending` holds that goal (29,660 nets rerouted in r20). The
-  integration notes give the ECO lane's clock insertion and skew beside the
-  base lane's: mean `clk` insertion within 0.8 ps at SS, TT and FF. The
-  stage's fallback route in r28, after the failed attempts, gave an ECO lane
-  whose GDS lacked 462,635 of its database's shapes (`gds/wires` in `drc`
-  and `lvs`); the cause was not found, and the stage was set back to the
-  form of `d2275a3`, whose ECO lane signed off in r20.
+- The channel budgets between the lanes and staging now hold the clock
+  offset that the top gives staging. The top's clock stage aims staging's
+  registers 50 ps after the lanes' on estimated wires, but on the routed top
+  the lanes' own mean arrivals spread by up to 57 ps, and flat timing
+  measures staging 4.9 ps before to 51.6 ps after the lanes at SS and
+  31.6 ps before to 19.7 ps after at FF (r31). The budgets hold -35 to
+  +60 ps with 10 ps to spare on each check (constraints document, Channels
+  between lanes and staging): the lanes hold their channel outputs 60 ps and
+  take 390 ps at their channel inputs; staging takes input data 10 ps before
+  its clock, holds its outputs 45 ps and keeps 305 ps to them. Both
+  partitions sign off against them, and flat timing fails when an offset
+  leaves that range (`FLAT_STAGING_OFFSET`, with `flat-bad-offset`).
+  r31: lane channel outputs hold +9.4 ps and staging's channel inputs
+  +12.6 ps at FF (`make channel-slack`, flow SPEF); in flat timing the
+  channel paths keep at least +226.6 ps of setup at SS and +35.0 ps of hold
+  at FF.
+- The ECO stage still routes every signal net of the lane again, clock tree
+  nets included. A route of only the 296 touched nets among the base lane's
+  wires (`flow/pnr/eco_route.tcl`, which the stage sourced at `b2d1a6f`)
+  ended with 127 violations between untouched wires and the new cells' pins
+  in three attempts in run r28, also after freeing the nets that they name.
+  The ECO configuration bounds `nets_rerouted` by the touched nets (450), and
+  `signoff/pending` holds that goal (29,661 nets rerouted in r30), so the
+  ECO lane's sign-off ends SIGNOFF OPEN on that row alone. The integration
+  notes give the ECO lane's clock insertion and skew beside the base lane's
+  (r30): mean `clk` insertion within 0.1 ps at SS, TT and FF.
 - The ECO configuration's `[frozen]` exception names the six new read-back
-  flops instead of all 32 (checked with `--only frozen` on r20's ECO lane).
-- The channel budgets still allow for 30 ps between the partitions' clocks,
-  while the top's clock stage puts staging 50 ps after the lanes; only flat
-  timing shows the channel paths closed (r20: +228.8 ps setup, +37.5 ps
-  hold). Two derivations with the offset were laid out for staging and
-  failed: all 60 ps of hold at staging's inputs (stage 9's global route did
-  not end in an hour, r28), and 40 ps at the lanes' outputs with 20 ps at
-  staging's inputs (stage 11's global route ended with congestion, GRT-0116).
-  Both are taken back; the constraints document states the gap.
+  flops instead of all 32.
+- The ECO stage's second round (`eco_round2.tcl`) lets its incremental global
+  route allow congestion: with the new budgets staging's round two added 9
+  hold buffers and the global router, which counts the routed block's own
+  wires, stopped on GRT-0116; the detailed router then routed the 18 touched
+  nets clean.
 
 ## Targets
 
@@ -223,17 +238,25 @@ Open:
   included; its route of only the touched nets left 127 violations in three
   attempts (see ECO route and channel budgets). Pending row
   `qrd_lane_eco:goals:nets_rerouted`.
-- The channel budgets allow for 30 ps between the partitions' clocks, and
-  the top puts staging 50 ps late; two derivations with the offset failed in
-  staging's layout (see ECO route and channel budgets).
+- The top's clock stage balances the partitions' clock pins on estimated
+  wires; on the routed top the lanes' mean `clk` arrivals spread by up to
+  57 ps (the southern lanes, with the longest chains, latest), and staging
+  lands 31.6 ps before to 51.6 ps after the lanes instead of the 50 ps after
+  that the stage aims at (r31). The channel budgets hold that range with
+  10 ps to spare and flat timing checks it, but the stage itself does not
+  balance on extracted wires.
+- The comment above the lanes' channel ports in `flow/constraints/qrd_lane.sdc`
+  still gives the first split of the channel hold (the lanes taking all of
+  it, staging none); the values are right. Changing the file lays the lane
+  out again, so the comment waits for the lane's next layout.
 - Stage 11 of the base flow (`eco.tcl`) extracts the block before its
   repairs and routes the whole block again afterwards; an incremental route
   there stopped on the same pin-access error as the ECO stage (trial x1).
 - Release 1.1 (see Work towards release 1.1), on hold: main's RTL and lane
   flow have changed since 1.0.1. Run r20 signed off the lane, staging and
-  the ECO lane of `d2275a3`, the lane's leakage under 1.0.1's, but it was
-  stopped before the tops' sign-off runs, and no `make release` has run on
-  the new design.
+  the ECO lane of `d2275a3`, the lane's leakage under 1.0.1's; run r31
+  signed off main's head as given in ECO route and channel budgets; no
+  `make release` has run on the new design.
 - The top's views and `make check-views` now time the same flat netlists
   and parasitics, so the check at the top shows that the views were written
   and read back without loss, not that two different analyses agree. The
