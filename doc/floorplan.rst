@@ -485,7 +485,8 @@ synthesized cells and the SRAMs (the partitions at the top) over the core.
 The top is placed with the slow views that ``views.tcl`` writes from the
 routed partitions.
 
-The pictures show each level after detailed placement (M1 and M2 hidden).
+The pictures show each level's routed database of run r31 (M1 and M2
+hidden), drawn by ``make pnr-images``.
 
 .. figure:: images/qrd_lane.png
 

@@ -10,7 +10,7 @@ schedule and the register ring. It is implemented in the ASAP7 kit at 800 MHz
 (SS, 0.63 V, 100 C), in two revisions: the base, and the ECO revision, which
 adds a regularization floor to each lane's back-substitution reciprocals.
 
-![qrd_top routed, run r18](doc/images/qrd_top.png)
+![qrd_top routed, run r31](doc/images/qrd_top.png)
 
 Release 1.0.1 is **signed off at every level** from one `make signoff`
 in a fresh clone with an empty build folder (run r16 and its sign-off runs
