@@ -190,10 +190,25 @@ started again from the same build folder.
        and channels; rotation loop slack, base and ECO; flat timing, ECO
        (with ``5b7cfde``)
      - passed
+   * - ``signoff qrd_top``
+     - SIGNOFF PASS at 04:31: 316.36 mW with its partitions (estimate),
+       setup +41.6 ps, hold +10.1 ps
+   * - ``signoff qrd_top_eco``
+     - SIGNOFF FAIL at 04:31: ``power``, ``ir`` and ``levels`` could not
+       read the ECO lane's ``report.json`` (its run had been killed); the
+       other 26 checks passed, ``frozen`` among them
    * - ``signoff qrd_lane_eco``, again
-     - run by hand at 03:38 (two threads), beside the tops' sign-off runs
-   * - ``signoff qrd_top``, ``signoff qrd_top_eco``
-     - started 03:18
+     - run by hand from 03:38 (two threads): SIGNOFF OPEN at 04:43 on
+       ``nets_rerouted`` alone, r30's figures
+   * - ``signoff run --only power,ir,levels`` of ``qrd_top_eco``
+     - by hand at 04:44, own ``--out``: ``power`` (316.5 mW) and ``ir``
+       passed, ``levels`` open on the ECO lane's pending row (SIGNOFF
+       PARTIAL)
+   * - worst paths
+     - failed at 04:31 on the missing ECO lane report; passed when run
+       again by hand at 04:44 (84 excerpts)
+   * - hand-off views
+     - started 04:31; not ended when this record was written
 
 Before and after
 ----------------

@@ -23,8 +23,9 @@ path report, and the hand-off views against the routed layouts. The RTL is
 frozen (see the specification, RTL freeze).
 
 Main's head is laid out by run r31 (commit `513849c`, see ECO route and
-channel budgets): `qrd_lane` and `qrd_staging` end in SIGNOFF PASS, the ECO
-lane in SIGNOFF OPEN on its one pending row, and the tops as given there.
+channel budgets): `qrd_lane`, `qrd_staging` and `qrd_top` end in SIGNOFF
+PASS, the ECO lane in SIGNOFF OPEN on its one pending row, and the ECO top's
+run is not a sign-off, as given there.
 
 Release 1.0.1 is commit `8092879`, run r16 (`runs/r16-release.rst`). It
 changes no RTL and no routed database of release 1.0 (commit `ccaf67d`, run
@@ -101,6 +102,21 @@ stages whose inputs changed ran again; run record
   +12.6 ps at FF (`make channel-slack`, flow SPEF); in flat timing the
   channel paths keep at least +226.6 ps of setup at SS and +35.0 ps of hold
   at FF.
+- r31's sign-off runs: `qrd_lane` SIGNOFF PASS (44.848 mW, setup +39.0 ps,
+  hold +6.9 ps), `qrd_staging` SIGNOFF PASS (136.22 mW, +3.1 / +10.0 ps),
+  `qrd_top` SIGNOFF PASS (316.36 mW with its partitions, +41.6 / +10.1 ps;
+  power figures are estimates on the typical-only SRAM views). The ECO lane's
+  run in `make signoff` was killed by the kernel for memory, so the ECO top's
+  run ended SIGNOFF FAIL with `power`, `ir` and `levels` unable to read the
+  ECO lane's report, and its other 26 checks passed. The ECO lane's run,
+  started again by hand, ended SIGNOFF OPEN on its pending row alone
+  (r30's figures); `signoff run --only power,ir,levels` of the ECO top then
+  passed `power` (316.5 mW, estimate) and `ir`, and left `levels` open on
+  the ECO lane's pending row, so the ECO top is not signed off until that
+  row closes. The ECO top's figures in `runs/signoff.csv` lack `power_mw`
+  for that reason. Flat timing passes in both
+  revisions at every mode and corner (base `func` setup +19.8 ps at SS,
+  hold +7.8 ps at FF).
 - The ECO stage still routes every signal net of the lane again, clock tree
   nets included. A route of only the 296 touched nets among the base lane's
   wires (`flow/pnr/eco_route.tcl`, which the stage sourced at `b2d1a6f`)
@@ -230,6 +246,8 @@ revisions. `make release` ran whole on r16's build (release runs v3, partitions
 side by side, then both tops): SIGNOFF PASS at all five configurations.
 `make clock-report` runs at SS, TT and FF (`eb1fb76`); on r16's databases
 it passed at all three, and the integration notes' table comes from it.
+The channel budgets between the lanes and staging hold the clock offsets
+that the routed top gives staging, which flat timing checks (r31).
 `signoff/pending` holds one row, the ECO lane's `nets_rerouted` bound.
 
 Open:
@@ -238,6 +256,12 @@ Open:
   included; its route of only the touched nets left 127 violations in three
   attempts (see ECO route and channel budgets). Pending row
   `qrd_lane_eco:goals:nets_rerouted`.
+- The ECO revision of main's head is not signed off: the ECO lane ends
+  SIGNOFF OPEN on that pending row, and the ECO top's `levels` stays open on
+  it. In r31 the ECO top's whole run also failed `power`, `ir` and `levels`
+  because the ECO lane's run in `make signoff` had been killed for memory;
+  those three were run again by hand (see ECO route and channel budgets),
+  not the whole configuration.
 - The top's clock stage balances the partitions' clock pins on estimated
   wires; on the routed top the lanes' mean `clk` arrivals spread by up to
   57 ps (the southern lanes, with the longest chains, latest), and staging
