@@ -288,7 +288,8 @@ Open:
 
 CI aims at 20 minutes: `.ci/run` at `8913282` passed in 17 minutes. A dry
 run at `8bedd30` in a clean clone with an empty HOME passed 17 of 17 in 18
-minutes on an otherwise idle machine.
+minutes on an otherwise idle machine, and one at `feaaa66` in 25 minutes,
+at low priority beside the tops' sign-off runs.
 
 ## Using it
 
