@@ -37,9 +37,10 @@ set clk_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
 # clk ports facing the staging channel (constraints document, Channels
-# between lanes and staging). The top clocks staging up to 50 ps after the
-# lanes, so a channel output holds its data 60 ps past the lane's clock in
-# every mode: staging's inputs assume none that changes before its own clock.
+# between lanes and staging). Staging's registers come 35 ps before to 60 ps
+# after a lane's, so in every mode a channel output holds its data 60 ps past
+# the lane's clock, and a channel input takes data that changes no earlier than
+# the lane's clock, as staging holds its channel outputs 45 ps past its own.
 if {$mode eq "shift"} {
     set channel_in [expr {$clk_period / 2}]
     set channel_out [expr {$clk_period / 2}]
