@@ -17,7 +17,7 @@ eco-top: $(ECO_TOP)/pnr/final.gds $(ECO_TOP)/pnr/final.odb
 
 # The base database is read, never remade from here: a checksum of it and of
 # the scripts decides whether the stage runs again.
-$(ECO_LANE)/pnr/11_eco.sum: $(PNR_SCRIPTS)/eco_floor.tcl $(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl \
+$(ECO_LANE)/pnr/11_eco.sum: $(PNR_SCRIPTS)/eco_floor.tcl $(PNR_SCRIPTS)/eco_special.tcl $(PNR_SCRIPTS)/eco_scratch.tcl $(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/clock_leaves.tcl \
   $(qrd_lane_FLOW_SDC) pnr-force
 	@test -f $(ECO_LANE_IN) || { echo "no base database $(ECO_LANE_IN)"; exit 1; }
 	@mkdir -p $(@D)/reports $(@D)/logs

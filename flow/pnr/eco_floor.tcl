@@ -519,27 +519,21 @@ foreach endpoint $endpoints {
 }
 note "repair: $hold_buffers hold buffers"
 
-# a new global route, then every signal wire goes
-# The base's wires lost the router's patches to the extraction ahead of its
-# last write_db, and the detailed router rips them up on untouched nets even
-# when only the touched nets keep a guide (1.5 million violations after the
-# first pass on the rebuilt lane), then exits on their broken connectivity
-# (6,755 nets), which no catch can take. So the whole block is routed again
-# from fresh guides, as in eco.tcl.
+# the touched nets routed among the base's wires (eco_special.tcl)
 legalize
-note "nets touched by the change [llength [touched_nets]]"
-global_route -congestion_report_file $out/reports/congestion_eco_floor.rpt -verbose
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set touched [touched_nets]
+note "nets touched by the change [llength $touched]"
+set moved_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists base_place($name)] || $base_place($name) ne [$inst getLocation]} {
+    lappend moved_cells $inst
   }
 }
-detailed_route \
-  -output_drc $out/reports/eco_floor_drc.rpt \
-  -output_maze $out/logs/eco_floor_maze.log \
-  -droute_end_iter 64 \
-  -drc_report_iter_step 5 \
-  -verbose 1
+source [file dirname [info script]]/eco_special.tcl
+set freed [eco_route_nets $block $touched $moved_cells $out]
+note "nets freed for the new cells [llength $freed]: [join [lsort [lmap net $freed {$net getName}]] {, }]"
+note "nets routed again [expr {[llength $touched] + [llength $freed]}]"
 check_antennas -report_file $out/reports/eco_floor_antennas.rpt
 
 # cells added and moved against the base
