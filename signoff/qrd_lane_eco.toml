@@ -23,13 +23,11 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
 
-# The ECO stage routes every signal net of the lane again, clock tree nets
-# included (29,660 nets rerouted in run r20): three attempts at routing only
-# the nets that the change touches left 127 routing violations on the lane
-# (run r28), so this goal, bounded by those nets, is on signoff/pending. The
-# change alters the pins of 296 nets (reports/eco_floor.rpt, "nets touched by
-# the change"), and its new cells' pins block the wires of about a hundred
-# more (103 in r28), which must be routed again too.
+# The ECO stage routes the nets whose pins the change alters (296,
+# reports/eco_floor.rpt, "nets touched by the change") and the base nets whose
+# M1 wires lie over a new cell or that block a new pin (57 in a trial on run
+# r31's lane), among the base's wires, which stay as they are (floorplan
+# document, ECO stage).
 [[goal]]
 figure = "nets_rerouted"
 max = 450
