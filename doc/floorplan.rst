@@ -599,13 +599,22 @@ The ECO revision's lane is laid onto the base's routed database by
 the new flops on existing register leaves of the ``clk`` tree and in the scan
 chain beside their neighbours, buffers hold on the pins of new cells only,
 and legalizes with every base cell locked, so no base cell moves. It then
-routes the lane again: a new global route, every signal wire removed, and a
-detailed route of the whole lane, clock tree nets included. The tree's cells,
-places and sinks stay the base's, but not its wires (the integration notes,
-Clocks, compare the ECO lane's insertion and skew with the base's). A route
-of only the nets that the change touches, among the base's wires, left 127
-violations between untouched wires and the new cells' pins in three attempts
-(run r28), so sign-off's ``nets_rerouted`` bound is on ``signoff/pending``.
+routes only the nets whose pins the change alters, among the base's wires,
+which stay as they are, the clock trees' included (``eco_special.tcl``).
+
+The detailed router rips up and moves wires of nets that it finds routed,
+whatever their wire type, so the route runs in a scratch session
+(``eco_scratch.tcl``) from a DEF of the stage's database. There every other
+net is made special, with its shapes as special wires, which neither router
+moves; the touched nets are routed globally and in detail, and the stage
+rebuilds their wires in its own database, op by op. A base net whose M1
+wire or M1 via lies over a new cell, where the cell's pins would short it,
+is routed with them, and so is one that a scratch route names in a
+violation, after which the scratch route runs again (at most three times).
+A scratch route stops after 20 iterations, since a violation against a held
+wire stays through all of them. In run r32 the stage routed 353 nets: 296
+touched by the change, 53 over new cells and 4 named in the first scratch
+route's violations; the second ended with none.
 
 The lane's leakage stage (``PNR_VT_LEVELS``) reads the routed block on
 extracted wires and gives a logic cell in LVT or SLVT the RVT master of the

@@ -1,7 +1,9 @@
 # Not sourced by the flow. The ECO stage (eco_floor.tcl) sourced this file
-# at commit b2d1a6f to route only the nets that the change touches; on the
-# lane the route ended with 127 violations in three attempts (run r28, its
-# record), and the stage was set back to routing the whole lane.
+# at commit b2d1a6f to route only the nets that the change touches among the
+# base's routed wires in its own session; on the lane the route ended with
+# 127 violations in three attempts (run r28, its record). The stage now
+# routes those nets in a scratch session where the other nets are special
+# (eco_special.tcl).
 #
 # detailed route of the nets that lost their wires, among the others' wires
 # A pin without an access point (DRT-1231) stops the router when it rips up a
