@@ -38,10 +38,12 @@ $(ECO_LANE)/pnr/final.odb: $(ECO_LANE)/pnr/11_eco.odb $(PNR_SCRIPTS)/finish.tcl 
 
 $(ECO_LANE)/pnr/final.def $(ECO_LANE)/pnr/final.v: $(ECO_LANE)/pnr/final.odb
 
-$(ECO_LANE)/qrd_lane.v: $(ECO_LANE)/pnr/final.v
+$(ECO_LANE)/qrd_lane.v: $(ECO_LANE)/pnr/final.v $(ECO_LANE)/pnr/final.odb
 	cp $< $@
 
-$(ECO_LANE)/pnr/final.gds: $(ECO_LANE)/pnr/final.def
+# on the database too: final.def has no recipe of its own, so a make that
+# writes the database would otherwise keep an older GDS until its next start
+$(ECO_LANE)/pnr/final.gds: $(ECO_LANE)/pnr/final.def $(ECO_LANE)/pnr/final.odb
 	@echo "pnr qrd_lane eco gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_LYT) \
 	  --output $(@D)/klayout.lyt --reference-dir $(@D) --lef-files $(PNR_KIT_LEFS)

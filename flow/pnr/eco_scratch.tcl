@@ -2,8 +2,9 @@
 # among the wires of all others, which stay where they are.
 #
 # The block comes from the DEF that the stage wrote, with the listed nets
-# unrouted. Every other net with a wire is made special, its shapes copied as
-# special wires, so that neither router can rip it up or move it. The listed
+# unrouted. Every other net with a wire is made special and loses its wire,
+# whose shapes become routing obstructions, so that neither router can rip it
+# up or move it. The listed
 # nets are then routed globally and in detail, and their wires are written
 # out, op by op, for the stage to rebuild in its own database.
 #
@@ -42,7 +43,31 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
-# held nets: special, with their shapes as special wires
+# held nets: special, without wires, their shapes routing obstructions
+# As special wires of a signal net, the held shapes did not stop the detailed
+# router: in run r32 it put vias and wires on them and reported no violation,
+# and sign-off's routing check found 121 against the routed nets. As
+# obstructions they are blockages, which it keeps clear of. The path iterator
+# leaves out the router's patches (RECT), so they come from the decoder.
+set tech [[ord::get_db] getTech]
+# each shape also goes into 2 um bins by layer, to name the held net of a
+# violation, which the report gives as an obstruction
+proc held_obstruction {layer x1 y1 x2 y2} {
+  odb::dbObstruction_create $::block $layer $x1 $y1 $x2 $y2
+  incr ::held_shapes
+  set name [$layer getName]
+  for {set bx [expr {$x1 / 2000}]} {$bx <= $x2 / 2000} {incr bx} {
+    for {set by [expr {$y1 / 2000}]} {$by <= $y2 / 2000} {incr by} {
+      lappend ::held_bins($name,$bx,$by) [list $::held_net $x1 $y1 $x2 $y2]
+    }
+  }
+}
+proc held_via {via x y} {
+  foreach box [$via getBoxes] {
+    held_obstruction [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+  }
+}
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -53,22 +78,36 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
+  set held_net [$net getName]
   $itr begin $wire
   while {[$itr getNextPath $path]} {
     while {[$itr getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} {
         lassign [$shape getViaXY] x y
-        if {[$shape getTechVia] ne "NULL"} {
-          odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
         }
+        held_via $via $x $y
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        held_obstruction [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
       }
-      incr held_shapes
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      set id [$decoder getJunctionId]
+      held_obstruction [$decoder getLayer] [expr {$x + [$wire getData $id]}] [expr {$y + [$wire getData [expr {$id + 1}]]}] \
+        [expr {$x + [$wire getData [expr {$id + 2}]]}] [expr {$y + [$wire getData [expr {$id + 3}]]}]
     }
   }
   odb::dbWire_destroy $wire
@@ -174,7 +213,7 @@ foreach name [lsort [array names block_vias]] {
 }
 close $out
 
-# violations, and the held nets among their sources
+# violations, and the held nets whose shapes lie in them (within 50 nm)
 set violations 0
 set named {}
 if {[file exists $dir/drc.rpt]} {
@@ -182,11 +221,24 @@ if {[file exists $dir/drc.rpt]} {
   set text [read $file]
   close $file
   set violations [regexp -all {violation type:} $text]
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![info exists listed($name)] && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      if {[lsearch -exact $named $name] < 0} {
-        lappend named $name
+  foreach {match x1 y1 x2 y2 layer} [regexp -all -inline \
+      {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $text] {
+    set dbu [$block getDefUnits]
+    set x1 [expr {round($x1 * $dbu) - 50}]
+    set y1 [expr {round($y1 * $dbu) - 50}]
+    set x2 [expr {round($x2 * $dbu) + 50}]
+    set y2 [expr {round($y2 * $dbu) + 50}]
+    for {set bx [expr {$x1 / 2000}]} {$bx <= $x2 / 2000} {incr bx} {
+      for {set by [expr {$y1 / 2000}]} {$by <= $y2 / 2000} {incr by} {
+        if {![info exists held_bins($layer,$bx,$by)]} {
+          continue
+        }
+        foreach entry $held_bins($layer,$bx,$by) {
+          lassign $entry name sx1 sy1 sx2 sy2
+          if {$sx1 <= $x2 && $sx2 >= $x1 && $sy1 <= $y2 && $sy2 >= $y1 && [lsearch -exact $named $name] < 0} {
+            lappend named $name
+          }
+        }
       }
     }
   }

@@ -4,31 +4,74 @@
 # The detailed router rips up and moves wires of nets that it finds routed,
 # the clock tree's too, whatever their wire type. So the touched nets are
 # routed in a scratch session (eco_scratch.tcl) from a DEF of this database,
-# in which every other net is special, its shapes special wires that neither
-# router moves, and their new wires are rebuilt here, op by op. A held net
-# whose wires block a new cell (its M1 shapes or V1 cuts over the cell, or a
-# net that the scratch route names in a violation) is freed: its wire goes and
-# it is routed with the touched nets. The DEF is read rather than this
-# database, as the detailed router stops on special nets of a database read
-# from an .odb.
+# in which every other net is special and its shapes are routing
+# obstructions, which neither router moves, and their new wires are rebuilt
+# here, op by op. A held net that a new cell shorts (its M1 shapes or vias
+# over the cell, or M2 shapes near the cell's own M2), or that lies in a
+# violation of the scratch route, is freed: its wire goes and it is routed
+# with the touched nets, in at most four scratch routes. The scratch session starts from a DEF, in a process
+# of its own, so that none of this session's router state goes with it.
 
-# held nets with M1 shapes or vias from M1 over a new cell, which its pins short
+# a master's shapes on one layer, pins and obstructions, placed as the instance
+proc eco_master_boxes {inst layer} {
+  set master [$inst getMaster]
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes $box
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend boxes $box
+  }
+  lassign [$inst getLocation] x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set placed {}
+  foreach box $boxes {
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
+      continue
+    }
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    if {$orient in {MX FS R180 S}} {
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    if {$orient in {MY FN R180 S}} {
+      lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+    }
+    lappend placed [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  }
+  return $placed
+}
+
+# held nets that a new cell shorts: M1 shapes or vias from M1 over the cell,
+# and M2 shapes or vias to M2 within 40 nm of the cell's own M2 shapes
 proc eco_blocking_nets {block cells} {
   set bin 2000
   array set boxes {}
   foreach inst $cells {
     set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - 18}]
-    set y1 [expr {[$box yMin] - 18}]
-    set x2 [expr {[$box xMax] + 18}]
-    set y2 [expr {[$box yMax] + 18}]
-    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-        lappend boxes($bx,$by) [list $x1 $y1 $x2 $y2]
+    set areas [list [list M1 [expr {[$box xMin] - 18}] [expr {[$box yMin] - 18}] \
+      [expr {[$box xMax] + 18}] [expr {[$box yMax] + 18}]]]
+    foreach shape [eco_master_boxes $inst M2] {
+      lassign $shape x1 y1 x2 y2
+      lappend areas [list M2 [expr {$x1 - 40}] [expr {$y1 - 40}] [expr {$x2 + 40}] [expr {$y2 + 40}]]
+    }
+    foreach area $areas {
+      lassign $area layer x1 y1 x2 y2
+      for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+          lappend boxes($layer,$bx,$by) [list $x1 $y1 $x2 $y2]
+        }
       }
     }
   }
-  set layers {M1}
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -42,33 +85,37 @@ proc eco_blocking_nets {block cells} {
     while {!$hit && [$itr getNextPath $path]} {
       while {[$itr getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
-        set pieces {}
+        set layers {}
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          if {[[$via getBottomLayer] getName] eq "M1"} {
-            lappend pieces [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          }
-        } elseif {[[$shape getTechLayer] getName] in $layers} {
-          lappend pieces [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
         }
-        foreach piece $pieces {
-          lassign $piece x1 y1 x2 y2
-          set key [expr {$x1 / $bin}],[expr {$y1 / $bin}]
-          if {![info exists boxes($key)]} {
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        foreach layer $layers {
+          if {$layer ni {M1 M2}} {
             continue
           }
-          foreach cell $boxes($key) {
-            lassign $cell cx1 cy1 cx2 cy2
-            if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
-              set hit 1
-              break
+          for {set bx [expr {$x1 / $bin}]} {!$hit && $bx <= $x2 / $bin} {incr bx} {
+            for {set by [expr {$y1 / $bin}]} {!$hit && $by <= $y2 / $bin} {incr by} {
+              if {![info exists boxes($layer,$bx,$by)]} {
+                continue
+              }
+              foreach area $boxes($layer,$bx,$by) {
+                lassign $area cx1 cy1 cx2 cy2
+                if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+                  set hit 1
+                  break
+                }
+              }
             }
-          }
-          if {$hit} {
-            break
           }
         }
         if {$hit} {
@@ -184,7 +231,7 @@ proc eco_route_nets {block nets cells out} {
     set ::eco_listed([$net getName]) $net
   }
   set freed [eco_blocking_nets $block $cells]
-  puts "eco: [llength $freed] held nets with M1 or V1 shapes over the new cells"
+  puts "eco: [llength $freed] held nets whose M1 or M2 shapes a new cell shorts"
   foreach net $freed {
     set ::eco_listed([$net getName]) $net
   }
@@ -215,7 +262,7 @@ proc eco_route_nets {block nets cells out} {
     if {$summary(violations) == 0} {
       break
     }
-    if {$attempt >= 3 || [llength $summary(held_in_violations)] == 0} {
+    if {$attempt >= 4 || [llength $summary(held_in_violations)] == 0} {
       error "eco: $summary(violations) routing violations after scratch route $attempt"
     }
     foreach name $summary(held_in_violations) {
