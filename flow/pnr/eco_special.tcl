@@ -9,8 +9,9 @@
 # here, op by op. A held net that a new cell shorts (its M1 shapes or vias
 # over the cell, or M2 shapes near the cell's own M2), or that lies in a
 # violation of the scratch route, is freed: its wire goes and it is routed
-# with the touched nets, in at most four scratch routes. The scratch session starts from a DEF, in a process
-# of its own, so that none of this session's router state goes with it.
+# with the touched nets, in at most four scratch routes. The scratch session
+# starts from a DEF, in a process of its own, so that none of this session's
+# router state goes with it.
 
 # a master's shapes on one layer, pins and obstructions, placed as the instance
 proc eco_master_boxes {inst layer} {
