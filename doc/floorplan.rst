@@ -599,22 +599,29 @@ The ECO revision's lane is laid onto the base's routed database by
 the new flops on existing register leaves of the ``clk`` tree and in the scan
 chain beside their neighbours, buffers hold on the pins of new cells only,
 and legalizes with every base cell locked, so no base cell moves. It then
-routes only the nets whose pins the change alters, among the base's wires,
-which stay as they are, the clock trees' included (``eco_special.tcl``).
+routes only the nets whose pins the change alters and the base nets that a
+new cell would short, among the base's other wires, which stay as they are,
+the clock trees' included (``eco_special.tcl``).
 
 The detailed router rips up and moves wires of nets that it finds routed,
 whatever their wire type, so the route runs in a scratch session
 (``eco_scratch.tcl``) from a DEF of the stage's database. There every other
-net is made special, with its shapes as special wires, which neither router
-moves; the touched nets are routed globally and in detail, and the stage
-rebuilds their wires in its own database, op by op. A base net whose M1
-wire or M1 via lies over a new cell, where the cell's pins would short it,
-is routed with them, and so is one that a scratch route names in a
-violation, after which the scratch route runs again (at most three times).
-A scratch route stops after 20 iterations, since a violation against a held
-wire stays through all of them. In run r32 the stage routed 353 nets: 296
-touched by the change, 53 over new cells and 4 named in the first scratch
-route's violations; the second ended with none.
+net is made special and loses its wire, whose shapes (segments, vias and the
+router's patches) become routing obstructions, which neither router moves
+and the detailed router keeps clear of; the touched nets are routed globally
+and in detail, and the stage rebuilds their wires in its own database, op by
+op. Held as special wires instead, the shapes did not stop the detailed
+router, which put vias and wires on them and reported no violation (the
+first ECO lane of run r32). A base net that a new cell would short is routed with the
+touched nets: its M1 wires or vias over the cell, or its M2 within 40 nm of
+the cell's own M2 shapes. So is a net whose shapes lie in a violation of a
+scratch route, after which the scratch route runs again, four times at
+most. A scratch route stops after 20 iterations, since a violation against
+an obstruction stays through all of them. In run r32 the stage routed 423
+nets again: 296 touched by the change, 113 that new cells short, and 14
+named by the first two of three scratch routes. Nine of them belong to the
+clock trees (integration notes, Clocks), besides the leaves that the new
+flops join.
 
 The lane's leakage stage (``PNR_VT_LEVELS``) reads the routed block on
 extracted wires and gives a logic cell in LVT or SLVT the RVT master of the

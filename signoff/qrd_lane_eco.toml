@@ -24,10 +24,10 @@ value = "cells_added + cells_moved"
 max = 300
 
 # The ECO stage routes the nets whose pins the change alters (296,
-# reports/eco_floor.rpt, "nets touched by the change") and the base nets whose
-# M1 wires lie over a new cell or that block a new pin (57 in a trial on run
-# r31's lane), among the base's wires, which stay as they are (floorplan
-# document, ECO stage).
+# reports/eco_floor.rpt, "nets touched by the change") and the base nets that
+# a new cell would short or that a scratch route names (127 in run r32),
+# among the base's wires, which stay as they are (floorplan document, Clock
+# tree and routing).
 [[goal]]
 figure = "nets_rerouted"
 max = 450
