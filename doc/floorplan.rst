@@ -623,6 +623,10 @@ named by the first two of three scratch routes. Nine of them belong to the
 clock trees (integration notes, Clocks), besides the leaves that the new
 flops join.
 
+.. figure:: images/qrd_lane_eco.png
+
+   ``qrd_lane`` of the ECO revision, routed by run r32 (commit ``fa79f22``).
+
 The lane's leakage stage (``PNR_VT_LEVELS``) reads the routed block on
 extracted wires and gives a logic cell in LVT or SLVT the RVT master of the
 same function and size, which has the same footprint and pins, so no wire

@@ -120,3 +120,8 @@ r30,0f59231,qrd_staging,GDS,4.3,0,6.2,,,21190,2512.7,r31-channel-budgets.rst
 r30,0f59231,qrd_lane_eco,GDS,37.7,0,8.3,,,72152,9656.5,r31-channel-budgets.rst
 r31a,6e00d49,qrd_staging,stage 12 (GRT-0116 in round two),3.0,,0.5,,,,,r31-channel-budgets.rst
 r31,513849c,qrd_staging,GDS,3.1,0,10.0,,,21836,2564.0,r31-channel-budgets.rst
+r32,2dc0738,qrd_lane,GDS,39.0,0,6.9,,,71973,9634.6,r32-eco-route.rst
+r32,0ca48c2,qrd_staging,GDS,3.1,0,10.0,,,21836,2564.0,r32-eco-route.rst
+r32,0ca48c2,qrd_top,GDS,41.6,0,10.1,,,2809,534.7,r32-eco-route.rst
+r32a,0ca48c2,qrd_lane_eco,GDS (sign-off routing: 158 violations),38.6,0,6.8,,,72152,9656.5,r32-eco-route.rst
+r32,fa79f22,qrd_lane_eco,GDS,37.9,0,6.7,,,72152,9656.5,r32-eco-route.rst

@@ -26,14 +26,14 @@ qrd_lane_eco,die_area_um2,18083.9
 qrd_lane_eco,eco_cells,179
 qrd_lane_eco,excepted_endpoints,412
 qrd_lane_eco,exceptions,6
-qrd_lane_eco,hold_slack_ns,0.008294
+qrd_lane_eco,hold_slack_ns,0.006717
 qrd_lane_eco,max_delays_ns,1.25
 qrd_lane_eco,period_ns,1.25
-qrd_lane_eco,power_mw,44.8834
-qrd_lane_eco,setup_slack_ns,0.037704
+qrd_lane_eco,power_mw,44.8827
+qrd_lane_eco,setup_slack_ns,0.037941
 qrd_lane_eco,synth_cells,64337
 qrd_lane_eco,timed_endpoints,37998
-qrd_lane_eco,wire_length_um,335683
+qrd_lane_eco,wire_length_um,335708
 qrd_staging,bench_batch_cycles,5584
 qrd_staging,bench_cycles_per_matrix,87.281
 qrd_staging,bench_cycles_per_matrix_whole,92.09
@@ -81,6 +81,7 @@ qrd_top_eco,exceptions,8
 qrd_top_eco,hold_slack_ns,0.010101
 qrd_top_eco,max_delays_ns,1.25
 qrd_top_eco,period_ns,1.25
+qrd_top_eco,power_mw,316.496
 qrd_top_eco,setup_slack_ns,0.041616
 qrd_top_eco,synth_cells,831
 qrd_top_eco,timed_endpoints,3302

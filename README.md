@@ -22,10 +22,10 @@ utilization and channel checks, the rotation loop's stage slack, the worst
 path report, and the hand-off views against the routed layouts. The RTL is
 frozen (see the specification, RTL freeze).
 
-Main's head is laid out by run r31 (commit `513849c`, see ECO route and
-channel budgets): `qrd_lane`, `qrd_staging` and `qrd_top` end in SIGNOFF
-PASS, the ECO lane in SIGNOFF OPEN on its one pending row, and the ECO top's
-run is not a sign-off, as given there.
+Main's head is laid out by run r32 (commit `fa79f22`, see ECO route and
+channel budgets): `qrd_lane`, `qrd_staging`, `qrd_top` and the ECO lane
+end in SIGNOFF PASS, and so does the ECO top: every level of both revisions
+of main's head is signed off.
 
 Release 1.0.1 is commit `8092879`, run r16 (`runs/r16-release.rst`). It
 changes no RTL and no routed database of release 1.0 (commit `ccaf67d`, run
@@ -44,9 +44,9 @@ PASS at all five configurations, with every `record` item equal to w16's.
 Release 1.1 recovers the lane's power under sustained traffic, to at least
 10% below release 1.0.1 in the steady-state window of the workload, without
 giving up margin: among its targets, routed cells not above 74,697 and
-leakage not above 1.0.1's. **It is not released yet, and is on hold** while
-the ECO stage's route stays open (below): the signed-off release is still
-1.0.1 (`8092879`), and the target table below is 1.0.1's.
+leakage not above 1.0.1's. **It is not released yet, and is on hold**: the
+signed-off release is still 1.0.1 (`8092879`), and the target table below
+is 1.0.1's.
 Run record `runs/p1-power-recovery.rst` gives the figures and the before
 and after tables.
 
@@ -81,59 +81,62 @@ and after tables.
 
 ## ECO route and channel budgets
 
-Main's head is laid out and signed off by run r31 (`make signoff` with
-`SIGNOFF_RECORD=1` in a clone at `513849c`, on r30's build, so that only the
-stages whose inputs changed ran again; run record
-`runs/r31-channel-budgets.rst`):
+Main's head is laid out and signed off by run r32 (run record
+`runs/r32-eco-route.rst`): `make signoff` with `SIGNOFF_RECORD=1` in a
+clone at `0ca48c2` on a copy of r31's build, so that only the stages whose
+inputs changed ran again, and its ECO half run again by hand at `fa79f22`
+after the first ECO lane failed sign-off. The base lane, staging and the
+base top were laid out again and came out byte for byte as in r31, so their
+figures are r31's (`runs/r31-channel-budgets.rst`).
 
-- The channel budgets between the lanes and staging now hold the clock
-  offset that the top gives staging. The top's clock stage aims staging's
+- The ECO stage routes only the nets whose pins the change alters, and the
+  base nets that a new cell would short, among the base lane's wires, which
+  stay as they are (floorplan document, Clock tree and routing): a scratch
+  session from a DEF of the stage's database holds every other net's shapes
+  as routing obstructions, routes those nets, and the stage rebuilds their
+  wires. In r32 it routed 423 nets: 296 touched, 113 that new cells short
+  and 14 named by violations of the first two of three scratch routes.
+  Sign-off counts 417 nets rerouted, under the ECO configuration's bound of
+  450 (29,661 in r30, when the stage routed every net again). Nine of them
+  are clock tree nets whose wires lay over or beside new cells (integration
+  notes, Clocks): the ECO lane's mean `clk` insertion is within 0.8 ps of
+  the base's at SS, TT and FF, and its `ring_clk` within 0.3 ps.
+- r32's sign-off runs: `qrd_lane` SIGNOFF PASS (44.848 mW, setup +39.0 ps,
+  hold +6.9 ps), `qrd_staging` SIGNOFF PASS (136.22 mW, +3.1 / +10.0 ps),
+  `qrd_top` SIGNOFF PASS (316.36 mW with its partitions, +41.6 / +10.1 ps),
+  `qrd_lane_eco` SIGNOFF PASS (44.883 mW, +37.9 / +6.7 ps, 179 cells added,
+  0 moved, 417 nets rerouted), `qrd_top_eco` SIGNOFF PASS (316.50 mW with its partitions, +41.6 /
+  +10.1 ps, `frozen` 0 changes). Power figures
+  are estimates on the typical-only SRAM views. Flat timing passes in both
+  revisions at every mode and corner (base `func` setup +19.8 ps at SS, hold
+  +7.8 ps at FF; ECO +22.2 and +8.0 ps).
+- The channel budgets between the lanes and staging hold the clock offset
+  that the top gives staging. The top's clock stage aims staging's
   registers 50 ps after the lanes' on estimated wires, but on the routed top
   the lanes' own mean arrivals spread by up to 57 ps, and flat timing
   measures staging 4.9 ps before to 51.6 ps after the lanes at SS and
-  31.6 ps before to 19.7 ps after at FF (r31). The budgets hold -35 to
-  +60 ps with 10 ps to spare on each check (constraints document, Channels
-  between lanes and staging): the lanes hold their channel outputs 60 ps and
-  take 390 ps at their channel inputs; staging takes input data 10 ps before
-  its clock, holds its outputs 45 ps and keeps 305 ps to them. Both
-  partitions sign off against them, and flat timing fails when an offset
-  leaves that range (`FLAT_STAGING_OFFSET`, with `flat-bad-offset`).
-  r31: lane channel outputs hold +9.4 ps and staging's channel inputs
-  +12.6 ps at FF (`make channel-slack`, flow SPEF); in flat timing the
-  channel paths keep at least +226.6 ps of setup at SS and +35.0 ps of hold
-  at FF.
-- r31's sign-off runs: `qrd_lane` SIGNOFF PASS (44.848 mW, setup +39.0 ps,
-  hold +6.9 ps), `qrd_staging` SIGNOFF PASS (136.22 mW, +3.1 / +10.0 ps),
-  `qrd_top` SIGNOFF PASS (316.36 mW with its partitions, +41.6 / +10.1 ps;
-  power figures are estimates on the typical-only SRAM views). The ECO lane's
-  run in `make signoff` was killed by the kernel for memory, so the ECO top's
-  run ended SIGNOFF FAIL with `power`, `ir` and `levels` unable to read the
-  ECO lane's report, and its other 26 checks passed. The ECO lane's run,
-  started again by hand, ended SIGNOFF OPEN on its pending row alone
-  (r30's figures); `signoff run --only power,ir,levels` of the ECO top then
-  passed `power` (316.5 mW, estimate) and `ir`, and left `levels` open on
-  the ECO lane's pending row, so the ECO top is not signed off until that
-  row closes. The ECO top's figures in `runs/signoff.csv` lack `power_mw`
-  for that reason. Flat timing passes in both
-  revisions at every mode and corner (base `func` setup +19.8 ps at SS,
-  hold +7.8 ps at FF).
-- The ECO stage still routes every signal net of the lane again, clock tree
-  nets included. A route of only the 296 touched nets among the base lane's
-  wires (`flow/pnr/eco_route.tcl`, which the stage sourced at `b2d1a6f`)
-  ended with 127 violations between untouched wires and the new cells' pins
-  in three attempts in run r28, also after freeing the nets that they name.
-  The ECO configuration bounds `nets_rerouted` by the touched nets (450), and
-  `signoff/pending` holds that goal (29,661 nets rerouted in r30), so the
-  ECO lane's sign-off ends SIGNOFF OPEN on that row alone. The integration
-  notes give the ECO lane's clock insertion and skew beside the base lane's
-  (r30): mean `clk` insertion within 0.1 ps at SS, TT and FF.
+  31.6 ps before to 19.7 ps after at FF (r32's base; r31 the same). The
+  budgets hold -35 to +60 ps with 10 ps to spare on each check (constraints
+  document, Channels between lanes and staging): the lanes hold their
+  channel outputs 60 ps and take 390 ps at their channel inputs; staging
+  takes input data 10 ps before its clock, holds its outputs 45 ps and keeps
+  305 ps to them. Both partitions sign off against them, and flat timing
+  fails when an offset leaves that range (`FLAT_STAGING_OFFSET`, with
+  `flat-bad-offset`). Lane channel outputs hold +9.4 ps (ECO +9.3 ps) and
+  staging's channel inputs +12.6 ps at FF (`make channel-slack`, flow SPEF);
+  in flat timing the channel paths keep at least +226.6 ps of setup at SS
+  and +34.6 ps of hold at FF in both revisions.
 - The ECO configuration's `[frozen]` exception names the six new read-back
   flops instead of all 32.
 - The ECO stage's second round (`eco_round2.tcl`) lets its incremental global
   route allow congestion: with the new budgets staging's round two added 9
   hold buffers and the global router, which counts the routed block's own
   wires, stopped on GRT-0116; the detailed router then routed the 18 touched
-  nets clean.
+  nets clean (r31).
+- `flow/pnr/eco_route.tcl`, the earlier route of the touched nets among the
+  base's wires in the stage's own session, stays in the tree outside the
+  flow; the stage sourced it at `b2d1a6f` (run r28: 127 violations in three
+  attempts).
 
 ## Targets
 
@@ -196,11 +199,10 @@ sum of squares of a back-substitution diagonal whose exponent lies below it
 base; `eco/` holds the patches of the RTL, the model and the testbench, which
 `make` applies to copies. The ECO lane is a scripted stage on the base's
 routed lane database: new scan flops on existing clock leaves, stitched into
-the lane's chain next to their neighbours, incremental placement, and hold,
-slew and capacitance repair; it then routes every signal net of the lane
-again, clock tree nets included, since a route of only the touched nets has
-not ended clean (`signoff/pending`, floorplan document, Clock tree and
-routing). The ECO top is the base
+the lane's chain next to their neighbours, incremental placement, and hold
+buffers on the new cells' pins; it then routes only the touched nets, and
+the base nets that a new cell would short, among the base's other wires
+(floorplan document, Clock tree and routing). The ECO top is the base
 top's database with the ECO lanes in it, and staging is one database in both.
 
 | Run r16 / w16 | Base | ECO |
@@ -247,38 +249,29 @@ side by side, then both tops): SIGNOFF PASS at all five configurations.
 `make clock-report` runs at SS, TT and FF (`eb1fb76`); on r16's databases
 it passed at all three, and the integration notes' table comes from it.
 The channel budgets between the lanes and staging hold the clock offsets
-that the routed top gives staging, which flat timing checks (r31).
-`signoff/pending` holds one row, the ECO lane's `nets_rerouted` bound.
+that the routed top gives staging, which flat timing checks (r31, r32).
+The ECO stage routes only the touched and shorted nets (r32), and
+`signoff/pending` is empty and removed.
 
 Open:
 
-- The ECO stage routes every signal net of the lane again, clock tree nets
-  included; its route of only the touched nets left 127 violations in three
-  attempts (see ECO route and channel budgets). Pending row
-  `qrd_lane_eco:goals:nets_rerouted`.
-- The ECO revision of main's head is not signed off: the ECO lane ends
-  SIGNOFF OPEN on that pending row, and the ECO top's `levels` stays open on
-  it. In r31 the ECO top's whole run also failed `power`, `ir` and `levels`
-  because the ECO lane's run in `make signoff` had been killed for memory;
-  those three were run again by hand (see ECO route and channel budgets),
-  not the whole configuration.
+- The ECO stage routes again the base nets whose wires lie over or beside a
+  new cell, nine clock tree nets among them in r32, since it places the new
+  cells without regard to the base's wires; and its 423 rerouted nets leave
+  27 under the bound of 450 (sign-off counts 417).
 - The top's clock stage balances the partitions' clock pins on estimated
   wires; on the routed top the lanes' mean `clk` arrivals spread by up to
   57 ps (the southern lanes, with the longest chains, latest), and staging
   lands 31.6 ps before to 51.6 ps after the lanes instead of the 50 ps after
-  that the stage aims at (r31). The channel budgets hold that range with
+  that the stage aims at (r31, r32). The channel budgets hold that range with
   10 ps to spare and flat timing checks it, but the stage itself does not
   balance on extracted wires.
-- The comment above the lanes' channel ports in `flow/constraints/qrd_lane.sdc`
-  still gives the first split of the channel hold (the lanes taking all of
-  it, staging none); the values are right. Changing the file lays the lane
-  out again, so the comment waits for the lane's next layout.
 - Stage 11 of the base flow (`eco.tcl`) extracts the block before its
   repairs and routes the whole block again afterwards; an incremental route
   there stopped on the same pin-access error as the ECO stage (trial x1).
 - Release 1.1 (see Work towards release 1.1), on hold: main's RTL and lane
   flow have changed since 1.0.1. Run r20 signed off the lane, staging and
-  the ECO lane of `d2275a3`, the lane's leakage under 1.0.1's; run r31
+  the ECO lane of `d2275a3`, the lane's leakage under 1.0.1's; run r32
   signed off main's head as given in ECO route and channel budgets; no
   `make release` has run on the new design.
 - The top's views and `make check-views` now time the same flat netlists
