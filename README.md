@@ -268,7 +268,8 @@ Open:
   balance on extracted wires.
 - Stage 11 of the base flow (`eco.tcl`) extracts the block before its
   repairs and routes the whole block again afterwards; an incremental route
-  there stopped on the same pin-access error as the ECO stage (trial x1).
+  there stopped on the same pin-access error as the ECO stage's earlier
+  route of the touched nets (trial x1, run r28).
 - Release 1.1 (see Work towards release 1.1), on hold: main's RTL and lane
   flow have changed since 1.0.1. Run r20 signed off the lane, staging and
   the ECO lane of `d2275a3`, the lane's leakage under 1.0.1's; run r32
@@ -281,8 +282,9 @@ Open:
 
 CI aims at 20 minutes: `.ci/run` at `8913282` passed in 17 minutes. A dry
 run at `8bedd30` in a clean clone with an empty HOME passed 17 of 17 in 18
-minutes on an otherwise idle machine, and one at `feaaa66` in 25 minutes,
-at low priority beside the tops' sign-off runs.
+minutes on an otherwise idle machine, one at `feaaa66` in 25 minutes, and
+one at `4569cbf` in 26 minutes, each at low priority beside a top's sign-off
+run.
 
 ## Using it
 
