@@ -105,11 +105,12 @@ figures are r31's (`runs/r31-channel-budgets.rst`).
   hold +6.9 ps), `qrd_staging` SIGNOFF PASS (136.22 mW, +3.1 / +10.0 ps),
   `qrd_top` SIGNOFF PASS (316.36 mW with its partitions, +41.6 / +10.1 ps),
   `qrd_lane_eco` SIGNOFF PASS (44.883 mW, +37.9 / +6.7 ps, 179 cells added,
-  0 moved, 417 nets rerouted), `qrd_top_eco` SIGNOFF PASS (316.50 mW with its partitions, +41.6 /
-  +10.1 ps, `frozen` 0 changes). Power figures
-  are estimates on the typical-only SRAM views. Flat timing passes in both
+  0 moved, 417 nets rerouted), `qrd_top_eco` SIGNOFF PASS (316.50 mW with
+  its partitions, +41.6 / +10.1 ps, `frozen` 0 changes). Power figures are
+  estimates on the typical-only SRAM views. Flat timing passes in both
   revisions at every mode and corner (base `func` setup +19.8 ps at SS, hold
-  +7.8 ps at FF; ECO +22.2 and +8.0 ps).
+  +7.8 ps at FF; ECO +22.2 and +8.0 ps), as do the other own checks of both
+  revisions (run record).
 - The channel budgets between the lanes and staging hold the clock offset
   that the top gives staging. The top's clock stage aims staging's
   registers 50 ps after the lanes' on estimated wires, but on the routed top
@@ -128,8 +129,8 @@ figures are r31's (`runs/r31-channel-budgets.rst`).
   and +34.6 ps of hold at FF in both revisions.
 - The ECO configuration's `[frozen]` exception names the six new read-back
   flops instead of all 32.
-- The ECO stage's second round (`eco_round2.tcl`) lets its incremental global
-  route allow congestion: with the new budgets staging's round two added 9
+- Stage 12 of the partitions' flow (`eco_round2.tcl`) lets its incremental
+  global route allow congestion: with the new budgets staging's round two added 9
   hold buffers and the global router, which counts the routed block's own
   wires, stopped on GRT-0116; the detailed router then routed the 18 touched
   nets clean (r31).
